@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second set of cases was raised later on
+the plan and the requirements. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - A stripe carrying one and a stripe carrying zero give the same
+       summed magnitude, so the trellis had no input that tells them
+       apart, and accumulated values mix symbols of different bursts.
+     - serious
+     - The metric unit forwards per-azimuth symbol metrics (sync
+       magnitude, one minus zero), and the peak search captures them
+       unaccumulated at each stripe for the trellis.
+     - workload (bursts with known data bits, decoded bits in every
+       record checked against the model, and the model's bits against
+       the bits sent)
+   * - DR-2
+     - Accumulators and history hold old or random contents after
+       reset, so noise peaks pass the threshold and gate simulation
+       differs between start states.
+     - serious
+     - Both memories are filled with zeros after the sample reset and on
+       every channel enable. Records, peak search and history reads
+       wait for the fill, and a status bit shows it.
+     - resets (re-enable and sample reset, records checked afterwards);
+       gate simulation from all-ones and random starts by sign-off
+   * - DR-3
+     - The accumulator write and the phase register reach no port, so
+       the latencies could not be measured from outside.
+     - serious
+     - A latency marker armed over the bus travels with the sample, and
+       the channel stamps its sample counter at capture, accumulator
+       write and phase update.
+     - workload (stamps read over the bus, capture stamp checked
+       against the bench's own count, both latencies printed)
+   * - DR-4
+     - One interpolated sample per input sample could not follow a tape
+       even 0.5% fast.
+     - serious
+     - A chip is 4.25 input samples and 4 interpolated samples, with a
+       strobe, so tapes up to 6.25% fast are followed with skips only.
+     - speeds (6% fast and 10% slow channels, records checked)
+   * - DR-5
+     - A window restart within three offsets of a write makes a read
+       meet a pending write with no conflict handling.
+     - minor
+     - Read addresses are compared with the writes in flight and the
+       newest data is forwarded.
+     - window (window lengths 2 to 5, history and counters checked
+       against the sequential model)
+   * - DR-6
+     - A reset of one side left the other side's handshake state, so
+       configuration or a read acknowledge went stale.
+     - serious
+     - Each side clears its handshake state on either reset, and the
+       whole configuration is sent again after either reset.
+     - resets (each reset swept over the cycles of a configuration and
+       a read handshake, after even and odd write counts)
+   * - DR-7
+     - Full-scale chips saturate the 16-bit sums, so the strict
+       local-maximum test never fires and the parabolic denominator is
+       zero.
+     - serious
+     - Programmed metric shift, the centre of a saturated run taken as
+       the peak, the divider skipped on a zero denominator, a
+       saturation counter.
+     - fullscale (built CORRELATORS); model self-check at 3, 6 and 8
+   * - DR-8
+     - A reset synchronizer on the fabric side held the slave in reset
+       two edges after the bus master, and the first transfer was lost.
+     - serious
+     - ``fab_rst_n`` is released synchronously by the chip and used
+       directly, and its release is timed as an AHB input.
+     - resets (a read and a write in the first cycle after the fabric
+       reset)
+   * - DR-9
+     - The outline was sized on 2.0 mm2 of cells where scan flip-flops
+       alone take about 1.1 mm2.
+     - serious
+     - D is derived from the cell area measured at the first synthesis
+       with an allowance for tree, hold and repair cells. The 7 mm2
+       bound applies to the L.
+     - first synthesis and floorplan (runs)
+   * - DR-10
+     - Channel 3's logic channel was closed on every side, so its nets
+       detoured about 3 mm.
+     - serious
+     - The SE groups are stacked on the east edge, back to back, each
+       logic channel opening west toward its correlators.
+     - placement and global route (runs)
+   * - DR-11
+     - The history's data and mask hold is 1.05 ns at the slow corner,
+       not 0.85 ns.
+     - minor
+     - Hold delay is budgeted per pin class, about 0.75 ns on the
+       history data and mask pins.
+     - hold at both corners after the clock tree (runs)
+   * - DR-12
+     - The locked cell figure reads as allowing 330,000 cells, and no
+       crossing bound is locked.
+     - minor
+     - Not adopted. The locked figure is a ceiling at twice the planned
+       size. The constraints bound every crossing by one destination
+       period, with a written reason.
+     - constraints
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R2-1
+     - Nothing aligned the 512-sample window with the bursts, so a
+       channel enabled in mid-burst would join the halves of two
+       bursts in every record.
+     - serious
+     - Bursts are delimited by detected reference stripes (sync stripes
+       on azimuth A), not by the window, which only indexes the
+       accumulators. A partial first burst makes no record.
+     - acquire (channels enabled at random burst phases)
+   * - R2-2
+     - A sample reset clears the read acknowledge to the value a
+       waiting read expects, and the acknowledge can reach the fabric
+       side a cycle before the reset copy, so a read ends OKAY with
+       stale data.
+     - serious
+     - The acknowledge passes three flip-flops and the reset copy two,
+       and a sample reset seen on the fabric side ends the read with
+       ERROR whatever the acknowledge shows.
+     - resets (sample reset swept over the cycles of a read)
+   * - R2-3
+     - Record loss when the controller stalls was undefined.
+     - serious
+     - The oldest queued record is discarded, never the one in the
+       output register, and REC_DROPS counts the losses.
+     - backpressure
+   * - R2-4
+     - A 64-bit history entry read as two words could be torn by a
+       stripe write between them.
+     - serious
+     - A low-word read fetches the whole entry and holds the high word
+       for the next read of that entry.
+     - bus (reads of both halves while stripes are written)
+   * - R2-5
+     - Bus reads during a memory clear were specified both to wait and
+       to end with ERROR, and for the whole domain.
+     - minor
+     - One rule per channel: a history read of a clearing channel ends
+       with ERROR, decided in the sample domain. Other channels are not
+       affected.
+     - bus (history read of a clearing channel beside a running one)
