@@ -1,0 +1,132 @@
+set project_root [file dirname [file dirname [file normalize [info script]]]]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# kit
+# the flow platform's views are the ones that sign-off reads. They differ from
+# the kit's own (via rules, TopMetal1 pitch), so the kit is read only for
+# macros that the platform lacks.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set site CoreSite
+
+set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set accumulator_master RM_IHPSG13_2P_512x16_c2_bm_bist
+set macro_lefs {}
+set macro_slow_libs {}
+foreach master [list $history_master $accumulator_master] {
+  set folder $platform_dir
+  if {![file exists $platform_dir/lef/$master.lef]} {
+    set folder $sram_dir
+  }
+  lappend macro_lefs $folder/lef/$master.lef
+  lappend macro_slow_libs $folder/lib/${master}_slow_1p08V_125C.lib
+}
+set macro_lefs [setting_from_env MACRO_LEFS $macro_lefs]
+set macro_slow_libs [setting_from_env MACRO_LIBS_SLOW $macro_slow_libs]
+
+# design inputs and results
+set design chert_svo
+set netlist [setting_from_env NETLIST $project_root/build/synth/chert_svo.v]
+set sdc_file [setting_from_env SDC_FILE $project_root/constraints/func.sdc]
+set results_dir [setting_from_env PNR_DIR $project_root/build/pnr]
+
+# floorplan
+# the die side is derived from the linked netlist when empty. Fix it here once
+# the outline is frozen.
+set die_side ""
+set core_utilization 0.62
+# a placed design is held between these. The floor allows for rounding the
+# side up to the grid, the ceiling leaves room for the tree and hold buffers.
+set utilization_floor 0.57
+set utilization_ceiling 0.72
+set outline_limit_um2 7.0e6
+set core_margin_x 15.36
+set core_margin_y 15.12
+# the side is a multiple of 60.48 um, so the die, the notch corner and the
+# core edges all fall on the 0.48 um site and 3.78 um row grids.
+set die_grid 60.48
+set site_width 0.48
+set row_height 3.78
+set notch_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+# the notch obstruction stands this far off the notch edges, so pins on those
+# edges keep their spacing to it and no wire fits in between.
+set notch_clearance 0.3
+
+proc die_side_for_area {cell_area macro_area} {
+  global core_utilization core_margin_x core_margin_y die_grid
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set side [expr {$die_grid * ceil(sqrt($core_area / 0.75) / $die_grid)}]
+  while {($side - 2 * $core_margin_x) * ($side - 2 * $core_margin_y) - $side * $side / 4.0 < $core_area} {
+    set side [expr {$side + $die_grid}]
+  }
+  return $side
+}
+
+# tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_tracks {
+  TopMetal1 {1.46 2.28 1.46 2.28}
+  TopMetal2 {2.0 4.0 2.0 4.0}
+}
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# scan
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_tie_cell {sg13g2_tielo L_LO}
+
+# macros
+set macro_channel_height 150.0
+set macro_pair_gap 9.6
+set macro_stack_gap 7.56
+set macro_halo 10.0
+# cells in the logic channel and its mouth are held to this share of the area
+set macro_channel_density 50
+set macro_mouth_depth 40.0
+
+# pins
+set pin_layer_vertical_edge Metal3
+set pin_layer_horizontal_edge Metal4
+set pin_pitch 10.0
+set pin_corner_clearance 40.0
+set pins_west {rec_* ahb_* fab_clk fab_rst_n smp_rst_n}
+set pins_south {scan_en scan_mode scan_in* scan_out*}
+set pins_notch_west {smp_clk smp_data[15:0] smp_valid[1:0]}
+set pins_notch_south {smp_data[31:16] smp_valid[3:2]}
+set sample_clock_port smp_clk
+
+# power grid
+set rail_width 0.44
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set macro_metal5_width 1.8
+set macro_metal5_pitch 20.16
+set macro_metal5_offset 5.0
+
+# placement
+set place_threads 8
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*}
+set place_density_margin 0.10
+set ocv_derate 0.05
+
+# routing
+# global route adjustments for the routing stage, kept off the placer, which
+# would swell cells against them
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
