@@ -231,7 +231,7 @@ For each interpolated sample n the chip sum is
 
    q[n] = z[n] + z[n-1] + z[n-2] + z[n-3]        (11 bits, signed)
 
-and the delay line holds q[n] to q[n-123]. Tap j (j = 0 to 30) is
+and the delay line holds q[n] to q[n-120]. Tap j (j = 0 to 30) is
 ``q[n-4j]``. Values before the channel started running are 0.
 
 Correlators
@@ -304,7 +304,7 @@ A run of length 1 (r = e) with left neighbour ``a = u[r-1]``, peak
 
    num  = b - a
    den  = 2 * (2c - a - b)              (never 0, since c > a and c > b)
-   frac = sign(num) * floor(|num| * 64 / den)      (-32 to 32)
+   frac = sign(num) * floor(|num| * 64 / den)      (-31 to 31, since |num| < den / 2)
 
 and a longer run (a saturated plateau, for example) takes its centre,
 ``frac = 32 * (e - r)``. The stripe's arrival time is
@@ -382,7 +382,8 @@ state ``s = 2a + b`` the bit u leads to state ``2u + a`` and sends
 second.
 
 With ``nb = min(8, floor(data stripes / 2))`` and the metrics d of
-stripes 2k and 2k+1 as m0 and m1, the detector runs nb steps of
+stripes 2k and 2k+1, each less BIAS, as m0 and m1 (17 bits, signed),
+the detector runs nb steps of
 
 .. code-block:: text
 
@@ -394,6 +395,12 @@ signed and never overflow. Of the predecessors of ``s' = 2u + a``,
 ``2a + 0`` wins a tie over ``2a + 1``. At the end the best state is the
 largest PM, the lowest state on a tie, and the traceback gives u_0 to
 u_(nb-1).
+
+BIAS lets a channel decide data with a single data correlator. With a
+one and a zero correlator on the data azimuth BIAS is 0. With only a one
+correlator (the usual roles at CORRELATORS = 3 are sync A, sync B and
+one A) a coded 0 is sent as an empty stripe slot, and BIAS is set near
+half the symbol metric of a sent 1.
 
 Records
 ~~~~~~~
@@ -445,6 +452,13 @@ The record in the output register is never discarded. With a
 controller that is always ready no record is ever lost, since bursts
 are hundreds of cycles apart.
 
+A record takes up to about 60 cycles to build after its reference
+stripe. A reference stripe that comes while the previous record is
+still being built updates the loop as usual but makes no record, and
+REC_DROPS counts it. With WIN_LEN of 128 or more this cannot happen,
+since references are at least 32 * WIN_LEN apart. After a sample reset
+the round robin starts at channel 0.
+
 Channel states
 --------------
 
@@ -460,12 +474,14 @@ Channel states
    * - clearing
      - ENABLE bit 1 delivered, or the sample domain leaves reset with it set
      - writes 0 to all 512 words of both accumulators and all 256 history
-       entries, 512 cycles; samples ignored; CLEARING reads 1
+       entries, about 515 cycles; samples ignored; CLEARING reads 1
    * - running
      - the clear ends
      - samples accepted, stripes logged, records made
 
-Records already queued stay queued when a channel turns off. The
+Records already queued stay queued when a channel turns off. Stripes
+still in the pipeline when a channel turns off are dropped. While a channel is off its counters, stamps and HIST_PTR keep their
+values and its history can be read. The
 counters SAMPLE_COUNT, SAT_COUNT, REC_DROPS and the
 reference count, HIST_PTR and the stamps start from 0 (the stamps from
 all ones) when the channel starts clearing.
@@ -501,7 +517,11 @@ apply after a fabric reset. Bits not listed read 0 and ignore writes.
      - see text
 
 SAMPLE_RESET is 1 while the sample domain is in reset, as seen through
-its synchronizer. CONFIG_BUSY is 1 while register writes are still on
+its synchronizer. It reads 0 for the first two cycles after a fabric
+reset whatever the sample domain does, and a sample-domain read in that
+time is sent and ends with ERROR if the sample domain turns out to be in
+reset. CLEARING and RUNNING are synchronized bit by bit, so a read at
+the step from clearing to running may show both bits or neither. CONFIG_BUSY is 1 while register writes are still on
 their way to the sample domain. CLEARING and RUNNING are synchronized
 copies of the channel states.
 
@@ -538,7 +558,7 @@ Channel c (0 to 3) has its registers at ``0x0100 * (c + 1)``:
    * - 0x10
      - LOOP
      - RW
-     - [7:0] KP, [15:8] KI
+     - [7:0] KP, [15:8] KI, [31:16] BIAS (signed)
      - 0x0000_1020
    * - 0x14
      - LAT_ARM
@@ -615,8 +635,10 @@ History reads keep 64-bit entries whole. A read of a low word fetches
 the whole entry, returns its low word and holds its high word on the
 fabric side. A read of the high word of the entry just fetched returns
 the held word without a new fetch. A read of any other high word
-fetches its entry. The held word is dropped by a fabric reset, a sample
-reset or any write to the channel's registers.
+fetches its entry. There is one held word for the whole slave. Any successful history
+fetch sets it, and a fetch that ends with ERROR drops it. It is also
+dropped by a fabric reset, a sample reset, or a successful write to the
+register block of the channel that it came from.
 
 The history port of a channel serves stripe writes and bus reads.
 A stripe write wins, and a bus read waits one cycle for each write.
@@ -628,10 +650,14 @@ Crossings
 
 Register writes reach the sample domain one at a time. Each write marks
 its register, and a sender passes marked registers, lowest address
-first, over a toggle handshake into shadow registers of the sample
+first but CTRL after all others, over a toggle handshake into shadow registers of the sample
 domain. After a reset of either domain every configuration register is
-marked and sent again. A write of LAT_ARM is passed as an event: it arms
-the marker when it arrives, and it is not sent again after a reset.
+marked and sent again, so a channel enabled in CTRL starts
+clearing only after its whole configuration has arrived. A write of
+LAT_ARM is passed as an event: it arms the marker when it arrives, and
+it is not sent again after a reset. An arm not yet delivered is dropped
+by either reset, and two writes before delivery arm once, with the last
+value.
 
 Sample-domain reads use a request toggle and an acknowledge toggle. The
 acknowledge toggle is synchronized through three flip-flops and the
