@@ -677,9 +677,9 @@ synchronizer and handshake.
    * - reset
      - effect
    * - ``fab_rst_n`` alone
-     - Registers return to their reset values, so ENABLE becomes 0 and is
-       sent to the sample domain with the rest of the configuration,
-       and the channels turn off when it arrives. A read in flight is
+     - Registers return to their reset values. The channels turn off as
+       soon as the sample domain sees the fabric reset through its
+       synchronizer, and the configuration is then sent again. A read in flight is
        dropped, and the sample side clears its half of the handshakes.
        A transfer in the first cycle after the release is served.
    * - ``smp_rst_n`` alone

@@ -15,22 +15,16 @@ module chert_svo #(
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [2:0]  ahb_hburst,
   input  logic [3:0]  ahb_hprot,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [31:0] ahb_hwdata,
   input  logic        ahb_hready,
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
   output logic [31:0] ahb_hrdata,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic        scan_mode,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] scan_in,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [15:0] scan_out
 );
 
@@ -123,6 +117,7 @@ module chert_svo #(
   logic [3:0][15:0]                  min_step;
   logic [3:0][7:0]                   kp;
   logic [3:0][7:0]                   ki;
+  logic [3:0][15:0]                  bias;
   logic [3:0][31:0]                  lat_arm_sample;
   logic [3:0][CORRELATORS-1:0][30:0] templates;
   logic [3:0][CORRELATORS-1:0]       az;
@@ -168,6 +163,7 @@ module chert_svo #(
     .min_step       (min_step),
     .kp             (kp),
     .ki             (ki),
+    .bias           (bias),
     .lat_arm_sample (lat_arm_sample),
     .templates      (templates),
     .az             (az),
@@ -195,6 +191,7 @@ module chert_svo #(
   logic [3:0][15:0]                  cfg_min_step;
   logic [3:0][7:0]                   cfg_kp;
   logic [3:0][7:0]                   cfg_ki;
+  logic [3:0][15:0]                  cfg_bias;
   logic [3:0][CORRELATORS-1:0][30:0] cfg_template;
   logic [3:0][CORRELATORS-1:0]       cfg_az;
   logic [3:0][CORRELATORS-1:0][1:0]  cfg_role;
@@ -220,6 +217,7 @@ module chert_svo #(
     .min_step           (min_step),
     .kp                 (kp),
     .ki                 (ki),
+    .bias               (bias),
     .lat_arm_sample     (lat_arm_sample),
     .templates          (templates),
     .az                 (az),
@@ -239,6 +237,7 @@ module chert_svo #(
     .cfg_min_step       (cfg_min_step),
     .cfg_kp             (cfg_kp),
     .cfg_ki             (cfg_ki),
+    .cfg_bias           (cfg_bias),
     .cfg_template       (cfg_template),
     .cfg_az             (cfg_az),
     .cfg_role           (cfg_role),
@@ -301,6 +300,7 @@ module chert_svo #(
       .cfg_min_step    (cfg_min_step[c]),
       .cfg_kp          (cfg_kp[c]),
       .cfg_ki          (cfg_ki[c]),
+      .cfg_bias        (cfg_bias[c]),
       .cfg_template    (cfg_template[c]),
       .cfg_az          (cfg_az[c]),
       .cfg_role        (cfg_role[c]),
@@ -334,5 +334,11 @@ module chert_svo #(
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
+
+  // The burst type and protection of AHB-Lite are ignored, and the scan inputs
+  // are only joined by the layout, so these ports are read by nothing here.
+  logic unused_inputs;
+
+  assign unused_inputs = ^{ahb_hburst, ahb_hprot, scan_en, scan_in};
 
 endmodule

@@ -31,6 +31,7 @@ module svo_ahb #(
   output logic [3:0][15:0]                     min_step,
   output logic [3:0][7:0]                      kp,
   output logic [3:0][7:0]                      ki,
+  output logic [3:0][15:0]                     bias,
   output logic [3:0][31:0]                     lat_arm_sample,
   output logic [3:0][CORRELATORS-1:0][30:0]    templates,
   output logic [3:0][CORRELATORS-1:0]          az,
@@ -77,6 +78,8 @@ module svo_ahb #(
   logic [1:0] history_channel;
   logic       held_dropped;
   logic       held_match;
+  logic       wait_done;
+  logic       history_fetched;
 
   assign transfer = ahb_hsel & ahb_hready & ahb_hreadyout & ((ahb_htrans == 2'b10) | (ahb_htrans == 2'b11));
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
@@ -102,9 +105,12 @@ module svo_ahb #(
 
   assign fabric_register = global_space | (channel_space & fabric_writable);
 
-  // a write in its data phase drops the hold ahead of the read behind it
+  // A write in its data phase drops the hold ahead of the read behind it. A
+  // fetch that ends in this cycle already holds its word for the read behind it.
+  assign wait_done = (response == RESPONSE_WAIT) & read_finish & ~read_failed;
+  assign history_fetched = wait_done & data_history;
   assign held_dropped = write_valid & (write_address[11:8] != 4'h0) & (write_address[9:8] - 2'd1 == held_channel);
-  assign held_match = held_valid & ~held_dropped & ~sample_reset & ahb_haddr[2] & (history_channel == held_channel) & (ahb_haddr[10:3] == held_entry);
+  assign held_match = (held_valid | history_fetched) & ~held_dropped & ~sample_reset & ahb_haddr[2] & (history_channel == held_channel) & (ahb_haddr[10:3] == held_entry);
 
   // next response
   logic [1:0] next_response;
@@ -146,10 +152,6 @@ module svo_ahb #(
   assign read_entry = ahb_haddr[10:3];
 
   // data phase
-  logic wait_done;
-
-  assign wait_done = (response == RESPONSE_WAIT) & read_finish & ~read_failed;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response <= RESPONSE_OKAY;
@@ -219,6 +221,7 @@ module svo_ahb #(
         min_step[c] <= 16'h8000;
         kp[c] <= 8'h20;
         ki[c] <= 8'h10;
+        bias[c] <= '0;
         lat_arm_sample[c] <= '0;
         templates[c] <= '0;
         az[c] <= '0;
@@ -250,6 +253,7 @@ module svo_ahb #(
             6'h04: begin
               kp[c] <= ahb_hwdata[7:0];
               ki[c] <= ahb_hwdata[15:8];
+              bias[c] <= ahb_hwdata[31:16];
             end
             6'h05: begin
               lat_arm_sample[c] <= ahb_hwdata;
@@ -292,7 +296,7 @@ module svo_ahb #(
         6'h01: register_word = {sync_thresh[read_register_channel], peak_thresh[read_register_channel]};
         6'h02: register_word = {22'h0, win_len[read_register_channel]};
         6'h03: register_word = {min_step[read_register_channel], nom_step[read_register_channel]};
-        6'h04: register_word = {16'h0, ki[read_register_channel], kp[read_register_channel]};
+        6'h04: register_word = {bias[read_register_channel], ki[read_register_channel], kp[read_register_channel]};
         6'h05: register_word = lat_arm_sample[read_register_channel];
         default: register_word = '0;
       endcase

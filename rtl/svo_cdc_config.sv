@@ -17,6 +17,7 @@ module svo_cdc_config #(
   input  logic [3:0][15:0]                     min_step,
   input  logic [3:0][7:0]                      kp,
   input  logic [3:0][7:0]                      ki,
+  input  logic [3:0][15:0]                     bias,
   input  logic [3:0][31:0]                     lat_arm_sample,
   input  logic [3:0][CORRELATORS-1:0][30:0]    templates,
   input  logic [3:0][CORRELATORS-1:0]          az,
@@ -37,6 +38,7 @@ module svo_cdc_config #(
   output logic [3:0][15:0]                     cfg_min_step,
   output logic [3:0][7:0]                      cfg_kp,
   output logic [3:0][7:0]                      cfg_ki,
+  output logic [3:0][15:0]                     cfg_bias,
   output logic [3:0][CORRELATORS-1:0][30:0]    cfg_template,
   output logic [3:0][CORRELATORS-1:0]          cfg_az,
   output logic [3:0][CORRELATORS-1:0][1:0]     cfg_role,
@@ -44,21 +46,24 @@ module svo_cdc_config #(
   output logic [3:0][31:0]                     cfg_lat_arm_sample
 );
 
-  // one mark per register in address order: CTRL, then each channel's
-  // SETUP, THRESH, WINDOW, STEP, LOOP, LAT_ARM, TEMPLATE_k, ROLE_k
+  // one mark per register: each channel's SETUP, THRESH, WINDOW, STEP, LOOP,
+  // LAT_ARM, TEMPLATE_k, ROLE_k in address order, then CTRL
+  // CTRL is sent last, so that after a reset a channel is enabled only once
+  // the rest of its configuration has arrived.
   localparam int REGISTERS = 6 + 2 * CORRELATORS;
-  localparam int MARKS = 1 + 4 * REGISTERS;
+  localparam int MARKS = 4 * REGISTERS + 1;
+  localparam int CTRL = MARKS - 1;
   localparam int LAT_ARM = 5;
 
   function automatic logic [11:2] mark_address(int index);
     int channel_index;
     int slot;
     logic [5:0] word;
-    if (index == 0) begin
+    if (index == CTRL) begin
       return 10'h001;
     end
-    channel_index = (index - 1) / REGISTERS;
-    slot = (index - 1) % REGISTERS;
+    channel_index = index / REGISTERS;
+    slot = index % REGISTERS;
     if (slot < 6) begin
       word = 6'(slot);
     end else if (slot < 6 + CORRELATORS) begin
@@ -73,7 +78,7 @@ module svo_cdc_config #(
     logic [MARKS-1:0] marks;
     marks = '1;
     for (int c = 0; c < 4; c++) begin
-      marks[1 + c * REGISTERS + LAT_ARM] = 1'b0;
+      marks[c * REGISTERS + LAT_ARM] = 1'b0;
     end
     return marks;
   endfunction
@@ -84,19 +89,19 @@ module svo_cdc_config #(
   logic [MARKS-1:0][31:0] value;
 
   always_comb begin
-    value[0] = {28'h0, enable};
     for (int c = 0; c < 4; c++) begin
-      value[1 + c * REGISTERS + 0] = {20'h0, dc_shift[c], 1'b0, leak[c], 1'b0, scale[c]};
-      value[1 + c * REGISTERS + 1] = {sync_thresh[c], peak_thresh[c]};
-      value[1 + c * REGISTERS + 2] = {22'h0, win_len[c]};
-      value[1 + c * REGISTERS + 3] = {min_step[c], nom_step[c]};
-      value[1 + c * REGISTERS + 4] = {16'h0, ki[c], kp[c]};
-      value[1 + c * REGISTERS + LAT_ARM] = lat_arm_sample[c];
+      value[c * REGISTERS + 0] = {20'h0, dc_shift[c], 1'b0, leak[c], 1'b0, scale[c]};
+      value[c * REGISTERS + 1] = {sync_thresh[c], peak_thresh[c]};
+      value[c * REGISTERS + 2] = {22'h0, win_len[c]};
+      value[c * REGISTERS + 3] = {min_step[c], nom_step[c]};
+      value[c * REGISTERS + 4] = {bias[c], ki[c], kp[c]};
+      value[c * REGISTERS + LAT_ARM] = lat_arm_sample[c];
       for (int k = 0; k < CORRELATORS; k++) begin
-        value[1 + c * REGISTERS + 6 + k] = {1'b0, templates[c][k]};
-        value[1 + c * REGISTERS + 6 + CORRELATORS + k] = {29'h0, role[c][k], az[c][k]};
+        value[c * REGISTERS + 6 + k] = {1'b0, templates[c][k]};
+        value[c * REGISTERS + 6 + CORRELATORS + k] = {29'h0, role[c][k], az[c][k]};
       end
     end
+    value[CTRL] = {28'h0, enable};
   end
 
   // fabric side
@@ -126,18 +131,20 @@ module svo_cdc_config #(
   assign idle = (send_toggle == acknowledge_sync);
   assign busy = (|marks) | ~idle;
 
-  // lowest marked register
+  // first marked register
+  // The lowest mark is isolated by a two's complement add rather than a
+  // chain through all marks, which would not fit the fabric clock.
+  logic        send;
   logic [11:2] next_address;
   logic [31:0] next_data;
 
+  assign send = idle & (|marks);
+  assign taken = send ? (marks & (~marks + MARKS'(1))) : '0;
+
   always_comb begin
-    logic earlier;
-    earlier = ~idle;
     next_address = '0;
     next_data = '0;
     for (int i = 0; i < MARKS; i++) begin
-      taken[i] = marks[i] & ~earlier;
-      earlier = earlier | marks[i];
       if (taken[i]) begin
         next_address = next_address | mark_address(i);
         next_data = next_data | value[i];
@@ -156,7 +163,7 @@ module svo_cdc_config #(
       send_toggle <= 1'b0;
     end else begin
       marks <= (marks & ~taken) | written;
-      if (|taken) begin
+      if (send) begin
         send_toggle <= ~send_toggle;
         message_address <= next_address;
         message_data <= next_data;
@@ -209,6 +216,7 @@ module svo_cdc_config #(
         cfg_min_step[c] <= 16'h8000;
         cfg_kp[c] <= 8'h20;
         cfg_ki[c] <= 8'h10;
+        cfg_bias[c] <= '0;
         cfg_template[c] <= '0;
         cfg_az[c] <= '0;
         cfg_role[c] <= '0;
@@ -216,6 +224,11 @@ module svo_cdc_config #(
       end
     end else begin
       cfg_lat_arm <= '0;
+      // A fabric reset turns the channels off at once, because the resend
+      // delivers CTRL last.
+      if (fabric_reset) begin
+        cfg_enable <= '0;
+      end
       if (arrived) begin
         if (message_address == 10'h001) begin
           cfg_enable <= message_data[3:0];
@@ -242,6 +255,7 @@ module svo_cdc_config #(
               6'h04: begin
                 cfg_kp[c] <= message_data[7:0];
                 cfg_ki[c] <= message_data[15:8];
+                cfg_bias[c] <= message_data[31:16];
               end
               6'h05: begin
                 cfg_lat_arm[c] <= 1'b1;

@@ -17,6 +17,7 @@ module svo_channel #(
   input  logic [15:0]                 cfg_min_step,
   input  logic [7:0]                  cfg_kp,
   input  logic [7:0]                  cfg_ki,
+  input  logic [15:0]                 cfg_bias,
   input  logic [CORRELATORS-1:0][30:0] cfg_template,
   input  logic [CORRELATORS-1:0]       cfg_az,
   input  logic [CORRELATORS-1:0][1:0]  cfg_role,
@@ -152,11 +153,11 @@ module svo_channel #(
         phase_pending <= 1'b1;
         stamp_capture <= sample_count;
       end
-      if (write_marker && acc_pending) begin
+      if (write_marker && acc_pending && !clear) begin
         acc_pending <= 1'b0;
         stamp_acc <= sample_count;
       end
-      if (upd_valid && upd_marker && phase_pending) begin
+      if (upd_valid && upd_marker && phase_pending && !clear) begin
         phase_pending <= 1'b0;
         stamp_phase <= sample_count;
       end
@@ -308,6 +309,7 @@ module svo_channel #(
   logic [63:0] stripe_a_entry;
   logic        stripe_b_valid;
   logic        stripe_b_sync;
+  logic        unused_b_marker;
   logic [31:0] stripe_b_time;
   logic [15:0] stripe_b_symbol;
   logic [63:0] stripe_b_entry;
@@ -317,7 +319,6 @@ module svo_channel #(
   logic [63:0] history_data;
 
   // Only a stripe of azimuth A can be a reference, so the B marker has no use.
-  /* verilator lint_off PINCONNECTEMPTY */
   svo_peak u_peak (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -340,12 +341,11 @@ module svo_channel #(
     .stripe_a_entry  (stripe_a_entry),
     .stripe_b_valid  (stripe_b_valid),
     .stripe_b_sync   (stripe_b_sync),
-    .stripe_b_marker (),
+    .stripe_b_marker (unused_b_marker),
     .stripe_b_time   (stripe_b_time),
     .stripe_b_symbol (stripe_b_symbol),
     .stripe_b_entry  (stripe_b_entry)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   svo_history u_history (
     .clk            (clk),
@@ -368,9 +368,9 @@ module svo_channel #(
   logic [7:0]  ref_count;
   logic        trellis_restart;
   logic        trellis_first_valid;
-  logic [15:0] trellis_first_metric;
+  logic [16:0] trellis_first_metric;
   logic        trellis_second_valid;
-  logic [15:0] trellis_second_metric;
+  logic [16:0] trellis_second_metric;
   logic [7:0]  trellis_bits;
   logic [3:0]  trellis_bit_count;
   logic        record_push;
@@ -398,6 +398,7 @@ module svo_channel #(
     .win_len               (cfg_win_len),
     .kp                    (cfg_kp),
     .ki                    (cfg_ki),
+    .bias                  (cfg_bias),
     .nom_step              (cfg_nom_step),
     .min_step              (cfg_min_step),
     .upd_valid             (upd_valid),
@@ -430,13 +431,14 @@ module svo_channel #(
     .bit_count     (trellis_bit_count)
   );
 
+  // records and losses that arrive after the channel turns off are ignored
   svo_record u_record (
     .clk            (clk),
     .rst_n          (rst_n),
     .clear_counters (clear_start),
-    .push           (record_push),
+    .push           (record_push && !clear),
     .push_data      (record_push_data),
-    .lost           (record_lost),
+    .lost           (record_lost && !clear),
     .pop            (record_pop),
     .not_empty      (record_valid),
     .head           (record_data),
@@ -451,7 +453,7 @@ module svo_channel #(
       sat_count <= '0;
     end else if (clear_start) begin
       sat_count <= '0;
-    end else if (saturate && sat_count != 8'hff) begin
+    end else if (saturate && !clear && sat_count != 8'hff) begin
       sat_count <= sat_count + 8'd1;
     end
   end

@@ -50,7 +50,7 @@ module svo_history (
       macro_write = 1'b1;
       macro_address = fill_address;
       macro_write_data = '0;
-    end else if (hold_valid) begin
+    end else if (hold_valid && !clear) begin
       macro_enable = 1'b1;
       macro_write = 1'b1;
       macro_address = hist_ptr;

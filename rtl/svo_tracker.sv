@@ -18,6 +18,7 @@ module svo_tracker #(
   input  logic [9:0]  win_len,
   input  logic [7:0]  kp,
   input  logic [7:0]  ki,
+  input  logic [15:0] bias,
   input  logic [15:0] nom_step,
   input  logic [15:0] min_step,
   output logic        upd_valid,
@@ -27,9 +28,9 @@ module svo_tracker #(
   output logic [7:0]  ref_count,
   output logic        trellis_restart,
   output logic        trellis_first_valid,
-  output logic [15:0] trellis_first_metric,
+  output logic [16:0] trellis_first_metric,
   output logic        trellis_second_valid,
-  output logic [15:0] trellis_second_metric,
+  output logic [16:0] trellis_second_metric,
   input  logic [7:0]  trellis_bits,
   input  logic [3:0]  trellis_bit_count,
   output logic        record_push,
@@ -196,11 +197,12 @@ module svo_tracker #(
         ending_saturated <= burst_saturated || saturate_delay[8];
       end
 
+      // trellis inputs, data stripe metrics less the bias
       trellis_restart <= is_reference;
       trellis_first_valid <= stripe_a_valid && !stripe_a_sync;
-      trellis_first_metric <= stripe_a_symbol;
+      trellis_first_metric <= {stripe_a_symbol[15], stripe_a_symbol} - {bias[15], bias};
       trellis_second_valid <= stripe_b_valid && !stripe_b_sync;
-      trellis_second_metric <= stripe_b_symbol;
+      trellis_second_metric <= {stripe_b_symbol[15], stripe_b_symbol} - {bias[15], bias};
     end
   end
 

@@ -4,9 +4,9 @@ module svo_trellis (
   input  logic        clear,
   input  logic        restart,
   input  logic        first_valid,
-  input  logic [15:0] first_metric,
+  input  logic [16:0] first_metric,
   input  logic        second_valid,
-  input  logic [15:0] second_metric,
+  input  logic [16:0] second_metric,
   output logic [7:0]  bits,
   output logic [3:0]  bit_count
 );
@@ -15,12 +15,12 @@ module svo_trellis (
 
   // pairing of the first 16 data stripes
   logic [4:0]  count;
-  logic [15:0] held;
+  logic [16:0] held;
   logic [4:0]  count_next;
-  logic [15:0] held_next;
+  logic [16:0] held_next;
   logic        pair_found;
-  logic [15:0] pair_first;
-  logic [15:0] pair_second;
+  logic [16:0] pair_first;
+  logic [16:0] pair_second;
   logic [2:0]  pair_index;
 
   always_comb begin
@@ -54,8 +54,8 @@ module svo_trellis (
   // branch metrics: plus and minus of the pair sum and difference
   logic               step_valid;
   logic [2:0]         step_index;
-  logic signed [16:0] sum;
-  logic signed [16:0] difference;
+  logic signed [17:0] sum;
+  logic signed [17:0] difference;
   logic               end_0;
   logic [3:0]         count_0;
 
@@ -84,8 +84,8 @@ module svo_trellis (
       step_valid <= pair_found;
       if (pair_found) begin
         step_index <= pair_index;
-        sum <= $signed({pair_first[15], pair_first}) + $signed({pair_second[15], pair_second});
-        difference <= $signed({pair_first[15], pair_first}) - $signed({pair_second[15], pair_second});
+        sum <= $signed({pair_first[16], pair_first}) + $signed({pair_second[16], pair_second});
+        difference <= $signed({pair_first[16], pair_first}) - $signed({pair_second[16], pair_second});
       end
       end_0 <= restart;
       if (restart) begin
