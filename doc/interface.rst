@@ -366,7 +366,11 @@ At each reference stripe at time ``tr`` that follows an earlier one at
    valid = cross stripe seen and same < 2^20
    position = valid ? floor(cross * 65536 / same) : 0      (16 bits)
 
-KI and KP are unsigned 8-bit gains. The first reference stripe after
+KI and KP are unsigned 8-bit gains. When ``same`` is ``96 * WIN_LEN``
+or more (a reference stripe was missed), S and C are left alone and no
+phase update is made. The record is still made, with e as computed.
+This keeps one missed stripe from throwing the step to a limit. The
+first reference stripe after
 the channel starts running updates nothing and makes no record. The
 step and phase correction are loaded into the interpolator at the
 reference stripe's phase update edge (see Interpolator).
@@ -539,7 +543,7 @@ Channel c (0 to 3) has its registers at ``0x0100 * (c + 1)``:
      - SETUP
      - RW
      - [2:0] SCALE, [6:4] LEAK, [11:8] DC_SHIFT
-     - 0x0000_0832
+     - 0x0000_0822
    * - 0x04
      - THRESH
      - RW
@@ -559,7 +563,7 @@ Channel c (0 to 3) has its registers at ``0x0100 * (c + 1)``:
      - LOOP
      - RW
      - [7:0] KP, [15:8] KI, [31:16] BIAS (signed)
-     - 0x0000_1020
+     - 0x0000_4020
    * - 0x14
      - LAT_ARM
      - RW
