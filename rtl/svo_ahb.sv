@@ -212,7 +212,7 @@ module svo_ahb #(
       enable <= '0;
       for (int c = 0; c < 4; c++) begin
         scale[c] <= 3'd2;
-        leak[c] <= 3'd3;
+        leak[c] <= 3'd2;
         dc_shift[c] <= 4'd8;
         peak_thresh[c] <= 16'h0400;
         sync_thresh[c] <= 16'h0200;
@@ -220,7 +220,7 @@ module svo_ahb #(
         nom_step[c] <= 16'hF0F1;
         min_step[c] <= 16'h8000;
         kp[c] <= 8'h20;
-        ki[c] <= 8'h10;
+        ki[c] <= 8'h40;
         bias[c] <= '0;
         lat_arm_sample[c] <= '0;
         templates[c] <= '0;

@@ -207,7 +207,7 @@ module svo_cdc_config #(
       cfg_lat_arm <= '0;
       for (int c = 0; c < 4; c++) begin
         cfg_scale[c] <= 3'd2;
-        cfg_leak[c] <= 3'd3;
+        cfg_leak[c] <= 3'd2;
         cfg_dc_shift[c] <= 4'd8;
         cfg_peak_thresh[c] <= 16'h0400;
         cfg_sync_thresh[c] <= 16'h0200;
@@ -215,7 +215,7 @@ module svo_cdc_config #(
         cfg_nom_step[c] <= 16'hF0F1;
         cfg_min_step[c] <= 16'h8000;
         cfg_kp[c] <= 8'h20;
-        cfg_ki[c] <= 8'h10;
+        cfg_ki[c] <= 8'h40;
         cfg_bias[c] <= '0;
         cfg_template[c] <= '0;
         cfg_az[c] <= '0;

@@ -121,6 +121,7 @@ module svo_tracker #(
   end
 
   logic        update;
+  logic        update_loop;
   logic        update_marker;
   logic [15:0] update_error;
   logic        ending_small;
@@ -137,6 +138,7 @@ module svo_tracker #(
       cross_time <= '0;
       burst_saturated <= 1'b0;
       update <= 1'b0;
+      update_loop <= 1'b0;
       update_marker <= 1'b0;
       update_error <= '0;
       ending_small <= 1'b0;
@@ -156,6 +158,7 @@ module svo_tracker #(
       cross_time <= '0;
       burst_saturated <= 1'b0;
       update <= 1'b0;
+      update_loop <= 1'b0;
       update_marker <= 1'b0;
       update_error <= '0;
       ending_small <= 1'b0;
@@ -187,6 +190,7 @@ module svo_tracker #(
       burst_saturated <= !is_reference && (burst_saturated || saturate_delay[8]);
 
       update <= is_reference && have_reference;
+      update_loop <= is_reference && have_reference && (same < {15'd0, {1'b0, full_window} + {2'b00, half_window}});
       if (stripe_a_valid) begin
         update_marker <= stripe_a_marker;
         update_error <= error;
@@ -258,9 +262,11 @@ module svo_tracker #(
       upd_step <= nom_step;
       upd_corr <= '0;
     end else begin
-      upd_valid <= update;
-      upd_marker <= update && update_marker;
-      if (update) begin
+      // a burst of more than one and a half windows means a missed reference,
+      // so the loop is left alone
+      upd_valid <= update_loop;
+      upd_marker <= update_loop && update_marker;
+      if (update_loop) begin
         upd_step <= step_next;
         upd_corr <= correction;
       end
