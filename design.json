@@ -25,24 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "smp_clk", "period_ns": 7.843, "target_ns": 7.843},
-    {"port": "fab_clk", "period_ns": 13.333, "target_ns": 13.333}
+    {
+      "port": "smp_clk",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
   ],
-  "reset": {"port": "smp_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "smp_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "chert_svo_tb",
-    "files": ["tb/chert_svo_tb.sv"],
+    "files": [
+      "tb/tb_ahb_master.sv",
+      "tb/tb_record_monitor.sv",
+      "tb/chert_svo_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=speeds",
+      "+test=fullscale",
+      "+test=window",
+      "+test=backpressure",
+      "+test=acquire",
+      "+test=gaps",
+      "+test=resets",
+      "+test=bus",
+      "+test=crossings +sweep=fabric",
+      "+test=crossings +sweep=sample"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/svo_model.py",
-  "macros": ["RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
