@@ -13,8 +13,10 @@ cases:
 
 # layout stages, each from the database of the one before
 PNR_SCRIPTS = flow/settings.tcl
+PNR_TIMING = flow/timing.tcl constraints/func.sdc constraints/shift.sdc
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) PNR_DIR=$(PNR_DIR) SDC_FILE=constraints/func.sdc \
-	MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)"
+	SHIFT_SDC_FILE=constraints/shift.sdc MACRO_LEFS="$(MACRO_LEFS)" MACRO_GDS="$(MACRO_GDS)" \
+	MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)"
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(PNR_SCRIPTS)
 	@mkdir -p $(@D)
@@ -35,12 +37,33 @@ $(PNR_DIR)/5_pdn.odb: $(PNR_DIR)/4_pins.odb flow/pdn.tcl $(PNR_SCRIPTS)
 $(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_pdn.odb flow/place.tcl constraints/func.sdc $(PNR_SCRIPTS)
 	$(PNR_ENV) $(PNR_RUN) flow/place.tcl > $(PNR_DIR)/6_place.log 2>&1 || { tail -n 20 $(PNR_DIR)/6_place.log; exit 1; }
 
+# scan chains are stitched on the legal placement and written out for the flush simulation
+$(PNR_DIR)/6_stitch.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/6_place.odb flow/scan_stitch.tcl constraints/func.sdc $(PNR_SCRIPTS)
+	$(PNR_ENV) $(PNR_RUN) flow/scan_stitch.tcl > $(PNR_DIR)/6_stitch.log 2>&1 || { tail -n 20 $(PNR_DIR)/6_stitch.log; exit 1; }
+
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_stitch.odb flow/cts.tcl $(PNR_TIMING) $(PNR_SCRIPTS)
+	$(PNR_ENV) $(PNR_RUN) flow/cts.tcl > $(PNR_DIR)/7_cts.log 2>&1 || { tail -n 20 $(PNR_DIR)/7_cts.log; exit 1; }
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_cts.odb flow/route.tcl $(PNR_TIMING) $(PNR_SCRIPTS)
+	$(PNR_ENV) $(PNR_RUN) flow/route.tcl > $(PNR_DIR)/8_route.log 2>&1 || { tail -n 20 $(PNR_DIR)/8_route.log; exit 1; }
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.odb $(PNR_DIR)/final.v &: $(PNR_DIR)/8_route.odb flow/finish.tcl $(PNR_SCRIPTS)
+	$(PNR_ENV) $(PNR_RUN) flow/finish.tcl > $(PNR_DIR)/final.log 2>&1 || { tail -n 20 $(PNR_DIR)/final.log; exit 1; }
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py $(PNR_SCRIPTS)
+	$(PNR_ENV) $${PYTHON_EXE:-python3} scripts/merge_gds.py --def $(PNR_DIR)/final.def --out $@ > $(PNR_DIR)/gds.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+
 $(PNR_DIR)/6_place.png: $(PNR_DIR)/6_place.odb flow/picture.tcl
 	PNR_DIR=$(PNR_DIR) PICTURE_STAGE=6_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
-.PHONY: floorplan place picture
+.PHONY: floorplan place stitch cts route final picture
 floorplan: $(PNR_DIR)/5_pdn.odb
 place: $(PNR_DIR)/6_place.odb
+stitch: $(PNR_DIR)/6_stitch.odb
+cts: $(PNR_DIR)/7_cts.odb
+route: $(PNR_DIR)/8_route.odb
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/6_place.png
 
 # own checks

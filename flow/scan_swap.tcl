@@ -44,6 +44,18 @@ foreach flop $flops {
   incr swapped
 }
 
+# clock gates open in shift
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set test_enable [$inst findITerm $clock_gate_test_pin]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+
 # check
 set scan_count 0
 foreach inst [$block getInsts] {
@@ -54,7 +66,7 @@ foreach inst [$block getInsts] {
     incr scan_count
   }
 }
-puts "scan swap: $swapped flops swapped, $scan_count scan flops in all"
+puts "scan swap: $swapped flops swapped, $scan_count scan flops in all, $gates clock gates on $scan_enable_port"
 
 write_db $results_dir/2_scan.odb
 write_def $results_dir/2_scan.def

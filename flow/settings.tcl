@@ -16,12 +16,15 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell_fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set site CoreSite
 
 set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set accumulator_master RM_IHPSG13_2P_512x16_c2_bm_bist
 set macro_lefs {}
+set macro_gds {}
 set macro_slow_libs {}
+set macro_fast_libs {}
 foreach master [list $history_master $accumulator_master] {
   set folder $platform_dir
   if {![file exists $platform_dir/lef/$master.lef]} {
@@ -29,14 +32,20 @@ foreach master [list $history_master $accumulator_master] {
   }
   lappend macro_lefs $folder/lef/$master.lef
   lappend macro_slow_libs $folder/lib/${master}_slow_1p08V_125C.lib
+  lappend macro_fast_libs $folder/lib/${master}_fast_1p32V_m55C.lib
+  lappend macro_gds $folder/gds/$master.gds
 }
 set macro_lefs [setting_from_env MACRO_LEFS $macro_lefs]
 set macro_slow_libs [setting_from_env MACRO_LIBS_SLOW $macro_slow_libs]
+set macro_fast_libs [setting_from_env MACRO_LIBS_FAST $macro_fast_libs]
+set macro_gds [setting_from_env MACRO_GDS $macro_gds]
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 
 # design inputs and results
 set design chert_svo
 set netlist [setting_from_env NETLIST $project_root/build/synth/chert_svo.v]
 set sdc_file [setting_from_env SDC_FILE $project_root/constraints/func.sdc]
+set shift_sdc_file [setting_from_env SHIFT_SDC_FILE $project_root/constraints/shift.sdc]
 set results_dir [setting_from_env PNR_DIR $project_root/build/pnr]
 
 # floorplan
@@ -89,7 +98,21 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 set scan_tie_cell {sg13g2_tielo L_LO}
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_test_pin SCE
+
+# scan chains, by clock port and count, numbered in this order
+set scan_chains {smp_clk 15 fab_clk 1}
+set scan_in_port scan_in
+set scan_out_port scan_out
+# cell, chain end pin, scan_mode pin and output
+set scan_out_gate {sg13g2_and2_1 A B X}
+set scan_band_width 40.0
+set port_buffer_cell sg13g2_buf_4
+# flops of svo_sync and svo_reset_sync, which no chain may end on
+set synchronizer_pattern {(^|\.)u_(reset_)?sync[a-z_]*\.stage\\?\[}
 
 # macros
 set macro_channel_height 150.0
@@ -126,7 +149,31 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* s
 set place_density_margin 0.10
 set ocv_derate 0.05
 
+# clock tree
+# Liberty limits every pin to a fanout of 8, the tree's leaves too. No
+# distance between buffers is given, because any such limit (at least 151 um
+# here) tripled the depth of the sample tree to 33 levels and its latency to
+# 2.6 ns. The skew bound keeps the port registers near the mean arrival.
+set cts_cluster_size 8
+set cts_max_skew 0.2
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 0.03
+# hold uncertainty at the SRAM clock pins, so that repair leaves 0.1 ns on
+# their inputs beyond the 0.05 ns of the constraints
+set macro_hold_uncertainty 0.15
+
 # routing
 # global route adjustments for the routing stage, kept off the placer, which
 # would swell cells against them
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_threads 8
+set antenna_diode sg13g2_antennanp
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# finish
+# plain fill cells only, because the kit's decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set gds_tech $platform_dir/sg13g2.lyt
+set gds_layer_map $platform_dir/sg13g2.map

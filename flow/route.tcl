@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+read_corner_libraries
+read_db $results_dir/7_cts.odb
+set ::clock_tree_built 1
+read_modes
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_thread_count $route_threads
+
+# global route
+# global_route stops with an error where demand exceeds the real tracks, so
+# detailed routing never starts on an overflow. Demand above the adjusted
+# capacity alone is only reported (GRT-9010).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $results_dir/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack_by_clock global_route
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack_by_clock repaired
+
+# antennas
+repair_antennas $antenna_diode
+check_placement
+
+# detailed route
+detailed_route -output_drc $results_dir/8_route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $results_dir/8_antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas $antenna_diode
+  check_placement
+  detailed_route -output_drc $results_dir/8_route_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $results_dir/8_antenna.rpt]
+}
+puts "route: $violations router violations, $antennas antenna violations"
+report_wire_length -summary -detailed_route
+
+write_db $results_dir/8_route.odb
+write_def $results_dir/8_route.def
+
+# timing on extracted wires
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing
+drop_macro_hold_margin
+report_slack_by_clock route
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner
+  report_clock_skew -scenes $corner
+}
+report_checks -path_delay max -scenes slow -group_path_count 1
+report_checks -path_delay min -scenes fast -group_path_count 1
