@@ -57,11 +57,11 @@ foreach {edge channels} {west {0 1} south {2 3}} {
       if {$edge eq "west"} {
         set y [on_grid $start $track_pitch_y]
         place_pin -pin_name $port -layer $pin_layer_vertical_edge \
-          -location [list [expr {$half - $pin_length / 2.0}] $y] -pin_size [list $pin_length 0.2]
+          -location [list [expr {$half - $notch_pin_inset - $pin_length / 2.0}] $y] -pin_size [list $pin_length 0.2]
       } else {
         set x [on_grid $start $track_pitch_x]
         place_pin -pin_name $port -layer $pin_layer_horizontal_edge \
-          -location [list $x [expr {$half - $pin_length / 2.0}]] -pin_size [list 0.2 $pin_length]
+          -location [list $x [expr {$half - $notch_pin_inset - $pin_length / 2.0}]] -pin_size [list 0.2 $pin_length]
       }
       set start [expr {$start + $pin_pitch}]
     }
@@ -71,7 +71,7 @@ foreach {edge channels} {west {0 1} south {2 3}} {
 # sample clock at the inner corner
 set clock_y [on_grid [expr {$half + $pin_corner_clearance}] $track_pitch_y]
 place_pin -pin_name $sample_clock_port -layer $pin_layer_vertical_edge \
-  -location [list [expr {$half - $pin_length / 2.0}] $clock_y] -pin_size [list $pin_length 0.2]
+  -location [list [expr {$half - $notch_pin_inset - $pin_length / 2.0}] $clock_y] -pin_size [list $pin_length 0.2]
 
 # west and south pins
 # scan pins stay west of the south-east macro groups and their channel mouths.

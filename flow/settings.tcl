@@ -69,6 +69,9 @@ set notch_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 # the notch obstruction stands this far off the notch edges, so pins on those
 # edges keep their spacing to it and no wire fits in between.
 set notch_clearance 0.3
+# The router counts the die's notch as an obstruction and calls a pin that
+# touches it a short, so notch pins end one track inside the edge.
+set notch_pin_inset 0.48
 
 proc die_side_for_area {cell_area macro_area} {
   global core_utilization core_margin_x core_margin_y die_grid

@@ -27,7 +27,8 @@ def read_settings(path):
              "utilization_ceiling", "notch_layers", "notch_clearance", "signal_layers",
              "clock_layers", "scan_twins", "macro_channel_height", "macro_pair_gap",
              "macro_stack_gap", "pins_west", "pins_south", "pins_notch_west",
-             "pins_notch_south", "sample_clock_port", "pin_corner_clearance"]
+             "pins_notch_south", "sample_clock_port", "pin_corner_clearance",
+             "notch_pin_inset"]
     script = f"source {{{path}}}\n" + "".join(
         f"puts \"{name}\\x1e[join ${name} \\x1f]\"\n" for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
@@ -312,6 +313,8 @@ def check(def_path, settings_path):
     ports = design["pins"]
     sides = {}
     bad_layers = []
+    # notch pins end one track inside the edge, where the router wants them
+    notch_reach = round(scalar(settings, "notch_pin_inset") * dbu)
     for name, pin in ports.items():
         if not pin["shapes"] or pin["place"] is None:
             sides[name] = "unplaced"
@@ -327,9 +330,9 @@ def check(def_path, settings_path):
             sides[name] = "west"
         elif y0 <= 0:
             sides[name] = "south"
-        elif x1 == half and y0 >= half:
+        elif half - notch_reach <= x1 <= half and y0 >= half:
             sides[name] = "notch west"
-        elif y1 == half and x0 >= half:
+        elif half - notch_reach <= y1 <= half and x0 >= half:
             sides[name] = "notch south"
         else:
             sides[name] = "inside"
