@@ -68,6 +68,7 @@
       "+test=backpressure",
       "+test=acquire",
       "+test=gaps",
+      "+test=missed",
       "+test=resets",
       "+test=bus",
       "+test=crossings +sweep=fabric",

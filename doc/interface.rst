@@ -403,8 +403,8 @@ u_(nb-1).
 BIAS lets a channel decide data with a single data correlator. With a
 one and a zero correlator on the data azimuth BIAS is 0. With only a one
 correlator (the usual roles at CORRELATORS = 3 are sync A, sync B and
-one A) a coded 0 is sent as an empty stripe slot, and BIAS is set near
-half the symbol metric of a sent 1.
+one A) a coded 0 is sent as an empty stripe slot, and BIAS is set
+between the symbol metrics of an empty slot and of a sent 1.
 
 Records
 ~~~~~~~

@@ -5,11 +5,12 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
+
 from model.svo_model import (
     AZ_A,
-    AZ_B,
-    ROLE_OFF,
-    ROLE_SYNC,
+    RECORD_BUILD,
+    TAPS,
     ChannelConfig,
     PeakSearch,
     convolve,
@@ -104,14 +105,10 @@ def fullscale_channel(correlators):
     Every correlator matches the reference or the cross stripe, and SCALE
     and LEAK take the accumulated peak to about twice full scale.
     """
+    gen_cases.configure(correlators)
     tape = gen_cases.Tape(amplitude=127.0, cross_chips=40.0, phase_chips=9.0, seed=900, data=False)
-    sync_a, sync_b = (AZ_A, ROLE_SYNC), (AZ_B, ROLE_SYNC)
-    a, b = gen_cases.TEMPLATES[0], gen_cases.TEMPLATES[3]
-    if correlators == 3:
-        roles, templates, scale, leak = [sync_a, sync_b, (AZ_A, ROLE_OFF)], [a, b, a], 0, 3
-    else:
-        half = correlators // 2
-        roles, templates, scale, leak = [sync_a] * half + [sync_b] * half, [a] * half + [b] * half, 1, 2
+    templates, roles = gen_cases.sync_set(correlators)
+    scale, leak = (0, 3) if correlators < 4 else (1, 2)
     config = gen_cases.servo_config(tape, commanded=1.0, scale=scale, leak=leak, roles=roles, templates=templates)
     spec = gen_cases.Channel(tape, config, marker="reference", marker_record=8, expect_saturation=True,
                              check_bits=False, error_tolerance=96, step_tolerance=80)
@@ -163,13 +160,96 @@ def scaled(config):
     return quiet
 
 
+def check_servo(correlators):
+    """Servo traffic with data at a correlator count, through the generator's own checks."""
+    gen_cases.configure(correlators)
+    tape = gen_cases.Tape(speed=1.0002, wobble=0.0002, cross_chips=gen_cases.LAYOUT.crosses[0], phase_chips=37.5,
+                          seed=100)
+    config = gen_cases.servo_config(tape, commanded=1.0)
+    run = gen_cases.Run(f"servo at {correlators} correlators", gen_cases.frames_to_lines(20.4),
+                        {0: gen_cases.Channel(tape, config, marker="reference", marker_record=6)})
+    try:
+        outcome = gen_cases.run_channel(run, 0, run.channels[0])
+        gen_cases.check_channel(run, outcome)
+        gen_cases.check_latency(run, outcome)
+    except gen_cases.CheckFailed as failure:
+        expect(False, str(failure))
+        return
+    summary = outcome.summary
+    expect(len(config.templates) == correlators, f"{run.name}: {len(config.templates)} correlators programmed")
+    expect(outcome.result.build_drops == 0 and outcome.result.loop_skips == 0, f"{run.name}: records lost")
+    print(
+        f"{run.name}: {gen_cases.LAYOUT.data_bits} bits per burst, {summary['decoded']} of "
+        f"{summary['settled_records']} bursts decoded, BIAS {config.bias}, margins {summary['margins']}, "
+        f"position error {summary['position_error']}, latencies {summary['latency']}"
+    )
+
+
+def sync_traffic(correlators, blank_frame=None, frames=12):
+    """Sync stripes only, with the reference of one frame left out."""
+    gen_cases.configure(correlators)
+    tape = gen_cases.Tape(cross_chips=60.0, seed=970, data=False)
+    lines = gen_cases.frames_to_lines(frames)
+    samples, position, _ = gen_cases.synthesize(tape, lines)
+    if blank_frame is not None:
+        start = blank_frame * gen_cases.FRAME_CHIPS + gen_cases.REFERENCE_END - TAPS
+        low, high = np.searchsorted(position, (start - 1.0, start + TAPS + 1.0))
+        samples[low:high] = [round(tape.dc)] * (high - low)
+    templates, roles = gen_cases.sync_set(correlators)
+    config = gen_cases.servo_config(tape, commanded=1.0, leak=0, templates=templates, roles=roles,
+                                    peak_thresh=0xFFFF, sync_thresh=0xFFFF)
+    trace = {}
+    simulate_channel(config, samples, [1] * lines, trace=trace)
+    strongest = max(value for value, _ in trace["u"])
+    config.peak_thresh = config.sync_thresh = strongest * 6 // 10
+    return config, samples
+
+
+def check_missed_reference(correlators):
+    """A burst of two frames leaves the step and phase alone but still gives a record."""
+    config, samples = sync_traffic(correlators, blank_frame=6)
+    result = simulate_channel(config, samples, [1] * len(samples))
+    name = f"missed reference at {correlators} correlators"
+    long = [index for index, record in enumerate(result.records) if record.same >= 96 * config.window]
+    expect(len(long) == 1 and result.loop_skips == 1, f"{name}: {len(long)} long bursts, {result.loop_skips} skips")
+    if len(long) != 1 or long[0] == 0:
+        return
+    record, before = result.records[long[0]], result.records[long[0] - 1]
+    expect(record.step == before.step, f"{name}: step moved from {before.step} to {record.step}")
+    expect(record.error == 32767, f"{name}: period error {record.error}")
+    expect(record.decided not in result.update_edges, f"{name}: phase update after the long burst")
+    expect(all(r.decided in result.update_edges for r in result.records if r is not record),
+           f"{name}: other references without a phase update")
+    print(f"{name}: {len(result.records)} records, burst {long[0]} of {record.same / 64 / config.window:.2f} "
+          f"windows keeps step {record.step}")
+
+
+def check_record_build():
+    """References closer than the record build time make no record and count in REC_DROPS."""
+    config, samples = sync_traffic(3)
+    config.win_len = 16
+    config.peak_thresh = config.sync_thresh = config.peak_thresh // 3
+    result = simulate_channel(config, samples, [1] * len(samples))
+    references = [stripe for stripe in result.stripes if stripe.kind == "reference"]
+    cycles = [record.cycle for record in result.records]
+    expect(result.build_drops > 0, "dense references: none dropped")
+    expect(len(result.records) + result.build_drops == len(references) - 1, "dense references: records and drops")
+    expect(all(b - a >= RECORD_BUILD for a, b in zip(cycles, cycles[1:])), "dense references: records too close")
+    expect(result.counts() & 0xFF == min(result.build_drops, 255), "dense references: REC_DROPS")
+    print(f"dense references: {len(references)} references, {len(result.records)} records, "
+          f"{result.build_drops} dropped while a record was built")
+
+
 def main():
     check_peak_search()
     check_trellis()
     check_registers()
     check_input_stage()
+    check_record_build()
     for correlators in (3, 6, 8):
         check_fullscale(correlators)
+        check_servo(correlators)
+        check_missed_reference(correlators)
     if failures:
         print(f"model self-check: {len(failures)} failure(s)")
         return 1

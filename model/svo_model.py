@@ -26,6 +26,7 @@ ACC_WORDS = 512
 FIFO_DEPTH = 4
 ACC_LATENCY = 10
 PHASE_LATENCY = 22
+RECORD_BUILD = 60
 NO_STAMP = 0xFFFFFFFF
 
 AZ_A, AZ_B = 0, 1
@@ -72,7 +73,7 @@ def template_from_chips(chips):
 @dataclass
 class ChannelConfig:
     scale: int = 2
-    leak: int = 3
+    leak: int = 2
     dc_shift: int = 8
     peak_thresh: int = 0x0400
     sync_thresh: int = 0x0200
@@ -80,7 +81,7 @@ class ChannelConfig:
     nom_step: int = 0xF0F1
     min_step: int = 0x8000
     kp: int = 0x20
-    ki: int = 0x10
+    ki: int = 0x40
     bias: int = 0
     templates: list = field(default_factory=list)
     roles: list = field(default_factory=list)
@@ -212,6 +213,9 @@ class ChannelResult:
     reference_decisions: dict
     update_edges: dict
     ambiguous_phase_loads: int
+    loop_skips: int
+    build_drops: int
+    close_references: int
 
     def stamps(self, lat_arm):
         """STAMP_CAPTURE, STAMP_ACC and STAMP_PHASE after a marker armed at sample lat_arm."""
@@ -227,7 +231,8 @@ class ChannelResult:
             stamp_phase = sample_count_at(self.accepted_before, self.update_edges[interpolated])
         return lat_arm, stamp_acc, stamp_phase
 
-    def counts(self, rec_drops=0):
+    def counts(self, fifo_drops=0):
+        rec_drops = min(fifo_drops + self.build_drops, 255)
         return (
             (rec_drops & 0xFF)
             | (self.sat_count & 0xFF) << 8
@@ -389,6 +394,10 @@ def simulate_channel(config, data, valid, channel=0, trace=None):
     reference_decisions = {}
     update_edges = {}
     ambiguous = 0
+    loop_skips = 0
+    last_record = None
+    build_drops = 0
+    close_references = 0
 
     accepted_before = []
     sample_cycle = []
@@ -526,8 +535,14 @@ def simulate_channel(config, data, valid, channel=0, trace=None):
                 reference_decisions[n] = stripe
                 if reference_time is not None:
                     error = sat16s(same - nominal_period)
-                    tracker_step = clamp(tracker_step - ((error * config.ki) >> 6), config.min_step, 65535)
-                    correction = sat16s((error * config.kp) << 4)
+                    # a missed reference leaves step and phase alone, and the record is still made
+                    if same < 96 * window:
+                        tracker_step = clamp(tracker_step - ((error * config.ki) >> 6), config.min_step, 65535)
+                        correction = sat16s((error * config.kp) << 4)
+                        pending.append((cycle + PHASE_LATENCY, tracker_step, correction, n))
+                        update_edges[n] = cycle + PHASE_LATENCY
+                    else:
+                        loop_skips += 1
                     if cross_time is not None:
                         cross = (cross_time - reference_time) & 0xFFFFFFFF
                     else:
@@ -535,25 +550,33 @@ def simulate_channel(config, data, valid, channel=0, trace=None):
                     position_valid = cross_time is not None and same < (1 << 20)
                     position_value = (cross * 65536 // same) & 0xFFFF if position_valid else 0
                     bits, bit_count = trellis(data_metrics, config.bias)
-                    records.append(
-                        Record(
-                            position=position_value,
-                            error=error,
-                            step=tracker_step,
-                            bits=bits,
-                            bit_count=bit_count,
-                            channel=channel,
-                            position_valid=position_valid,
-                            saturated=burst_saturated,
-                            decided=n,
-                            cycle=cycle,
-                            time=stripe.time,
-                            cross=cross,
-                            same=same,
+
+                    # The build time is only given as about RECORD_BUILD cycles, so a
+                    # reference within twice that of the last record is counted apart.
+                    since = None if last_record is None else cycle - last_record
+                    if since is not None and since < 2 * RECORD_BUILD:
+                        close_references += 1
+                    if since is not None and since < RECORD_BUILD:
+                        build_drops += 1
+                    else:
+                        last_record = cycle
+                        records.append(
+                            Record(
+                                position=position_value,
+                                error=error,
+                                step=tracker_step,
+                                bits=bits,
+                                bit_count=bit_count,
+                                channel=channel,
+                                position_valid=position_valid,
+                                saturated=burst_saturated,
+                                decided=n,
+                                cycle=cycle,
+                                time=stripe.time,
+                                cross=cross,
+                                same=same,
+                            )
                         )
-                    )
-                    pending.append((cycle + PHASE_LATENCY, tracker_step, correction, n))
-                    update_edges[n] = cycle + PHASE_LATENCY
                 reference_time = stripe.time
                 cross_time = None
                 data_metrics = []
@@ -599,6 +622,9 @@ def simulate_channel(config, data, valid, channel=0, trace=None):
         reference_decisions=reference_decisions,
         update_edges=update_edges,
         ambiguous_phase_loads=ambiguous,
+        loop_skips=loop_skips,
+        build_drops=build_drops,
+        close_references=close_references,
     )
 
 

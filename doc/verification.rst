@@ -1,0 +1,510 @@
+Chert-SVO verification
+======================
+
+The design is checked against a reference model of the behaviour that
+:doc:`interface` specifies. The model computes every channel bit for bit
+and, where the specification gives the timing, cycle for cycle. A
+generator builds servo traffic for the correlator count of the build,
+runs the model over it and writes one folder of case files for each
+testbench run. The testbench drives the traffic into ``chert_svo`` and
+compares records, stamps, counters and history contents with these
+files.
+
+Reference model
+---------------
+
+``model/svo_model.py`` holds one channel and the record port.
+``simulate_channel`` takes the configuration of a channel and its sample
+data and valid flag for every cycle, counted from the first cycle in
+which the channel runs. It returns the stripes, the 256 history entries,
+HIST_PTR, SAT_COUNT, the reference count, the records with the cycle of
+the sample that decided each reference stripe, and the map from every
+accepted sample to the interpolated sample that it first contributes
+to. The stamps of a latency marker follow from that map and from the
+phase update edges. ``record_port`` runs the four channel FIFOs, the
+round robin and the output register for a given ``rec_ready`` pattern.
+
+The tracker follows the specification after a missed reference stripe.
+When a burst spans ``96 * WIN_LEN`` or more, the step and the phase
+correction are left alone and no phase update edge is made, but the
+record is still made with its period error. The model does not cover
+resets, the crossings or the channel states. The testbench checks
+those against the specification itself, and its reset runs compare a
+replay with a first pass of their own.
+
+The specification leaves four things open, and the model settles them
+as follows.
+
+- A phase update that falls in a cycle without a sample can take T to
+  65536 or more (a negative C). The model keeps the low 16 bits and
+  makes no strobe. The generator places such updates only where T stays
+  under 65536, so no run depends on the choice.
+- A position that comes to 65536 or more is cut to its low 16 bits. No
+  run reaches it.
+- The cycle in which a channel completes a record is not specified. The
+  model takes 60 cycles after the deciding sample. Records per channel,
+  their order and REC_DROPS depend on it only when references come
+  closer than the build time or when records meet in the FIFOs of a
+  controller that is not ready, and the runs are built so that neither
+  changes the result.
+- The record build time is given as about 60 cycles. The model drops
+  the record of a reference that comes within 60 cycles of the last
+  record and counts it in REC_DROPS. The generator refuses a run in
+  which a reference comes within 120 cycles of the last record, so no
+  case depends on the exact figure.
+
+``python3 -m model.selfcheck`` checks the peak search (run rule,
+plateau centre, threshold), the parabolic offset, the trellis with and
+without BIAS, the register packing, the DC removal and the strobe
+count. It then runs the following at 3, 6 and 8 correlators:
+
+- full-scale sync traffic, in which the accumulators must saturate,
+  every plateau must take its centre without a division, no single peak
+  may have a zero denominator, the references must be saturated and
+  found in every burst, and the positions must hold;
+- servo traffic with data in the layout of that size, through every
+  check that the generator makes on a run;
+- sync traffic with one reference stripe left out and LEAK 0, in which
+  exactly one record spans two windows, keeps the step of the record
+  before it and makes no phase update.
+
+A last check feeds references closer than the record build time
+(WIN_LEN 16) and requires every reference to give either a record or a
+count in REC_DROPS.
+
+Servo traffic
+-------------
+
+A frame is 128 chips long, 544 input samples at nominal tape speed (a
+chip is 4.25 input samples and 4 interpolated samples). A stripe is 31
+chips of one sequence, and its correlation peak comes at the stripe
+end. Every frame starts with a reference stripe (sync A, ending at chip
+31) and carries a cross stripe (sync B) that ends D chips later. The
+lateral position expected in a record is D / 128 * 65536. Data stripes
+are on azimuth A and carry the bits of the rate-1/2 (7,5) code from
+state 0, two slots per bit.
+
+The generator picks the layout from the correlator count
+(``--correlators``, 3 by default, as built). Counts of 6 to 8 use the
+six-correlator layout and 3 to 5 the three-correlator layout, with every
+correlator past the layout turned off.
+
+Six correlators
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - correlator
+     - role
+     - TEMPLATE
+   * - 0
+     - sync A
+     - 0x54B6764C
+   * - 1
+     - one A
+     - 0x741617DA
+   * - 2
+     - zero A
+     - 0x65349FBF
+   * - 3
+     - sync B
+     - 0x63D23EF4
+   * - 4
+     - one B
+     - 0x4C7ED94A
+   * - 5
+     - zero B
+     - 0x73C2A3C7
+
+.. list-table::
+   :header-rows: 1
+
+   * - stripe
+     - sequence
+     - end in the frame (chips)
+   * - reference
+     - sync A
+     - 31
+   * - cross
+     - sync B
+     - 31 + D, with D of 16, 21, 26 or 31
+   * - data 0 to 3
+     - one A for a coded 1, zero A for a coded 0
+     - 94, 103, 132.25, 152.75
+
+Each frame carries two data bits, so each record holds nb = 2. The six
+sequences and the stripe ends were chosen together for a low sum of
+aperiodic cross-correlation magnitudes, since the azimuth metric adds
+the magnitudes of all correlators of an azimuth. Correlators 4 and 5
+carry no stripe of their own and add only to the azimuth B profile.
+
+Three correlators
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - correlator
+     - role
+     - TEMPLATE
+   * - 0
+     - sync A
+     - 0x61191036
+   * - 1
+     - sync B
+     - 0x30D9F3CF
+   * - 2
+     - one A
+     - 0x40DAF846
+
+.. list-table::
+   :header-rows: 1
+
+   * - stripe
+     - sequence
+     - end in the frame (chips)
+   * - reference
+     - sync A
+     - 31
+   * - cross
+     - sync B
+     - 31 + D, with D of 50, 58, 66 or 74
+   * - data 0 and 1
+     - one A for a coded 1, nothing for a coded 0
+     - 49, 141
+
+Each frame carries one data bit, sent in both slots (c1 = c2 = u_0 from
+state 0), so each record holds nb = 1. A coded 0 leaves its slot empty.
+
+With on-off keying an empty slot has no energy of its own, and a slot
+that stays empty for a few frames fades out of the accumulated profile
+(to 0.75^k of its value after k empty frames with LEAK 2). The slot is
+then no longer found, every later data metric of the burst moves up one
+place and the burst decodes wrong. Raising LEAK only slows the fade, and
+the period error and acquisition get slower with it. The layout
+therefore gives every slot a fixed share of the reference. The one
+sequence begins with the last 13 chips of sync A and ends with its first
+13, with 5 chips of its own between them. Slot 0 ends 18 chips after the
+reference, where the one correlator sees the reference tail on its
+first 13 taps, and slot 1 ends 18 chips before the next reference, where
+it sees the head of that reference on its last 13 taps. An empty slot
+thus still gives 13/31 of a matched correlation in every frame, and it
+stays a local maximum of the profile at a steady height. A sent 1 adds
+a full correlation on top. Where a data stripe overlaps a reference its
+chips equal the reference chips, so the overlap adds to the reference
+peak without moving it.
+
+The cross stripe is placed between the slots. With D from 47 to 82 it
+overlaps no azimuth A stripe, and no azimuth A peak sees it within its
+31 chips of taps. The four values used lie inside that range. The
+remaining free chips, sync A and sync B were chosen for the lowest
+sidelobes of both azimuth profiles over that range of D.
+
+Signal
+~~~~~~
+
+Chips have raised-cosine edges half a chip wide. The tape position
+advances by speed / 4.25 chips per valid sample, with a sinusoidal speed
+change (wobble) over 9 to 12 frames. Gaussian noise of 3 LSB and an
+offset of 5 LSB are added, and samples are rounded and limited to
+-128..127. Stripes have a chip amplitude of 20 LSB. A cycle with
+``smp_valid`` low delays the sample stream, so the tape is never lost
+between samples. Every run ends with 256 idle lines, so that records,
+history writes and stamps of the last samples are complete when the
+testbench reads them.
+
+Configuration
+-------------
+
+NOM_STEP is 4 * 65536 * v / 4.25 rounded, where v is the commanded tape
+speed, and the tape runs up to 0.1% away from it. WIN_LEN is 512,
+MIN_STEP 0x8000 and DC_SHIFT 8. Unless a run says otherwise, SCALE is 1,
+LEAK 2, KP 0x20 and KI 0x40, which are the reset values of LEAK and the
+loop gains.
+
+PEAK_THRESH and SYNC_THRESH are set for each channel from the model,
+much as software would calibrate them on the drive. A first pass with
+detection off and a second pass with those thresholds each give the
+lowest stripe peak of the settled profile and the highest other local
+maximum, and the lowest sync metric of reference and cross stripes and
+the highest one of a data stripe. Each threshold is the geometric mean
+of the two values, and the threshold written is the geometric mean of
+both passes. The margin is the ratio of the two values in a pass with
+the final thresholds, and it must be at least 1.05. Azimuth A sums two
+correlators and azimuth B one in the three-correlator layout, and the
+single PEAK_THRESH has to clear the sidelobes of both. The margin
+covers both, since the wanted and unwanted values of both azimuths
+enter it.
+
+In the three-correlator layout BIAS is calibrated in the same pass. It
+is put halfway between the lowest data metric of a sent 1 and the
+highest one of a sent 0, and the ratio of these two must also be at
+least 1.05. Because an empty slot keeps 13/31 of a matched correlation,
+BIAS comes to about 0.7 of the metric of a sent 1 rather than half of
+it (0x332 to 0x4D0 at SCALE 1, 0x7C0 and 0x800 at SCALE 0). The six-correlator layout uses
+BIAS 0 apart from the offsets of the gaps run.
+
+Runs
+----
+
+Every run has its own folder in ``tests/cases``. The reset, crossing and
+bus runs of the testbench use the workload files. D below is the cross
+offset of the layout, listed as D0 to D3 in the order of the layout
+tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - what it covers
+   * - workload
+     - four channels at nominal speed, tapes 0.01% to 0.03% off, D0 to
+       D3, 24 frames
+     - sustained traffic, records per burst, both latencies on a marker
+       at the sample that decides a reference stripe (own strobe)
+   * - speeds
+     - commanded speeds 1.06, 0.90, 1.03 and 0.95 with the tape 0.1% off
+       each, SCALE 0 on channels 0 and 2
+     - the fastest and a slow tape, loop pull-in, markers on a sample
+       without a strobe on channels 1 and 3 (latencies 11 and 23)
+   * - fullscale
+     - full-scale chips (127) of the sync stripes only, every correlator
+       on a sync template, SCALE and LEAK set for an accumulated peak of
+       one to two times full scale (LEAK = SCALE + 1 with six
+       correlators, SCALE + 3 with three)
+     - saturated sums and plateau peaks, SAT_COUNT, the saturated record
+       bit, zero denominators skipped
+   * - window
+     - servo traffic with WIN_LEN 2, 3, 4 and 5, SYNC_THRESH 0xFFFF,
+       channel 3 saturating (LEAK 7)
+     - updates of an offset still in the pipeline, through the history
+       contents, HIST_PTR and SAT_COUNT, and the accumulator stamp
+   * - backpressure
+     - channel 2 alone, 16 frames, ``rec_ready`` low during traffic
+     - the output register keeps the first record, the FIFO the newest
+       four, REC_DROPS is the rest
+   * - acquire
+     - channels enabled at the lines of ``enable.hex`` and fed from 1024
+       lines later, at a random phase of the frame
+     - start in mid-burst, clear and acquisition of each channel alone
+   * - gaps
+     - servo traffic with 2% of cycles invalid, two phase updates per
+       channel in a cycle without a sample, BIAS moved by +200 and -200
+     - SAMPLE_COUNT and stamps across gaps, the phase update without a
+       sample, BIAS in the trellis
+   * - missed
+     - sync stripes only, LEAK 0, the reference stripes of two frames
+       left out in each channel
+     - bursts of two windows, in which step and phase are left alone and
+       the record is still made
+
+The references of a burst and its data bits are not checked in the
+first frames, while the accumulated profile rises through PEAK_THRESH.
+The generator fails unless the model, in every channel:
+
+- finds a reference stripe in every frame from the first found one to
+  the last one in the traffic, within 10 frames of the first whole
+  frame, except in the frames that the run leaves out;
+- decodes the sent bits of every burst from the eighth frame after the
+  first reference on (the fourth in backpressure), in runs that carry
+  data, and reports the number decoded for each run;
+- gives a valid position within 128 of the expected one, a period error
+  within 48 (96 in fullscale, where plateau centres come in half
+  samples) and a step within 40 of the tape speed (80 in fullscale);
+- skips the loop update on exactly the bursts over a left-out
+  reference, with the step of the record before;
+- gives latencies of 10 and 22 cycles on an own-strobe marker and 11
+  and 23 on a marker without a strobe, where no gap falls in between;
+- drops no record with a ready controller, and has no reference within
+  120 cycles of the last record.
+
+The bar for decoding is every settled burst, for both layouts. The
+three-correlator layout meets it with one bit per burst, which is the
+price of the single data correlator (see Limits).
+
+Case files
+----------
+
+All files are hexadecimal and are read with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``writes.hex``
+     - 48-bit words {addr[15:0], data[31:0]}, the register writes before
+       traffic in order, ending with ``ffffffffffff``. The last write is
+       CTRL with the channels of the run, except in acquire.
+   * - ``samples.hex``
+     - 36-bit words {valid[3:0], data[31:0]}, one for each ``smp_clk``
+       cycle of traffic. Line 0 is driven in the first cycle after every
+       enabled channel reads RUNNING, and invalid lines carry data 0.
+   * - ``records0.hex`` to ``records3.hex``
+     - the records that each channel delivers, in order, as 64-bit words.
+       An empty channel has the single word 0.
+   * - ``history0.hex`` to ``history3.hex``
+     - the 256 history entries of each channel after the traffic, zero
+       for a channel that is not enabled
+   * - ``meta.hex``
+     - 32-bit words, listed below
+   * - ``enable.hex``
+     - acquire only: for each channel the traffic line at which its
+       ENABLE bit is set, or ``ffffffff``
+
+.. list-table:: meta.hex
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - traffic lines
+   * - 1 to 4
+     - records expected from channels 0 to 3
+   * - 5 to 8
+     - LAT_ARM sample number for channels 0 to 3, ``ffffffff`` for none
+   * - 9 to 12
+     - STAMP_ACC - STAMP_CAPTURE, ``ffffffff`` for no stamp
+   * - 13 to 16
+     - STAMP_PHASE - STAMP_CAPTURE, ``ffffffff`` for no stamp
+   * - 17 to 20
+     - COUNTS of channels 0 to 3 after traffic
+   * - 21
+     - bursts per channel: the lowest number of bursts between the first
+       and the last reference stripe of a channel that sends records
+   * - 26
+     - run flags: bit 0 holds ``rec_ready`` low during traffic, bit 1
+       enables the channels at the lines of ``enable.hex``
+   * - 22 to 25, 27 to 31
+     - 0
+
+The testbench writes LAT_ARM after the list and before traffic. Note
+that the crossing sends CTRL after every other register, so a channel
+enabled by the last write starts clearing only when its whole
+configuration has arrived. In acquire the channels are fed only from
+1024 lines after their enable, which leaves room for the configuration
+crossing and the clear, so the first sample of each channel is known.
+With flag bit 0 the testbench releases ``rec_ready`` after the traffic.
+The records expected are then the first record and the newest four, and
+REC_DROPS is the number of records less five.
+
+Model results
+-------------
+
+Results of the model on the committed runs at 3 correlators, worst
+channel of each run. The margins are those of the peak threshold, the
+sync threshold and BIAS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - records per channel
+     - acquisition (frames)
+     - bursts decoded
+     - position error
+     - step error
+     - latencies (cycles)
+     - margins
+   * - workload
+     - 21 to 23
+     - 0 to 2
+     - 56 of 56
+     - 12
+     - 18
+     - 10, 22
+     - 1.34, 2.37, 2.87
+   * - speeds
+     - 22 to 26
+     - 1 to 2
+     - 65 of 65
+     - 18
+     - 26
+     - 10, 22 and 11, 23
+     - 1.12, 2.44, 2.96
+   * - fullscale
+     - 14 to 17
+     - 4 to 7
+     - no data
+     - 64
+     - 36
+     - 10, 22
+     - 1.16
+   * - backpressure
+     - 14, 5 delivered
+     - 1
+     - 10 of 10
+     - 9
+     - 15
+     - none armed
+     - 1.30, 2.57, 3.00
+   * - acquire
+     - 17 to 22
+     - 0 to 1
+     - 46 of 46
+     - 7
+     - 18
+     - none armed
+     - 1.25, 2.53, 2.93
+   * - gaps
+     - 22
+     - 0 to 1
+     - 56 of 56
+     - 12
+     - 19
+     - 10, 22 and 11, 23 and 10, 21
+     - 1.17, 2.51, 2.89
+   * - missed
+     - 19 to 20
+     - -1 to 0
+     - no data
+     - 18
+     - 18
+     - 10, 22
+     - 1.97
+
+Position errors are in units of 1/65536 of a frame (128 is one
+interpolated sample), and step errors are in step units (61 is 0.1%).
+An acquisition of 0 frames means that the first reference came in the
+first whole frame, and -1 that it came in the part frame at the start of
+the traffic (LEAK 0 in missed). In the window run the channels log 127 to 599
+stripes, make no record, and channel 3 counts SAT_COUNT to 255 with 72
+plateau peaks. In fullscale SAT_COUNT reaches 40 to 117. In missed every
+channel has two bursts of two windows.
+
+All runs also pass the generator at 4, 6 and 8 correlators. At 6 they
+decode 39, 52, 8, 31 and 40 bursts in workload, speeds, backpressure,
+acquire and gaps, with peak margins from 1.08 to 1.37.
+
+Limits
+------
+
+At 3 correlators each burst carries one data bit. Four on-off slots
+would carry two, but they can have no share of the reference, and empty
+slots then fade below PEAK_THRESH after a few zeros in a row, which
+loses the slot and the burst's bits. The share of the reference takes
+13 chips from each end of the one sequence, so it serves exactly two
+slots.
+
+The peak margin stays between 1.1 and 1.4 at 3 correlators, and between
+1.08 and 1.4 at 6, because the azimuth metric adds the magnitudes of
+every correlator of an azimuth. At 3 the lowest margins come with
+SCALE 0 (speeds, 1.12), full-scale chips (1.16) and gaps in the sample
+stream (1.17). The cross offsets D are limited to the range in which
+the cross stripe overlaps no azimuth A stripe. With D under 47 the
+cross stripe lies across the reference or slot 0, and in the model the
+margin falls to about 1.1 at D of 21 and 40 and below 1 at D of 31.
+
+The model and the generator check only what the specification fixes.
+Reset, crossing and channel-state behaviour is left to the testbench
+runs resets, crossings and bus.
+
+Regenerating
+------------
+
+``python3 tests/gen_cases.py`` rewrites every run folder from fixed
+seeds in about 15 seconds for 3 correlators and exits with status 1 if
+a run fails its checks. ``--correlators N`` (3 to 8) writes the runs for
+another build and ``--out`` writes the folders elsewhere.
