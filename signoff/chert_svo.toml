@@ -21,6 +21,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave serves bursts beat by beat and ignores protection; htrans bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
+
 [[crossing]]
 scheme = "reset"
 from = ["smp_rst_n"]
