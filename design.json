@@ -45,7 +45,7 @@
     {
       "port": "fab_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
