@@ -67,3 +67,5 @@ tool-versions:
 	@$(EQUIV) --version
 
 tools-force:
+
+include tools/equiv.mk tools/xcheck.mk
