@@ -5,6 +5,7 @@ SIGNOFF_CONFIG = signoff/chert_svo.toml
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tools/sim.mk
 
 # test cases from the reference model
 .PHONY: cases
@@ -67,19 +68,67 @@ final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/6_place.png
 
 # own checks
-.PHONY: check-withdrawn check-floorplan
-check-withdrawn: $(SYNTH_NETLIST)
-	python3 scripts/check_withdrawn.py $(SYNTH_NETLIST) $(wildcard $(PNR_DIR)/*.def $(PNR_DIR)/*.gds)
+.PHONY: check-withdrawn check-floorplan equiv xcheck
+check-withdrawn: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	python3 scripts/check_withdrawn.py $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+
+# router markers and the flow's own slack after routing
+.PHONY: check-route
+check-route: $(PNR_DIR)/8_route.odb
+	python3 scripts/check_route.py $(PNR_DIR)/8_route.log signoff/pending
 
 check-floorplan: $(PNR_DIR)/6_place.odb
 	python3 scripts/check_floorplan.py $(PNR_DIR)/6_place.def
 
+# scan flush through every chain of the routed netlist
+SCAN_FLUSH_DIR ?= build/scan_flush
+SCAN_FLUSH_NETLIST ?= $(PNR_DIR)/final.v
+SCAN_CHAIN_COUNT = 16
+
+$(SCAN_FLUSH_DIR)/scan_chains.svh: $(PNR_DIR)/scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $(PNR_DIR)/scan_chains.txt --count $(SCAN_CHAIN_COUNT) --out $@
+
+.PHONY: scan-flush
+scan-flush: $(SCAN_FLUSH_DIR)/scan_chains.svh $(SCAN_FLUSH_NETLIST) tests/scan_flush_tb.sv
+	$(call gate_sim,scan_flush_tb,$(SCAN_FLUSH_NETLIST) tests/scan_flush_tb.sv,$(SCAN_FLUSH_DIR)) \
+		> $(SCAN_FLUSH_DIR)/scan_flush.log 2>&1; status=$$?; \
+		grep 'scan flush' $(SCAN_FLUSH_DIR)/scan_flush.log || tail -n 20 $(SCAN_FLUSH_DIR)/scan_flush.log; \
+		test $$status -eq 0 && grep -q '^scan flush: PASS' $(SCAN_FLUSH_DIR)/scan_flush.log
+
+# clock insertion delay and skew at both corners
+# SPEF_SLOW and SPEF_FAST take the parasitics of sign-off; without them the
+# routed wires are extracted, or an unrouted design is estimated
+CLOCK_DESIGN ?= $(PNR_DIR)/final.odb
+CLOCK_REPORT ?= $(PNR_DIR)/clock_report.txt
+SPEF_SLOW ?=
+SPEF_FAST ?=
+
+.PHONY: clock-report
+clock-report: $(CLOCK_DESIGN) scripts/clock_report.tcl
+	@rm -f $(CLOCK_REPORT)
+	$(PNR_ENV) CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_REPORT=$(CLOCK_REPORT) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+		$(PNR_RUN) -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT:.txt=.log) 2>&1; status=$$?; \
+		if [ -s $(CLOCK_REPORT) ]; then cat $(CLOCK_REPORT); else tail -n 20 $(CLOCK_REPORT:.txt=.log); fi; \
+		exit $$status
+
+# the routed netlist against the RTL, with scan held off
+equiv: $(EQUIV_PASSED)
+
+# no control output unknown after reset, in the synthesized netlist
+xcheck: $(XCHECK_PASSED)
+
 # sign-off
-.PHONY: signoff-function signoff-early ci
+.PHONY: signoff-function signoff-early signoff ci
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 signoff-early: $(PNR_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def --out build/signoff/early
 
-ci: signoff-function place check-floorplan check-withdrawn signoff-early
+# every check of the sign-off command, then the project's own
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	$(MAKE) check-floorplan check-withdrawn check-route equiv xcheck scan-flush clock-report
+
+ci: signoff-function final check-route check-floorplan check-withdrawn equiv signoff-early
