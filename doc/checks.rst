@@ -1,0 +1,145 @@
+Project checks
+==============
+
+The sign-off command judges the design. The checks below cover what it
+does not: the scan chains, unknown values after reset, the floorplan
+targets, the withdrawn macro, the router's own markers, and clock
+insertion delay. Each was seen to fail on a bad input before it was
+relied on. ``make signoff`` runs them after the sign-off command, and CI
+runs those that need no simulation of the routed netlist.
+
+Equivalence
+-----------
+
+``make equiv`` proves the routed netlist equal to the RTL of
+``design.json`` with scan held off (``scan_en`` and ``scan_mode`` at 0).
+``scan_out`` is left out of both designs, because the RTL ties it low
+and layout joins it to the chains. The netlist may power up in any
+state, and every such state must act as a state of the RTL. The macros
+are compared at their pins. Glitches on clocks and resets are not
+judged, since the two clocks are asynchronous, and crossings are left to
+sign-off. The check has a wall-clock budget of 600 s, and only a proof
+passes.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` simulates the synthesized netlist in four states with
+the PDK's cell and SRAM models, without delays, from an all-X start.
+Both resets are held for 16 fabric cycles and released together. The
+design then idles for 400 fabric cycles with the bus idle and
+``rec_ready`` low. From the release on, ``rec_valid``,
+``ahb_hreadyout``, ``ahb_hresp`` and ``scan_out`` are sampled at every
+falling edge of both clocks, and any X or Z fails the run. The testbench
+is ``tests/xcheck_tb.sv``.
+
+Scan flush
+----------
+
+``make scan-flush`` simulates the routed netlist in four states with the
+PDK's cell models and the SRAM models, in shift mode: ``scan_mode`` and
+``scan_en`` at 1, both resets released, both clocks at 40 ns. Every
+chain is shifted at once with its own pattern: five ones as a marker, a
+zero, the chain index in four bits, a zero, then 0011 repeating, for the
+longest chain plus 75 cycles. A chain passes when the marker reaches its
+``scan_out`` after exactly the length that the scan stitch lists, and
+every later bit matches with no unknown value. After the flush
+``scan_mode`` is lowered and every ``scan_out`` must read 0. The run has
+no delays, so shift timing is left to static timing in the ``shift``
+mode. Capture cycles are not simulated.
+
+Clock trees
+-----------
+
+``make clock-report`` times the routed database with propagated clocks
+and without derates, on wires extracted from the routing or on the SPEF
+of sign-off where it is given. It reports the insertion delay at the
+register clock pins of each clock at the slow and fast corners, the skew
+between the earliest and latest register, and the arrival at every SRAM
+clock pin. It fails when a clock has no tree buffer, or a register is
+reached by no clock or has no arrival.
+
+Floorplan, routing and withdrawn macro
+--------------------------------------
+
+``make check-floorplan`` holds the placed design and the flow settings
+to the floorplan: the L outline and its grid, utilization measured on
+the L core (57% to 72%), nothing in the notch and the notch blocked on
+every layer, macro groups, orientations and positions, pin sides and
+layers, signal layers Metal1 to Metal5, nothing on TopMetal2, and no
+flip-flop left without scan.
+
+``make check-route`` reads the router's report and fails on any router
+or antenna marker, and on negative setup or hold slack in any mode and
+corner of the flow's own timing, unless ``signoff/pending`` lists the
+key ``route``.
+
+``make check-withdrawn`` fails if ``RM_IHPSG13_2P_512x32`` appears in
+the synthesized netlist, the routed netlist or the GDS, and on any file
+that it cannot read.
+
+Results
+-------
+
+.. list-table:: Commit 73062d5, layout of that commit
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equivalence, routed netlist
+     - equivalent: 99 outputs and 2,600 macro pins compared, 30 s
+   * - four-state reset, synthesized netlist
+     - pass: 1,081 samples of the control outputs, none unknown
+   * - scan flush
+     - pass: chains 0 to 14 on ``smp_clk``, 1448 or 1449 flip-flops;
+       chain 15 on ``fab_clk``, 1230
+   * - floorplan
+     - pass
+   * - route
+     - pass: no router or antenna marker, no negative slack
+   * - withdrawn macro
+     - pass
+
+.. list-table:: Clock trees, extracted wires, ns (commit 73062d5)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - min
+     - mean
+     - max
+     - skew
+   * - ``smp_clk``
+     - slow
+     - 21724
+     - 1.158
+     - 1.243
+     - 1.310
+     - 0.151
+   * - ``smp_clk``
+     - fast
+     - 21724
+     - 0.541
+     - 0.567
+     - 0.603
+     - 0.062
+   * - ``fab_clk``
+     - slow
+     - 1230
+     - 0.835
+     - 0.862
+     - 0.897
+     - 0.062
+   * - ``fab_clk``
+     - fast
+     - 1230
+     - 0.374
+     - 0.388
+     - 0.405
+     - 0.031
+
+The SRAM clock pins arrive between 88 ps early and 14 ps late against the
+mean register arrival at the slow corner. On the SPEF of sign-off the
+sample clock's mean insertion delay is 1.361 ns at slow and 0.631 ns at
+fast, with skews of 0.150 and 0.092 ns.
