@@ -30,7 +30,11 @@ correction are left alone and no phase update edge is made, but the
 record is still made with its period error. The model does not cover
 resets, the crossings or the channel states. The testbench checks
 those against the specification itself, and its reset runs compare a
-replay with a first pass of their own.
+replay with a first pass of their own. After every fabric reset that
+they make, RUNNING and CLEARING must read 0 within 30 fabric cycles of
+the release. CTRL returns behind about 45 other registers, several
+hundred fabric cycles later, so only channels that the sample domain
+turned off while it saw the reset meet the bound.
 
 The specification leaves four things open, and the model settles them
 as follows.
@@ -237,6 +241,14 @@ single PEAK_THRESH has to clear the sidelobes of both. The margin
 covers both, since the wanted and unwanted values of both azimuths
 enter it.
 
+Some channels then have SYNC_THRESH moved to the edge of the gap
+between the two classes, either onto the lowest sync metric of any
+stripe or to one above the highest metric of a stripe that is not a
+sync stripe. Every stripe keeps its class, so the records stay the
+same, and the comparison is exercised at equality. The generator
+re-runs the model with the moved threshold and fails if any stripe or
+record changes.
+
 In the three-correlator layout BIAS is calibrated in the same pass. It
 is put halfway between the lowest data metric of a sent 1 and the
 highest one of a sent 0, and the ratio of these two must also be at
@@ -261,14 +273,16 @@ tables.
      - what it covers
    * - workload
      - four channels at nominal speed, tapes 0.01% to 0.03% off, D0 to
-       D3, 24 frames
+       D3, 24 frames, SYNC_THRESH of channel 3 on its lowest sync metric
      - sustained traffic, records per burst, both latencies on a marker
-       at the sample that decides a reference stripe (own strobe)
+       at the sample that decides a reference stripe (own strobe), a
+       cross stripe exactly at SYNC_THRESH
    * - speeds
-     - commanded speeds 1.06, 0.90, 1.03 and 0.95 with the tape 0.1% off
-       each, SCALE 0 on channels 0 and 2
+     - commanded speeds 1.06, 0.90, 0.95 and 1.03 with the tape 0.1% off
+       each, SCALE 0 on channels 0 and 3
      - the fastest and a slow tape, loop pull-in, markers on a sample
-       without a strobe on channels 1 and 3 (latencies 11 and 23)
+       without a strobe on channels 1 and 2 (latencies 11 and 23), a
+       step under 0xF000 in the records of channel 2
    * - fullscale
      - full-scale chips (127) of the sync stripes only, every correlator
        on a sync template, SCALE and LEAK set for an accumulated peak of
@@ -278,20 +292,24 @@ tables.
        bit, zero denominators skipped
    * - window
      - servo traffic with WIN_LEN 2, 3, 4 and 5, SYNC_THRESH 0xFFFF,
-       channel 3 saturating (LEAK 7)
+       channel 3 saturating (LEAK 7), inverted templates on channels 0
+       and 2
      - updates of an offset still in the pipeline, through the history
-       contents, HIST_PTR and SAT_COUNT, and the accumulator stamp
+       contents, HIST_PTR and SAT_COUNT, and the accumulator stamp,
+       every template bit at both values in the correlator adders
    * - backpressure
      - channel 2 alone, 16 frames, ``rec_ready`` low during traffic
      - the output register keeps the first record, the FIFO the newest
        four, REC_DROPS is the rest
    * - acquire
      - channels enabled at the lines of ``enable.hex`` and fed from 1024
-       lines later, at a random phase of the frame
+       lines later, at a random phase of the frame, SYNC_THRESH of
+       channel 1 one above its highest data metric
      - start in mid-burst, clear and acquisition of each channel alone
    * - gaps
      - servo traffic with 2% of cycles invalid, two phase updates per
-       channel in a cycle without a sample, BIAS moved by +200 and -200
+       channel in a cycle without a sample, BIAS moved by +200 and -200,
+       SYNC_THRESH of channel 1 one above its highest data metric
      - SAMPLE_COUNT and stamps across gaps, the phase update without a
        sample, BIAS in the trellis
    * - missed
@@ -409,13 +427,13 @@ sync threshold and BIAS.
      - latencies (cycles)
      - margins
    * - workload
-     - 21 to 23
-     - 0 to 2
-     - 56 of 56
-     - 12
+     - 22 to 23
+     - 0 to 1
+     - 57 of 57
+     - 14
      - 18
      - 10, 22
-     - 1.34, 2.37, 2.87
+     - 1.34, 2.38, 2.87
    * - speeds
      - 22 to 26
      - 1 to 2
@@ -471,7 +489,9 @@ An acquisition of 0 frames means that the first reference came in the
 first whole frame, and -1 that it came in the part frame at the start of
 the traffic (LEAK 0 in missed). In the window run the channels log 127 to 599
 stripes, make no record, and channel 3 counts SAT_COUNT to 255 with 72
-plateau peaks. In fullscale SAT_COUNT reaches 40 to 117. In missed every
+plateau peaks. An inverted template gives the same magnitude of r, so
+channels 0 and 2 log exactly what they would with the layout templates.
+In fullscale SAT_COUNT reaches 40 to 117. In missed every
 channel has two bursts of two windows.
 
 All runs also pass the generator at 4, 6 and 8 correlators. At 6 they

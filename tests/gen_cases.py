@@ -261,6 +261,7 @@ class Channel:
     step_tolerance: int = 40
     calibrate: bool = True
     bias_offset: int = 0
+    sync_edge: str = None
 
 
 @dataclass
@@ -473,6 +474,9 @@ def run_channel(run, channel, spec):
     check(placed == spec.gap_loads, f"{run.name} channel {channel}: placed {placed} phase loads in gaps")
     check(result.ambiguous_phase_loads == 0, f"{run.name} channel {channel}: phase load past one sample")
 
+    if spec.sync_edge:
+        result = move_sync_thresh(run, channel, spec, result, data, valid)
+
     check(result.close_references == 0, f"{run.name} channel {channel}: reference within a record build time")
     outcome = Outcome(channel, spec, result, data, valid, position, rate, frames)
     if margins:
@@ -480,6 +484,28 @@ def run_channel(run, channel, spec):
     outcome.marker = pick_marker(run, outcome)
     outcome.stamps = result.stamps(outcome.marker)
     return outcome
+
+
+def move_sync_thresh(run, channel, spec, result, data, valid):
+    """Put SYNC_THRESH on the lowest sync metric, or just above the highest other one.
+
+    Every stripe keeps its class, so the result stays the same, and the
+    comparison is then tested at equality on one stripe of the run.
+    """
+    name = f"{run.name} channel {channel}"
+    sync = [stripe for stripe in result.stripes if stripe.sync]
+    other = [stripe for stripe in result.stripes if not stripe.sync]
+    check(sync and other, f"{name}: no stripe on one side of SYNC_THRESH")
+    lowest = min(stripe.sync_metric for stripe in sync)
+    highest = max(stripe.sync_metric for stripe in other)
+    check(highest < lowest, f"{name}: sync metrics overlap")
+    threshold = lowest if spec.sync_edge == "sync" else highest + 1
+    spec.config.sync_thresh = threshold
+    moved = simulate(spec, channel, data, valid)
+    check([record.word for record in moved.records] == [record.word for record in result.records]
+          and [stripe.kind for stripe in moved.stripes] == [stripe.kind for stripe in result.stripes],
+          f"{name}: SYNC_THRESH {threshold:#x} changes the result")
+    return moved
 
 
 def pick_marker(run, outcome):
@@ -707,26 +733,28 @@ def frames_to_lines(frames, speed=1.0):
 
 def workload():
     channels = {}
-    for channel, (speed, phase) in enumerate(((1.0002, 37.5), (0.9997, 90.25), (1.0003, 5.0), (0.9999, 61.75))):
+    plan = ((1.0002, 37.5, 100), (0.9997, 90.25, 101), (1.0003, 5.0, 102), (0.9999, 61.75, 104))
+    for channel, (speed, phase, seed) in enumerate(plan):
         cross = LAYOUT.crosses[channel]
-        tape = Tape(speed=speed, wobble=0.0002, cross_chips=cross, phase_chips=phase, seed=100 + channel)
+        tape = Tape(speed=speed, wobble=0.0002, cross_chips=cross, phase_chips=phase, seed=seed)
         config = servo_config(tape, commanded=1.0)
-        channels[channel] = Channel(tape, config, marker="reference", marker_record=10)
+        channels[channel] = Channel(tape, config, marker="reference", marker_record=10,
+                                    sync_edge="sync" if channel == 3 else None)
     return Run("workload", frames_to_lines(24.4), channels)
 
 
 def speeds():
     channels = {}
     plan = (
-        (1.06, 1.0610, 1, "reference"),
-        (0.90, 0.8991, 1, "skip"),
-        (1.03, 1.0310, 0, "reference"),
-        (0.95, 0.9490, 0, "skip"),
+        (1.06, 1.0610, 1, "reference", 0, 11.0, 200),
+        (0.90, 0.8991, 1, "skip", 1, 34.0, 201),
+        (0.95, 0.9490, 0, "skip", 1, 80.0, 203),
+        (1.03, 1.0310, 0, "reference", 0, 57.0, 202),
     )
-    for channel, (commanded, speed, cross, marker) in enumerate(plan):
+    for channel, (commanded, speed, cross, marker, scale, phase, seed) in enumerate(plan):
         tape = Tape(speed=speed, wobble=0.0003, wobble_frames=9.0, cross_chips=LAYOUT.crosses[cross],
-                    phase_chips=23.0 * channel + 11.0, seed=200 + channel)
-        config = servo_config(tape, commanded=commanded, scale=channel % 2)
+                    phase_chips=phase, seed=seed)
+        config = servo_config(tape, commanded=commanded, scale=scale)
         channels[channel] = Channel(tape, config, marker=marker, marker_record=3)
     return Run("speeds", frames_to_lines(24.4, 0.90), channels)
 
@@ -755,6 +783,9 @@ def window():
                     phase_chips=29.0 * channel, seed=400 + channel)
         config = servo_config(tape, commanded=1.0, scale=scale, leak=leak, win_len=length,
                               peak_thresh=peak, sync_thresh=0xFFFF)
+        # inverted templates give the same |r| and take every template bit of the adder trees to its other value
+        if channel % 2 == 0:
+            config.templates = [template ^ 0x7FFFFFFF if template else 0 for template in config.templates]
         channels[channel] = Channel(tape, config, marker="plain", marker_sample=2000 + 700 * channel,
                                     expect_records=False, calibrate=False, expect_saturation=channel == 3)
     return Run("window", frames_to_lines(9.3), channels)
@@ -776,7 +807,7 @@ def acquire():
                     phase_chips=float(rng.uniform(0, FRAME_CHIPS)), seed=600 + channel)
         config = servo_config(tape, commanded=1.0)
         channels[channel] = Channel(tape, config, start=enable + ENABLE_TO_TRAFFIC, enable_line=enable,
-                                    marker=None)
+                                    marker=None, sync_edge="data" if channel == 1 else None)
     return Run("acquire", 3000 + ENABLE_TO_TRAFFIC + frames_to_lines(19.5), channels, flags=2)
 
 
@@ -787,7 +818,8 @@ def gaps():
                     phase_chips=41.0 * channel + 7.0, seed=700 + channel)
         config = servo_config(tape, commanded=1.0, ki=0x30, kp=0x18)
         channels[channel] = Channel(tape, config, gap_rate=0.02, gap_loads=2, marker=marker, marker_record=6,
-                                    bias_offset=200 - 400 * (channel % 2))
+                                    bias_offset=200 - 400 * (channel % 2),
+                                    sync_edge="data" if channel == 1 else None)
     return Run("gaps", frames_to_lines(24.4), channels)
 
 
