@@ -34,3 +34,21 @@ sample clock at the slow corner, hold at the fast corner.
      - not run
      - not run
      - 62.3% of the L core
+   * - :doc:`routing-1`
+     - 73062d5
+     - GDS
+     - +0.471 (flow)
+     - 0.000
+     - +0.070 (flow, shift, fast)
+     - 0 over real tracks
+     - 0 router markers
+     - 151,810 cells, 62.6% of the L core
+   * - :doc:`signoff-1`
+     - 73062d5
+     - full sign-off
+     - +0.450
+     - 
+     - +0.034 (shift, fast)
+     - 
+     - main decks clean; one extra set unfinished
+     - 
