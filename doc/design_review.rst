@@ -150,7 +150,10 @@ Second review
      - The acknowledge passes three flip-flops and the reset copy two,
        and a sample reset seen on the fabric side ends the read with
        ERROR whatever the acknowledge shows.
-     - resets (sample reset swept over the cycles of a read)
+     - crossings with the sample sweep (sample reset at every cycle of a
+       read). Random one-cycle delays in the synchronizers are not
+       simulated, so the order of the two synchronized signals is only
+       tested as the simulator gives it.
    * - R2-3
      - Record loss when the controller stalls was undefined.
      - serious

@@ -58,7 +58,9 @@ every correlator is a full adder tree.
    * - tracker
      - ``svo_tracker``
      - stripe classification, period error, loop filter, sequential
-       divider for the lateral position
+       divider for the lateral position; it takes the stripes from the
+       peak search as they are found and keeps its own copies, so it
+       never reads the history
    * - trellis detector
      - ``svo_trellis``
      - 4-state Viterbi detector over the data stripes of a burst
@@ -290,9 +292,11 @@ edges of the clusters and not their buses.
      - south, west of the macros
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 followpins,
-horizontal Metal5 straps that also cross every macro to reach its Metal4
-supply pins, and vertical TopMetal1 straps that are the block's supply
-pins. TopMetal2 belongs to the chip.
+vertical TopMetal1 straps that are the block's supply pins, and
+horizontal Metal5 straps over every macro to reach its Metal4 supply
+pins. Metal5 does not cross the standard-cell area: a strap there runs
+parallel to the Metal1 rails, joins none of them, and blocks the via
+stacks from the rails to TopMetal1. TopMetal2 belongs to the chip.
 
 Sizes
 -----
