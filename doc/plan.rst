@@ -19,8 +19,9 @@ Channel datapath
 ----------------
 
 Every channel holds its own copy of the units below. The top-level
-parameter ``CORRELATORS`` sets the correlators per channel (default 6,
-accepted 3 to 8). Templates, azimuths and roles are programmable, so
+parameter ``CORRELATORS`` sets the correlators per channel (accepted 3
+to 8). It is 3 in the built design, the size nearest the planned cell
+count (see Sizes). Templates, azimuths and roles are programmable, so
 every correlator is a full adder tree.
 
 .. list-table::
@@ -35,7 +36,8 @@ every correlator is a full adder tree.
        fractional-delay interpolator
    * - delay line
      - ``svo_delay_line``
-     - four-sample chip sums, 124 entries of 11 bits; taps 4 apart form
+     - four-sample chip sums, 121 entries of 11 bits (the oldest tap is 120
+       back); taps 4 apart form
        a 341-bit bus
    * - correlator
      - ``svo_correlator``
@@ -319,8 +321,13 @@ With 2.2 mm2 of cells and 1.081 mm2 of macros at 62% the L core is
 5.29 mm2, three quarters of a square of side 2656 um, and D is about
 2700 um. The bound of 7 mm2 applies to the L (about 5.5 mm2), while the
 bounding box, which sign-off reports as the die area, is about 7.3 mm2.
-The measured figures of the first synthesis replace these estimates in
-the run records.
+The first synthesis measured more: 151,102 cells at three correlators
+and 192,538 at six, because the rest of a channel takes about 27,000
+cells against the 8,500 planned. Three correlators come nearest the
+planned count and keep the L within 7 mm2 at 62%, so the design is built
+with three (sync A, sync B and one data correlator). D came out at
+2903.04 um and the L outline at 6.321 mm2. The sizing record in
+``runs/`` has the counts for every size.
 
 Scan
 ----
