@@ -50,5 +50,5 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - +0.034 (shift, fast)
      - 
-     - main decks clean; one extra set unfinished
+     - 0 (drc pass)
      - 

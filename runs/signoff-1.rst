@@ -88,12 +88,22 @@ handshake flag that every legal fabric reset clears, the reset
 synchronizer's bypass select, one unreset slot register that is written
 before it is read) do not reach the ports in any legal test.
 
-Not finished or not repeated
-----------------------------
+Verdict and what was not repeated
+---------------------------------
 
-DRC was still running when this record was written: the main decks
-(front end, back end, wells) and five of the six sets of extra rules
-had written no marker, and the sixth set had not finished. The run's
-verdict line and its ``slack`` item were therefore not seen. The
-structure and rtl fixes and the new tests have not been through a full
-run yet.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5065 s
+           note: density was not checked
+   PASS  slack        42 of 42 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  goals        3 of 3 items passed
+           error run: runs/signoff.csv has no row for chert_svo: run once
+           with --record, and commit it
+   SIGNOFF FAIL chert_svo (not signed off): 26 passed; failed: mutants,
+   rtl, structure, record
+
+The run took about 90 minutes, most of it in DRC with the extra rules.
+Power in the workload run was 187.9 mW. The structure and rtl fixes and
+the new tests have not been through a full run yet, and
+``runs/signoff.csv`` has not been recorded.

@@ -19,10 +19,11 @@ macro groups of channels 1 and 0 in the northwest arm and of channels 3
 and 2 in the southeast arm.
 
 **The design is not signed off.** The full sign-off run of the layout
-of commit 73062d5 had not reached its verdict when this was written,
-and it failed three items that later commits mend (see below and
-`runs/signoff-1.rst`). No full run has yet been made on the mended
-commits.
+of commit 73062d5 ended SIGNOFF FAIL with 26 checks passed, DRC, LVS
+and slack among them. It failed `structure`, `rtl` and `mutants`,
+which later commits mend, and `record`, because `runs/signoff.csv` has
+not been recorded yet (see below and `runs/signoff-1.rst`). No full run
+has yet been made on the mended commits.
 
 ## Targets and results
 
@@ -33,7 +34,8 @@ otherwise. Run records are in `runs/`.
 | target | bound | measured | source |
 |---|---|---|---|
 | sample clock, setup at the slow corner with 5% OCV | 7.843 ns, slack >= 0 | +0.450 ns (func mode; fab_clk has more) | sign-off, timing |
-| hold, both modes, fast corner | slack >= 0 | +0.034 ns (shift), +0.077 ns (func) | sign-off, timing |
+| hold, both modes, fast corner | slack >= 0 | +0.034 ns (shift), +0.077 ns (func) | sign-off, slack (42 of 42 items pass) |
+| power, workload run | | 187.9 mW | sign-off, power |
 | sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | bench, workload and speeds runs |
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | bench, workload and speeds runs |
 | records per burst, lowest channel | >= 1.0 | 1.000 | bench, workload run |
@@ -43,7 +45,7 @@ otherwise. Run records are in `runs/`.
 | utilization of the L core | 62% at start | 60.6% at floorplan, 62.6% placed | floorplan log, `make check-floorplan` |
 | cells | about 110,000 planned, ceiling 220,000 | 151,810 at CORRELATORS = 3 (142,896 without buffers and ties at commit a265c38) | synthesis, `runs/sizing.rst` |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
-| DRC and LVS, PDK decks | no marker | main decks and five of six extra-rule sets no marker, the last set unfinished; LVS pass | sign-off, drc and lvs |
+| DRC and LVS, PDK decks | no marker | pass (main and extra rules; density not checked); LVS pass | sign-off, drc and lvs |
 | equivalence, routed netlist to RTL | proved | proved in 30 s | `make equiv` |
 | scan chains | 16, no domain crossed | 16 flushed: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
 | coverage of lines and branches | >= 90% | pass | sign-off, coverage |
@@ -56,13 +58,13 @@ Closed:
 
 - Specification (`doc/interface.rst`), plan, review table with both review rounds, reference model and cases, RTL at full size, and a testbench of 12 runs that passes on the RTL and on both netlists (sign-off bench and gatesim). Coverage passes, and the mutant check passes both bars.
 - Synthesis, L floorplan, scan swap and stitching of 16 chains, clock trees, routing, fill and GDS in about four minutes (`make final`).
-- Sign-off of the layout of commit 73062d5: design, bench, size, placement, grid, antenna, coverage, equivalence, parasitics, electrical, gatesim, crossings, clocks, sdc, constraints, exceptions, power, routing, IR drop and LVS pass (run of commit 73062d5).
+- Sign-off of the layout of commit 73062d5: design, bench, size, placement, grid, antenna, coverage, equivalence, parasitics, electrical, gatesim, crossings, clocks, sdc, constraints, exceptions, power, routing, IR drop, slack, corners, macros, goals, DRC and LVS pass.
 - The project's own checks: equivalence, four-state reset, scan flush, clock report, floorplan, route and withdrawn macro (`doc/checks.rst`).
 
 Open, each with its reason (the sign-off items stand in `signoff/pending`):
 
 - The full sign-off run of commit 73062d5 failed `structure` (the unread AHB inputs `ahb_hburst`, `ahb_hprot` and `ahb_htrans[0]`, now listed with a reason), `rtl` (`fab_rst_n` was described as a synchronous reset in `design.json`) and `mutants` (22 of 30, since raised to 27 of 30 by better tests). The mended commits have not been through a full run, so `signoff/pending` holds no row for them.
-- DRC of that run: the main decks (front end, back end, wells) and five of the six extra-rule sets wrote no marker; the sixth set had not finished, so neither DRC nor the run's `slack` item has a verdict yet.
+- `record`: sign-off wants `runs/signoff.csv` from a full run with `--record`, which takes about 85 minutes here and has not been made. Metal density was not checked by that run.
 - IR drop is judged with feed points on every TopMetal1 pin of the block. The chip's TopMetal2 straps, which the requirements name as the feed points, are not modelled yet, so the 0.09% figure is optimistic.
 - Clock gating: synthesis gates 1,109 fabric-domain register bits (211 gates) and none in the sample domain. The sample-domain registers' asynchronous clear comes through the scan bypass multiplexer of the reset synchronizer, which synthesis does not take as a reset, so it leaves their enables as multiplexers.
 - Size: every correlator count gives more than the planned 110,000 cells (151,810 at 3), because the rest of a channel is about three times its estimate (`runs/sizing.rst`). At three correlators a channel carries one data bit per burst.
