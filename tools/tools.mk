@@ -27,6 +27,8 @@ DESIGN_TOP := $(call design_field,["top"])
 RTL_FILES := $(call design_field,["files"])
 SYNTH_TOP ?= $(DESIGN_TOP)
 SYNTH_SDC ?= $(firstword $(call design_field,["flow"]["sdc"]))
+# files that the synthesis SDC sources, so that a change of theirs reruns synthesis
+SYNTH_SDC_SOURCES ?=
 SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 # macro list, remade on every run; the script rewrites it only when it changes
@@ -39,7 +41,7 @@ SYNTH_ARGS = --top $(SYNTH_TOP) --out $(SYNTH_DIR) --sdc $(SYNTH_SDC) $(if $(COR
 	--lib $(STDCELL_LIB_SLOW) $(addprefix --lib ,$(MACRO_LIBS_SLOW)) \
 	--lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(MACRO_LEFS)) \
 	--signoff-dir $(SIGNOFF_SDC_DIR) $(if $(SYNTH_STAGES),--stages $(SYNTH_STAGES)) $(if $(CLOCK_GATE),--clock-gate $(CLOCK_GATE))
-SYNTH_INPUTS = tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+SYNTH_INPUTS = tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SDC_SOURCES) $(SIGNOFF_SDC_DIR)/sdc.tcl \
 	$(MACRO_DIR)/macros.mk $(STDCELL_LIB_SLOW) $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
 
 # the stamp holds a hash of every input, and is rewritten only when that changes,
