@@ -1,4 +1,6 @@
 CLOCK_GATE ?= sg13g2_slgcp_1
+SYNTH_SDC = constraints/synth.sdc
+SYNTH_SDC_SOURCES = constraints/func.sdc
 PNR_DIR ?= build/pnr
 SIGNOFF_CONFIG = signoff/chert_svo.toml
 
@@ -55,10 +57,15 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py $(PNR_SCRIPTS)
 	$(PNR_ENV) $${PYTHON_EXE:-python3} scripts/merge_gds.py --def $(PNR_DIR)/final.def --out $@ > $(PNR_DIR)/gds.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 
+# IR-drop feed points where the chip's TopMetal2 straps cross the block's supply pins
+POWER_SOURCES = signoff/chert_svo.power.toml
+$(POWER_SOURCES): $(PNR_DIR)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(PNR_DIR)/final.def --out $@
+
 $(PNR_DIR)/6_place.png: $(PNR_DIR)/6_place.odb flow/picture.tcl
 	PNR_DIR=$(PNR_DIR) PICTURE_STAGE=6_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
-.PHONY: floorplan place stitch cts route final picture
+.PHONY: floorplan place stitch cts route final picture power-sources
 floorplan: $(PNR_DIR)/5_pdn.odb
 place: $(PNR_DIR)/6_place.odb
 stitch: $(PNR_DIR)/6_stitch.odb
@@ -66,6 +73,7 @@ cts: $(PNR_DIR)/7_cts.odb
 route: $(PNR_DIR)/8_route.odb
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/6_place.png
+power-sources: $(POWER_SOURCES)
 
 # own checks
 .PHONY: check-withdrawn check-floorplan equiv xcheck
@@ -127,8 +135,10 @@ signoff-early: $(PNR_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def --out build/signoff/early
 
 # every check of the sign-off command, then the project's own
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: final $(POWER_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 	$(MAKE) check-floorplan check-withdrawn check-route equiv xcheck scan-flush clock-report
 
 ci: signoff-function final check-route check-floorplan check-withdrawn equiv signoff-early

@@ -1,4 +1,4 @@
-include = "signoff/chert_svo.limits.toml"
+include = ["signoff/chert_svo.limits.toml", "signoff/chert_svo.power.toml"]
 design = "design.json"
 patience = 4
 
