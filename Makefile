@@ -138,7 +138,9 @@ signoff-early: $(PNR_DIR)/6_place.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: final $(POWER_SOURCES)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
-	$(MAKE) check-floorplan check-withdrawn check-route equiv xcheck scan-flush clock-report
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) -k check-floorplan check-withdrawn check-route equiv xcheck scan-flush clock-report || status=1; \
+	exit $$status
 
 ci: signoff-function final check-route check-floorplan check-withdrawn equiv signoff-early
