@@ -75,6 +75,48 @@ final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/6_place.png
 power-sources: $(POWER_SOURCES)
 
+# hand-off views of the routed block
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS = slow fast typ
+HANDOFF_VIEWS = $(HANDOFF_DIR)/chert_svo.gds $(HANDOFF_DIR)/chert_svo.v $(HANDOFF_DIR)/chert_svo.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chert_svo_$(corner).lib $(HANDOFF_DIR)/chert_svo_$(corner).spef) \
+	$(HANDOFF_DIR)/chert_svo_func.sdc $(HANDOFF_DIR)/chert_svo_shift.sdc
+
+$(HANDOFF_DIR)/chert_svo.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/chert_svo.v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/chert_svo_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_WORK)/abstract.lef: $(PNR_DIR)/final.odb flow/abstract.tcl $(PNR_SCRIPTS)
+	@mkdir -p $(@D)
+	$(PNR_ENV) ABSTRACT_FILE=$@ $(PNR_RUN) -threads 1 flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/chert_svo.lef: $(HANDOFF_WORK)/abstract.lef $(PNR_DIR)/final.def scripts/lef_outline.py
+	python3 scripts/lef_outline.py $< --def $(PNR_DIR)/final.def --out $@
+
+# the port drivers would count into every arc of the timing views, so these are written without them
+$(HANDOFF_WORK)/views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# one run for each corner, with only that corner's libraries loaded
+$(HANDOFF_DIR)/chert_svo_%.lib $(HANDOFF_DIR)/chert_svo_%.spef: $(PNR_DIR)/final.odb $(HANDOFF_WORK)/views.sdc flow/timing_view.tcl $(PNR_SCRIPTS)
+	$(PNR_ENV) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_DIR) \
+		$(PNR_RUN) -threads 1 flow/timing_view.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
 # own checks
 .PHONY: check-withdrawn check-floorplan equiv xcheck
 check-withdrawn: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
@@ -137,7 +179,7 @@ signoff-early: $(PNR_DIR)/6_place.odb
 # every check of the sign-off command, then the project's own
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: final $(POWER_SOURCES)
+signoff: final $(POWER_SOURCES) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k check-floorplan check-withdrawn check-route equiv xcheck scan-flush clock-report || status=1; \
