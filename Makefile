@@ -8,6 +8,7 @@ SIGNOFF_CONFIG = signoff/chert_svo.toml
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/sync_jitter.mk
 
 # test cases from the reference model
 .PHONY: cases
@@ -118,7 +119,8 @@ $(HANDOFF_DIR)/chert_svo_%.lib $(HANDOFF_DIR)/chert_svo_%.spef: $(PNR_DIR)/final
 handoff: $(HANDOFF_VIEWS)
 
 # own checks
-.PHONY: check-withdrawn check-floorplan equiv xcheck
+.PHONY: check-withdrawn check-floorplan equiv xcheck sync-jitter
+sync-jitter: $(SYNC_JITTER_PASSED)
 check-withdrawn: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	python3 scripts/check_withdrawn.py $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
 
@@ -182,7 +184,7 @@ SIGNOFF_FLAGS ?=
 signoff: final $(POWER_SOURCES) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) -k check-floorplan check-withdrawn check-route equiv xcheck scan-flush clock-report || status=1; \
+	$(MAKE) -k check-floorplan check-withdrawn check-route equiv xcheck scan-flush clock-report sync-jitter || status=1; \
 	exit $$status
 
-ci: signoff-function final check-route check-floorplan check-withdrawn equiv signoff-early
+ci: signoff-function final check-route check-floorplan check-withdrawn equiv sync-jitter signoff-early

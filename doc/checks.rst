@@ -3,8 +3,8 @@ Project checks
 
 The sign-off command judges the design. The checks below cover what it
 does not: the scan chains, unknown values after reset, the floorplan
-targets, the withdrawn macro, the router's own markers, and clock
-insertion delay. Each was seen to fail on a bad input before it was
+targets, the withdrawn macro, the router's own markers, clock insertion
+delay, and the crossings under uneven synchronizer delays. Each was seen to fail on a bad input before it was
 relied on. ``make signoff`` runs them after the sign-off command, and CI
 runs those that need no simulation of the routed netlist.
 
@@ -58,6 +58,34 @@ register clock pins of each clock at the slow and fast corners, the skew
 between the earliest and latest register, and the arrival at every SRAM
 clock pin. It fails when a clock has no tree buffer, or a register is
 reached by no clock or has no arrival.
+
+Synchronizer delay
+------------------
+
+A two-flop synchronizer can take a changing input one clock late.
+``make sync-jitter`` runs the testbench on the RTL with
+``rtl/svo_sync.sv`` replaced by ``tests/svo_sync_jitter.sv``, a model
+with the same parameters and ports in which each bit's first stage
+takes a new value one clock late with a probability of 50%
+(``+sync_jitter``), never twice in a row, so a crossing takes two or
+three clocks. The runs ``crossings`` with both sweeps, ``resets`` and
+``bus`` each run with seeds 1 to 8, given to both the bench and the
+simulator. A run fails on a nonzero exit, a missing ``BENCH PASS``, or
+no late change at all, which would mean the model was not built in.
+
+On a copy of the RTL in which the history read's answer follows the
+captured data after one fabric clock instead of two (``settle`` loaded
+with 1 in ``svo_cdc_read``), the sample sweep of ``crossings`` ended a
+read OKAY with cleared data at seeds 1, 2 and 3 under this check, while
+the same copy passed the plain sample sweep at seeds 1 to 8.
+
+The model delays only the first stage. It does not delay the reset
+synchronizer, it makes no glitch or value other than the old one, and
+it may delay a change that came long before the edge. The data words of
+the qualified crossings arrive at once, since their bound is the
+``set_max_delay`` of the constraints. With the model in, the two-clock
+hold of the read answer in ``svo_cdc_read`` is the exact margin: one
+clock fewer fails, as above.
 
 Floorplan, routing and withdrawn macro
 --------------------------------------

@@ -151,9 +151,8 @@ Second review
        and a sample reset seen on the fabric side ends the read with
        ERROR whatever the acknowledge shows.
      - crossings with the sample sweep (sample reset at every cycle of a
-       read). Random one-cycle delays in the synchronizers are not
-       simulated, so the order of the two synchronized signals is only
-       tested as the simulator gives it.
+       read), also with random one-cycle delays in every synchronizer
+       (``make sync-jitter``).
    * - R2-3
      - Record loss when the controller stalls was undefined.
      - serious
