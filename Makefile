@@ -110,7 +110,7 @@ $(HANDOFF_WORK)/views.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # one run for each corner, with only that corner's libraries loaded
-$(HANDOFF_DIR)/chert_svo_%.lib $(HANDOFF_DIR)/chert_svo_%.spef: $(PNR_DIR)/final.odb $(HANDOFF_WORK)/views.sdc flow/timing_view.tcl $(PNR_SCRIPTS)
+$(HANDOFF_DIR)/chert_svo_%.lib $(HANDOFF_DIR)/chert_svo_%.spef: $(PNR_DIR)/final.odb $(HANDOFF_WORK)/views.sdc flow/timing_view.tcl scripts/scale_spef.py $(PNR_SCRIPTS)
 	$(PNR_ENV) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_DIR) \
 		$(PNR_RUN) -threads 1 flow/timing_view.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }

@@ -164,11 +164,11 @@ the shift mode has no timing view. Path exceptions with ``-to`` or
 ``-through`` are left out of the model. These are the delay bounds and
 hold exceptions between the two clocks.
 
-The kit's extraction rules hold one nominal model, so the three SPEF
-files carry the same wire values, and the corners differ only in their
-libraries. Sign-off extracts its own parasitics and scales their
-capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
-timing from these views differs slightly from the sign-off figures.
+The kit's extraction rules hold one nominal model. As in sign-off, the
+slow and fast SPEF files take that model with every capacitance scaled
+by 1.12 and 0.88 (``scripts/scale_spef.py``), and the typical file keeps
+it as extracted. Sign-off extracts its own parasitics, so timing from
+these views can still differ slightly from the sign-off figures.
 
 Abstract
 ~~~~~~~~
@@ -204,8 +204,6 @@ file exists.
 Open points
 -----------
 
-- The SPEF files hold nominal wire values at every corner (see Timing
-  views).
 - Only the functional mode has timing views.
 - The obstructions over the L leave gaps that the top's router can use.
   In the trial route, one wire ran on Metal4 for about 1,100 um, 1 um

@@ -31,9 +31,16 @@ foreach library $libraries {
 read_db $results_dir/final.odb
 
 # parasitics
+# the kit's extraction rules are nominal only, so the slow and fast corners scale the
+# capacitance by 1.12 and 0.88, as sign-off does
+set capacitance_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set nominal_spef $view_dir/work/${design}_${corner}_nominal.spef
 set spef_file $view_dir/${design}_$corner.spef
+file mkdir [file dirname $nominal_spef]
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $spef_file
+write_spef $nominal_spef
+exec python3 $project_root/scripts/scale_spef.py --factor $capacitance_factor $nominal_spef $spef_file
+file delete $nominal_spef
 read_spef $spef_file
 
 # constraints
