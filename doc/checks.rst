@@ -4,9 +4,14 @@ Project checks
 The sign-off command judges the design. The checks below cover what it
 does not: the scan chains, unknown values after reset, the floorplan
 targets, the withdrawn macro, the router's own markers, clock insertion
-delay, and the crossings under uneven synchronizer delays. Each was seen to fail on a bad input before it was
-relied on. ``make signoff`` runs them after the sign-off command, and CI
-runs those that need no simulation of the routed netlist.
+delay, and the crossings under uneven synchronizer delays. Each was seen
+to fail on a bad input before it was relied on. ``make signoff`` runs
+them after the sign-off command, and CI runs those that need no
+simulation of the routed netlist.
+
+The block is laid out as one level with no hardened partition, so the
+sign-off command's timing of the routed netlist is already flat, and no
+separate flat-timing script is needed.
 
 Equivalence
 -----------
