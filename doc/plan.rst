@@ -325,9 +325,12 @@ The first synthesis measured more: 151,102 cells at three correlators
 and 192,538 at six, because the rest of a channel takes about 27,000
 cells against the 8,500 planned. Three correlators come nearest the
 planned count and keep the L within 7 mm2 at 62%, so the design is built
-with three (sync A, sync B and one data correlator). D came out at
-2903.04 um and the L outline at 6.321 mm2. The sizing record in
-``runs/`` has the counts for every size.
+with three (sync A, sync B and one data correlator). Those first counts
+had clock gates in the fabric domain only. Once the sample domain was
+gated as well, synthesis gave 120,799 cells at three correlators, with
+3,304 clock gates over 18,927 register bits, and D came out at
+2842.56 um with an L outline of 6.060 mm2. The sizing and clock-gating
+records in ``runs/`` have the counts for every size.
 
 Scan
 ----
@@ -337,3 +340,15 @@ Sixteen chains are stitched by location after the first global
 placement: fifteen on the sample clock and one on the fabric clock, so
 no chain crosses a domain, and no chain ends on the first stage of a
 synchronizer. Clock gates open while ``scan_en`` is 1.
+
+Clock gating
+------------
+
+Synthesis turns every enable of four register bits or more into a
+``sg13g2_slgcp_1`` clock gate, in both domains. It gates an enable only
+where the asynchronous clear of its registers is timed, and in the
+sample domain that clear passes the scan bypass of the reset
+synchronizer from ``smp_rst_n`` and ``scan_mode``. Synthesis therefore
+reads ``constraints/synth.sdc``, which times those two inputs on the
+sample clock. Layout and sign-off read ``func.sdc``, in which
+``smp_rst_n`` stays asynchronous with its ``set_max_delay``.
