@@ -342,6 +342,90 @@ The bar for decoding is every settled burst, for both layouts. The
 three-correlator layout meets it with one bit per burst, which is the
 price of the single data correlator (see Limits).
 
+Directed checks
+---------------
+
+Three checks of the testbench need no case folder. The one in the
+resets run uses only sample resets and STATUS reads. The ones in the
+bus and fullscale runs drive traffic of their own after the case
+traffic, into channels that are all programmed alike, with SCALE 0,
+LEAK 3, PEAK_THRESH 16, SYNC_THRESH 64, WIN_LEN 512, NOM_STEP 0xFFFF
+and no loop gain. Correlators 0 and 1 are sync A and correlator 2 is
+sync B, all on the template 0x2AAAAAAA, and any further correlator is
+off. The samples
+repeat with period 8, and the second half of the period is the first
+one negated. Their shape is chosen for the interpolator at mu 7, so that
+the chip sums seen by the alternating template rise and fall in
+magnitude in turn. Every second interpolated sample is then a peak on
+both azimuths. Every stripe is a sync stripe, each window gives two
+reference stripes, and the history port takes a stripe write in every
+cycle. Each channel takes the next value of its own sequence, so a line
+without a sample leaves the pattern intact. A strong pattern (peak
+value 126) saturates the accumulators after about 6,400 samples, and a
+weak one (peak value 24) never does. The reference model gives the same
+on this traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - rule checked
+   * - resets
+     - Eight sample resets are each released just after a sample clock
+       edge that is chosen so that a fabric edge falls between the next
+       two sample edges. Six STATUS reads follow back to back. Every
+       read that ends two fabric edges after an edge before the second
+       sample edge must show SAMPLE_RESET.
+     - the two-stage reset synchronizer, then two fabric flip-flops to
+       SAMPLE_RESET
+   * - bus
+     - One channel at a time runs the weak pattern. A read of the high
+       word of a history entry of the next channel is followed at once
+       by one of an entry of this channel eight entries behind HIST_PTR,
+       which no stripe can reach before the stream pauses. The stream
+       drops one sample at a line that is swept over 40 positions, which
+       frees one port cycle near the second request. That read must
+       return what the entry holds once the port is idle.
+     - stripe writes win the history port and a bus read waits for them,
+       and a read of one channel does not reach another
+   * - fullscale
+     - All channels run the strong pattern. After two saturated records
+       in a row a channel is switched to the weak pattern, 64 lines
+       after the second one. Its reference came at most about 70 cycles
+       before that record was delivered, and the next one is at least
+       256 samples later, so the switch falls inside the next burst. The
+       record of that burst must be saturated.
+     - the saturated bit covers every update of its burst, whatever
+       follows the reference stripe
+
+Mutants that the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks above answer three survivors of the sign-off mutant draw: the
+scan bypass select of ``svo_reset_sync`` inverted, a read request of the
+crossing that reaches channel 2 from a read of any channel, and the
+saturated flag of a record taken from the last stripe before the record
+is complete. Three other survivors change nothing that the
+specification fixes at the ports or in the registers.
+
+- ``owed`` in ``svo_cdc_read`` kept through a fabric reset. The flag
+  decides whether an answer of a channel is taken, and it differs only
+  for a read that the reset left behind and that is answered after the
+  reset ends. That answer loads the held data, which the next read
+  replaces before the fabric side takes it, and sets the acknowledge
+  toggle to the value that the reset gave it, so the fabric side sees
+  nothing.
+- ``slot_right`` of ``svo_peak`` without a reset. A slot is written when
+  its stripe is found and read only for that stripe, so its reset value
+  never reaches an output.
+- The data-phase address of ``svo_ahb`` loaded in cycles without a
+  transfer. The address reaches a register write only in the data phase
+  of the write that loaded it, and register read data only in the data
+  phase of the read that loaded it. Otherwise it changes only HRDATA in
+  the data phase of an IDLE or BUSY transfer or of a transfer to
+  another slave, which AHB-Lite leaves undefined.
+
 Case files
 ----------
 
