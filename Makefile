@@ -173,7 +173,7 @@ xcheck: $(XCHECK_PASSED)
 # sign-off
 .PHONY: signoff-function signoff-early signoff ci
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(PNR_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def --out build/signoff/early

@@ -114,31 +114,34 @@ that it cannot read.
 Results
 -------
 
-.. list-table:: Commit 73062d5, layout of that commit
+.. list-table:: Commit 1a0d084, layout of that commit (``make signoff``)
    :header-rows: 1
 
    * - check
      - result
    * - equivalence, routed netlist
-     - equivalent: 99 outputs and 2,600 macro pins compared, 30 s
+     - equivalent: 99 outputs and 2,600 macro pins compared, 28 s
    * - four-state reset, synthesized netlist
      - pass: 1,081 samples of the control outputs, none unknown
    * - scan flush
      - pass: chains 0 to 14 on ``smp_clk``, 1448 or 1449 flip-flops;
        chain 15 on ``fab_clk``, 1230
    * - floorplan
-     - pass
+     - pass, 62.1% of the L core
    * - route
      - pass: no router or antenna marker, no negative slack
    * - withdrawn macro
      - pass
+   * - synchronizer delay (commit 04dbf45)
+     - pass: 32 of 32 runs
 
-.. list-table:: Clock trees, extracted wires, ns (commit 73062d5)
+.. list-table:: Clock trees, extracted wires, ns (commit 1a0d084)
    :header-rows: 1
 
    * - clock
      - corner
      - registers
+     - clock gates
      - min
      - mean
      - max
@@ -146,33 +149,38 @@ Results
    * - ``smp_clk``
      - slow
      - 21724
-     - 1.158
-     - 1.243
-     - 1.310
-     - 0.151
+     - 3093
+     - 1.391
+     - 1.487
+     - 1.626
+     - 0.235
    * - ``smp_clk``
      - fast
      - 21724
-     - 0.541
-     - 0.567
-     - 0.603
-     - 0.062
+     - 3093
+     - 0.604
+     - 0.656
+     - 0.745
+     - 0.141
    * - ``fab_clk``
      - slow
      - 1230
-     - 0.835
-     - 0.862
-     - 0.897
-     - 0.062
+     - 211
+     - 0.795
+     - 0.828
+     - 0.864
+     - 0.069
    * - ``fab_clk``
      - fast
      - 1230
+     - 211
+     - 0.345
+     - 0.359
      - 0.374
-     - 0.388
-     - 0.405
-     - 0.031
+     - 0.029
 
-The SRAM clock pins arrive between 88 ps early and 14 ps late against the
-mean register arrival at the slow corner. On the SPEF of sign-off the
-sample clock's mean insertion delay is 1.361 ns at slow and 0.631 ns at
-fast, with skews of 0.150 and 0.092 ns.
+The SRAM clock pins arrive between 163 ps and 52 ps early against the
+mean register arrival at the slow corner, which gives the 512x16 read
+path its useful skew. The sample clock's skew grew from 0.151 ns to
+0.235 ns at the slow corner once its 3,093 clock gates were added, and
+setup and hold still pass with margin in sign-off.

@@ -52,3 +52,21 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 
+   * - :doc:`clock-gating`
+     - 62bbcb4
+     - GDS
+     - +0.560 (flow)
+     - 0.000
+     - +0.061 (flow, fast)
+     - 0 over real tracks
+     - 0 router markers
+     - 120,799 cells, 62.1% of the L core
+   * - :doc:`signoff-2`
+     - 1a0d084
+     - full sign-off, SIGNOFF PASS
+     - +0.550
+     - 0.000
+     - +0.084 (fast, both modes)
+     - 
+     - 0 (drc pass)
+     - 120,787 cells, 87.9 mW

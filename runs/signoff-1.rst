@@ -87,6 +87,9 @@ of 20 in control logic, both above their bars. The three left (a read
 handshake flag that every legal fabric reset clears, the reset
 synchronizer's bypass select, one unreset slot register that is written
 before it is read) do not reach the ports in any legal test.
+That held for two of them. The bypass select does reach the ports: a
+later STATUS check after a sample reset release catches it (see
+:doc:`signoff-2`).
 
 Verdict and what was not repeated
 ---------------------------------

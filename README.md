@@ -14,62 +14,70 @@ the burst histories.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of commit 73062d5: the notch in the northeast, the
+The routed layout of commit 1a0d084: the notch in the northeast, the
 macro groups of channels 1 and 0 in the northwest arm and of channels 3
 and 2 in the southeast arm.
 
-**The design is not signed off.** The full sign-off run of the layout
-of commit 73062d5 ended SIGNOFF FAIL with 26 checks passed, DRC, LVS
-and slack among them. It failed `structure`, `rtl` and `mutants`,
-which later commits mend, and `record`, because `runs/signoff.csv` has
-not been recorded yet (see below and `runs/signoff-1.rst`). No full run
-has yet been made on the mended commits.
+**Sign-off: SIGNOFF PASS.** `make signoff` at commit 1a0d084 ran the
+full sign-off command on the routed layout of that commit and ended
+SIGNOFF PASS (29 checks passed; `frozen`, `rebuilt`, `levels` and
+`faults` have nothing to judge here, and `record` was written by that
+run). Every project check passed in the same run. `signoff/pending` is
+empty. The run is recorded in `runs/signoff-2.rst`.
+
+**RTL freeze** is at commit e0e0a54, the last commit that changed
+`rtl/`. The bench passes on that RTL and on both netlists (sign-off
+`bench` and `gatesim`). Later commits changed constraints, flow, bench
+and documents, not the RTL.
 
 ## Targets and results
 
-Figures come from the full sign-off run and the project's checks on the
-layout of commit 73062d5 (RTL as of commit e0e0a54), unless a row says
-otherwise. Run records are in `runs/`.
+Figures come from the sign-off run and the project's checks of
+`make signoff` at commit 1a0d084, unless a row says otherwise. Run
+records are in `runs/`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| sample clock, setup at the slow corner with 5% OCV | 7.843 ns, slack >= 0 | +0.450 ns (func mode; fab_clk has more) | sign-off, timing |
-| hold, both modes, fast corner | slack >= 0 | +0.034 ns (shift), +0.077 ns (func) | sign-off, slack (42 of 42 items pass) |
-| power, workload run | | 187.9 mW | sign-off, power |
+| sample clock, setup at the slow corner with 5% OCV | 7.843 ns, slack >= 0 | +0.550 ns (func; fab_clk has more) | sign-off, slack |
+| hold, both modes, fast corner | slack >= 0 | +0.084 ns (func and shift) | sign-off, slack (42 of 42 items pass) |
+| power, workload run | | 87.9 mW (clock network 35.8 mW) | sign-off, power |
 | sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | bench, workload and speeds runs |
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | bench, workload and speeds runs |
 | records per burst, lowest channel | >= 1.0 | 1.000 | bench, workload run |
-| static IR drop per rail | <= 3% | 0.09% (feed over every TopMetal1 pin, see open items) | sign-off, ir |
+| static IR drop per rail | <= 3% | 0.07% (0.87 mV), fed at 532 assumed TopMetal2 crossings a net | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
-| L outline | <= 7 mm2 | 6.321 mm2 (side 2903.04 um) | `make check-floorplan` |
-| utilization of the L core | 62% at start | 60.6% at floorplan, 62.6% placed | floorplan log, `make check-floorplan` |
-| cells | about 110,000 planned, ceiling 220,000 | 151,810 at CORRELATORS = 3 (142,896 without buffers and ties at commit a265c38) | synthesis, `runs/sizing.rst` |
+| L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
+| utilization of the L core | 62% at start | 60.0% at floorplan, 62.1% placed | floorplan log, `make check-floorplan` |
+| cells | about 110,000 planned, ceiling 220,000 | 120,787 at CORRELATORS = 3 | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
+| clock gating | throughout | 3,304 gates over 18,927 of 22,954 register bits, both domains | synthesis log |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
 | DRC and LVS, PDK decks | no marker | pass (main and extra rules; density not checked); LVS pass | sign-off, drc and lvs |
-| equivalence, routed netlist to RTL | proved | proved in 30 s | `make equiv` |
+| equivalence, routed netlist to RTL | proved | proved in 28 s | `make equiv` |
 | scan chains | 16, no domain crossed | 16 flushed: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
-| coverage of lines and branches | >= 90% | pass | sign-off, coverage |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 (`--only design,bench,mutants` on commit 4b2207c); the full run on 73062d5 had 22 of 30 | sign-off, mutants |
+| clock skew, slow corner | | 0.235 ns `smp_clk`, 0.069 ns `fab_clk` | `make clock-report` |
+| coverage of lines and branches | >= 90% | 98.96% / 98.02% | sign-off, coverage |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`--only design,bench,mutants` on commit 04dbf45); the full run on 1a0d084 had 27 of 30 / 17 of 20 | sign-off, mutants |
 
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan, review table with both review rounds, reference model and cases, RTL at full size, and a testbench of 12 runs that passes on the RTL and on both netlists (sign-off bench and gatesim). Coverage passes, and the mutant check passes both bars.
-- Synthesis, L floorplan, scan swap and stitching of 16 chains, clock trees, routing, fill and GDS in about four minutes (`make final`).
-- Sign-off of the layout of commit 73062d5: design, bench, size, placement, grid, antenna, coverage, equivalence, parasitics, electrical, gatesim, crossings, clocks, sdc, constraints, exceptions, power, routing, IR drop, slack, corners, macros, goals, DRC and LVS pass.
-- The project's own checks: equivalence, four-state reset, scan flush, clock report, floorplan, route and withdrawn macro (`doc/checks.rst`).
+- Specification (`doc/interface.rst`), plan, review table with both review rounds, reference model and cases, RTL at full size (frozen at e0e0a54), and a testbench of 12 runs that passes on the RTL and on both netlists.
+- Synthesis with clock gating in both domains, L floorplan, scan swap and stitching of 16 chains, clock trees, routing, fill and GDS in about three minutes (`make final`).
+- Full sign-off of the layout of commit 1a0d084: SIGNOFF PASS (`runs/signoff-2.rst`), with `runs/signoff.csv` recorded.
+- Hand-off views (`make handoff`): GDS, netlist, LEF abstract with the L on OVERLAP, Liberty and SPEF for the slow, typical and fast corners, each written in a run of its own, and both SDC files (`doc/integration.rst`).
+- The project's own checks: equivalence, four-state reset, scan flush, clock report, floorplan, route, withdrawn macro, and the crossings under random synchronizer delays (`doc/checks.rst`). `make signoff` runs all of them after the sign-off command.
 
-Open, each with its reason (the sign-off items stand in `signoff/pending`):
+Open or limited, each with its reason:
 
-- The full sign-off run of commit 73062d5 failed `structure` (the unread AHB inputs `ahb_hburst`, `ahb_hprot` and `ahb_htrans[0]`, now listed with a reason), `rtl` (`fab_rst_n` was described as a synchronous reset in `design.json`) and `mutants` (22 of 30, since raised to 27 of 30 by better tests). The mended commits have not been through a full run, so `signoff/pending` holds no row for them.
-- `record`: sign-off wants `runs/signoff.csv` from a full run with `--record`, which takes about 85 minutes here and has not been made. Metal density was not checked by that run.
-- IR drop is judged with feed points on every TopMetal1 pin of the block. The chip's TopMetal2 straps, which the requirements name as the feed points, are not modelled yet, so the 0.09% figure is optimistic.
-- Clock gating: synthesis gates 1,109 fabric-domain register bits (211 gates) and none in the sample domain. The sample-domain registers' asynchronous clear comes through the scan bypass multiplexer of the reset synchronizer, which synthesis does not take as a reset, so it leaves their enables as multiplexers.
-- Size: every correlator count gives more than the planned 110,000 cells (151,810 at 3), because the rest of a channel is about three times its estimate (`runs/sizing.rst`). At three correlators a channel carries one data bit per burst.
-- The LEF abstract and the Liberty views of the block for the chip top are not built by the make flow yet, and the abstract would show the bounding box, not the L.
-- RTL freeze is not declared.
+- The bench and test changes of commits 801650f and 04dbf45, the hand-off views and the synchronizer delay check came after the run of commit 1a0d084. They were run on their own (sign-off `design,bench,mutants`, `make handoff`, `make sync-jitter`), not yet inside one `make signoff` from a clean checkout.
+- IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net). The figure must be taken again with the chip's real straps.
+- Metal density is not checked: the block carries no metal fill, which is left to the chip.
+- Size: 120,787 cells against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
+- Three mutants survive in the draw, each with a written reason why no port or register shows it (`doc/verification.rst`).
+- The synchronizer delay model delays only the first stage of `svo_sync`, not the reset synchronizer, and makes no glitch (`doc/checks.rst`).
+- Hand-off views cover the functional mode only, and their obstructions over the L leave gaps that a chip router could use (`doc/integration.rst`).
 
 The four team tools and the step each runs are listed in `tools/README.rst`.
 
@@ -81,10 +89,10 @@ The four team tools and the step each runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog, one module per file, top `chert_svo` |
 | `tb/` | self-checking top-level testbench (12 runs) |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | case generator (`tests/gen_cases.py`), the cases it writes (`tests/cases/`), benches of the project's own checks |
+| `tests/` | case generator (`tests/gen_cases.py`), the cases it writes (`tests/cases/`), benches and models of the project's own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | floorplan, scan, macro, pin, grid, placement, stitch, clock tree, routing and finishing stages |
-| `scripts/` | the project's own checks and the GDS merge |
+| `scripts/` | the project's own checks, the GDS merge, the LEF outline, the IR-drop feed points and the SPEF scaling of the hand-off views |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification (`interface.rst`), plan, verification plan, project checks, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -98,9 +106,10 @@ Needed: the tools listed in `tools/README.rst`, the IHP SG13G2 PDK in
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of lock, design, bench and mutants; the flow through routing to GDS; the route, floorplan and withdrawn-macro checks; equivalence of the routed netlist; the early sign-off of the placed design |
-| `make final` | synthesis to the routed database, DEF, netlist and GDS in `build/pnr/` (about 4 minutes) |
-| `make signoff` | `make final`, the full sign-off run, and every project check |
+| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants; the flow through routing to GDS; the route, floorplan and withdrawn-macro checks; equivalence of the routed netlist; the synchronizer delay check; the early sign-off of the placed design |
+| `make final` | synthesis to the routed database, DEF, netlist and GDS in `build/pnr/` (about 3 minutes) |
+| `make handoff` | the hand-off views in `build/handoff/` |
+| `make signoff` | `make final`, the hand-off views, the full sign-off run (about 85 minutes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and every project check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Every result goes to `build/`, and nothing in it is committed.
