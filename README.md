@@ -90,7 +90,7 @@ The four team tools and the step each runs are listed in `tools/README.rst`.
 | `tb/` | self-checking top-level testbench (12 runs) |
 | `model/` | bit-exact reference model in Python |
 | `tests/` | case generator (`tests/gen_cases.py`), the cases it writes (`tests/cases/`), benches and models of the project's own checks |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`, and `synth.sdc`, the functional mode as synthesis reads it |
 | `flow/` | floorplan, scan, macro, pin, grid, placement, stitch, clock tree, routing and finishing stages |
 | `scripts/` | the project's own checks, the GDS merge, the LEF outline, the IR-drop feed points and the SPEF scaling of the hand-off views |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
