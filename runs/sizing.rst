@@ -57,6 +57,11 @@ it. It is also the only size near the 150,000 cells that the sign-off
 machine is rated for at 130 nm. All six sizes lie under the locked
 ceiling of 220,000 cells (1.5 times that for logic cells).
 
+These counts have clock gates in the fabric domain only. With the
+sample domain gated as well, synthesis gives 120,799 cells at 3
+correlators, 134,095 at 4, 160,780 at 6 and 190,477 at 8 (see
+:doc:`clock-gating`), and 3 still comes nearest the plan.
+
 At three correlators a channel keeps sync A and sync B, so the
 position rate is unchanged, and one data correlator decides on-off
 keyed data stripes with the symbol bias of the LOOP register.
@@ -90,4 +95,5 @@ the 0.48 um site and 3.78 um row grids.
      - 8.428 mm2
 
 The plan's 2.2 mm2 of cells is exceeded by a quarter, and D grows from
-the planned 2700 um to 2903 um. The L stays within its bound.
+the planned 2700 um to 2903 um. The L stays within its bound. With the
+sample domain gated, D is 2842.56 um and the L outline 6.060 mm2.
