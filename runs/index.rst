@@ -70,3 +70,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 120,787 cells, 87.9 mW
+   * - :doc:`signoff-3`
+     - 3825674
+     - clean checkout to full sign-off, SIGNOFF PASS
+     - +0.550
+     - 0.000
+     - +0.084 (fast, both modes)
+     - 
+     - 0 (drc pass)
+     - 120,787 cells, 87.9 mW

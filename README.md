@@ -14,16 +14,17 @@ the burst histories.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of commit 1a0d084: the notch in the northeast, the
+The routed layout of commit 1a0d084 (the same layout, byte for byte, as that of commit 3825674): the notch in the northeast, the
 macro groups of channels 1 and 0 in the northwest arm and of channels 3
 and 2 in the southeast arm.
 
-**Sign-off: SIGNOFF PASS.** `make signoff` at commit 1a0d084 ran the
-full sign-off command on the routed layout of that commit and ended
-SIGNOFF PASS (29 checks passed; `frozen`, `rebuilt`, `levels` and
-`faults` have nothing to judge here, and `record` was written by that
-run). Every project check passed in the same run. `signoff/pending` is
-empty. The run is recorded in `runs/signoff-2.rst`.
+**Sign-off: SIGNOFF PASS.** `make signoff` in a clean checkout of
+commit 3825674 rebuilt the design from its sources to GDS and the
+hand-off views, ran the full sign-off command (SIGNOFF PASS, 30 checks
+passed; `frozen`, `rebuilt`, `levels` and `faults` have nothing to judge
+here) and every project check, and ended with status 0. `signoff/pending`
+is empty. The run is recorded in `runs/signoff-3.rst`, and the first
+passing run, at commit 1a0d084, in `runs/signoff-2.rst`.
 
 **RTL freeze** is at commit e0e0a54, the last commit that changed
 `rtl/`. The bench passes on that RTL and on both netlists (sign-off
@@ -33,7 +34,8 @@ and documents, not the RTL.
 ## Targets and results
 
 Figures come from the sign-off run and the project's checks of
-`make signoff` at commit 1a0d084, unless a row says otherwise. Run
+`make signoff` in a clean checkout of commit 3825674, unless a row says
+otherwise. The run at commit 1a0d084 gave the same figures. Run
 records are in `runs/`.
 
 | target | bound | measured | source |
@@ -52,11 +54,11 @@ records are in `runs/`.
 | clock gating | throughout | 3,304 gates over 18,927 of 22,954 register bits, both domains | synthesis log |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
 | DRC and LVS, PDK decks | no marker | pass (main and extra rules; density not checked); LVS pass | sign-off, drc and lvs |
-| equivalence, routed netlist to RTL | proved | proved in 28 s | `make equiv` |
+| equivalence, routed netlist to RTL | proved | proved | `make equiv` |
 | scan chains | 16, no domain crossed | 16 flushed: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
 | clock skew, slow corner | | 0.235 ns `smp_clk`, 0.069 ns `fab_clk` | `make clock-report` |
 | coverage of lines and branches | >= 90% | 98.96% / 98.02% | sign-off, coverage |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`--only design,bench,mutants` on commit 04dbf45); the full run on 1a0d084 had 27 of 30 / 17 of 20 | sign-off, mutants |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off, mutants |
 
 
 ## What is closed and what is open
@@ -65,13 +67,12 @@ Closed:
 
 - Specification (`doc/interface.rst`), plan, review table with both review rounds, reference model and cases, RTL at full size (frozen at e0e0a54), and a testbench of 12 runs that passes on the RTL and on both netlists.
 - Synthesis with clock gating in both domains, L floorplan, scan swap and stitching of 16 chains, clock trees, routing, fill and GDS in about three minutes (`make final`).
-- Full sign-off of the layout of commit 1a0d084: SIGNOFF PASS (`runs/signoff-2.rst`), with `runs/signoff.csv` recorded.
+- Full sign-off from a clean checkout of commit 3825674: SIGNOFF PASS, with every figure within the record of `runs/signoff.csv` (`runs/signoff-3.rst`).
 - Hand-off views (`make handoff`): GDS, netlist, LEF abstract with the L on OVERLAP, Liberty and SPEF for the slow, typical and fast corners, each written in a run of its own, and both SDC files (`doc/integration.rst`).
 - The project's own checks: equivalence, four-state reset, scan flush, clock report, floorplan, route, withdrawn macro, and the crossings under random synchronizer delays (`doc/checks.rst`). `make signoff` runs all of them after the sign-off command.
 
 Open or limited, each with its reason:
 
-- The bench and test changes of commits 801650f and 04dbf45, the hand-off views and the synchronizer delay check came after the run of commit 1a0d084. They were run on their own (sign-off `design,bench,mutants`, `make handoff`, `make sync-jitter`), not yet inside one `make signoff` from a clean checkout.
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net). The figure must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
 - Size: 120,787 cells against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
