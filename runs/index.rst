@@ -79,3 +79,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 120,787 cells, 87.9 mW
+   * - :doc:`closure`
+     - 3825674
+     - paths and margins of the signed-off layout, no new run
+     - +0.550
+     - 0.000
+     - +0.084 (fast, both modes)
+     - 
+     - 
+     - 1,196 hold buffers
