@@ -300,6 +300,31 @@ pins. Metal5 does not cross the standard-cell area: a strap there runs
 parallel to the Metal1 rails, joins none of them, and blocks the via
 stacks from the rails to TopMetal1. TopMetal2 belongs to the chip.
 
+The static IR-drop limit of 3% per rail covers the whole supply path,
+from the chip's pads or bumps to the pins of the cells, and the drops of
+the chip and of the block add. The block takes 0.5% of it (6 mV at the
+1.2 V of the power analysis), counted from the points where the chip's
+TopMetal2 straps cross its TopMetal1 pins, and leaves 2.5% to the chip,
+whose pads and TopMetal2 grid carry the current of every block over
+several millimetres. The block's share can be small because its own
+path is short and wide: every 75.6 um a net, a via stack joins the
+Metal1 rails to a TopMetal1 strap, and the block draws about
+15 mW/mm2.
+
+The share sets the coarsest chip grid that the block can take. Between
+two chip straps a TopMetal1 strap (2.2 um wide, 0.021 ohm per square)
+drops I R L^2 / 8, and beyond the last chip strap it drops
+I R L^2 / 2, where I is the current that the strap collects per micron
+and L the unfed length. The unfed end of a strap can be as long as a
+full chip pitch, depending on where the chip's straps fall. With
+1.1 uA/um, the most that any 150 um stretch of one strap collects in the
+workload run, and 0.9 mV below TopMetal1 (the sign-off figure with
+chip straps every 150 um), a pitch of 900 um a net gives at most 5.0 mV
+and 1000 um gives 6.1 mV. The coarsest chip strap pitch is therefore
+900 um for each net. A sign-off IR run at that pitch, with the chip's
+straps placed to leave unfed strap ends of 820 um (VDD) and 878 um (VSS),
+gave 4.67 mV (0.39%), recorded in ``runs/ir-bound.rst``.
+
 Sizes
 -----
 

@@ -88,3 +88,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 
      - 1,196 hold buffers
+   * - :doc:`ir-bound`
+     - 3825674
+     - sign-off ir alone, chip straps at 900 um a net
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 0.39% (4.67 mV)
