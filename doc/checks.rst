@@ -67,30 +67,110 @@ reached by no clock or has no arrival.
 Synchronizer delay
 ------------------
 
-A two-flop synchronizer can take a changing input one clock late.
-``make sync-jitter`` runs the testbench on the RTL with
-``rtl/svo_sync.sv`` replaced by ``tests/svo_sync_jitter.sv``, a model
-with the same parameters and ports in which each bit's first stage
-takes a new value one clock late with a probability of 50%
-(``+sync_jitter``), never twice in a row, so a crossing takes two or
-three clocks. The runs ``crossings`` with both sweeps, ``resets`` and
-``bus`` each run with seeds 1 to 8, given to both the bench and the
-simulator. A run fails on a nonzero exit, a missing ``BENCH PASS``, or
-no late change at all, which would mean the model was not built in.
+A two-flop synchronizer can take a changing input one clock late, and a
+reset released asynchronously can be taken at one clock edge or the
+next. ``make sync-jitter`` runs the testbench on the RTL with
+``rtl/svo_sync.sv`` replaced by ``tests/svo_sync_jitter.sv`` and
+``rtl/svo_reset_sync.sv`` by ``tests/svo_reset_sync_jitter.sv``, models
+with the same parameters and ports as the wrappers. Every draw follows
+the seed given to the simulator.
 
-On a copy of the RTL in which the history read's answer follows the
-captured data after one fabric clock instead of two (``settle`` loaded
-with 1 in ``svo_cdc_read``), the sample sweep of ``crossings`` ended a
-read OKAY with cleared data at seeds 1, 2 and 3 under this check, while
-the same copy passed the plain sample sweep at seeds 1 to 8.
+.. list-table::
+   :header-rows: 1
 
-The model delays only the first stage. It does not delay the reset
-synchronizer, it makes no glitch or value other than the old one, and
-it may delay a change that came long before the edge. The data words of
-the qualified crossings arrive at once, since their bound is the
-``set_max_delay`` of the constraints. With the model in, the two-clock
-hold of the read answer in ``svo_cdc_read`` is the exact margin: one
-clock fewer fails, as above.
+   * - synchronizer
+     - model
+   * - ``svo_sync`` on data (status, requests, acknowledges)
+     - each bit's first stage takes a new value one clock late with a
+       probability of 50% (``+sync_jitter``), never twice in a row, so a
+       change takes two or three clocks
+   * - ``svo_sync`` on a reset copy (``u_sync_sample_reset``,
+       ``u_sync_fabric_reset``)
+     - each change is moved with the same probability, half of the
+       moved ones one clock late and half one clock early, so it lands
+       after one, two or three clocks
+   * - ``svo_reset_sync``
+     - the sample domain leaves reset one, two or three clocks after
+       ``smp_rst_n`` rises (25%, 50% and 25%), drawn for each release.
+       The scan bypass is kept.
+
+The reset copies are recognized by their instance names, which end in
+``_reset``. At the end of a run each data synchronizer prints its count
+of late changes, and the reset synchronizer and both reset copies print
+their counts of early, nominal and late releases.
+
+The runs ``crossings`` with both sweeps, ``resets`` and ``bus`` each
+run with seeds 1 to 8, given to both the bench and the simulator. The
+reset tests are in ``resets`` and ``crossings``:
+
+- each reset alone in mid-traffic, with a transfer in the first fabric
+  cycle after it ends (a CTRL read and a write after the fabric reset, a
+  COUNTS read and a THRESH write after the sample reset);
+- both resets together at the minimum length, once in traffic with the
+  sample reset released up to two fabric cycles after the fabric reset
+  and in 32 more trials with it released 0 to 31 eighths of a cycle
+  after, each followed from the first cycle by a CTRL read and four
+  sample-domain reads, the first of them after a random gap of 0 to 3
+  cycles;
+- eight sample reset releases timed against STATUS;
+- each reset alone in every cycle of a configuration handshake and of
+  a history read (the sweeps of ``crossings``).
+
+With the models in, the sample domain may leave reset at the first
+sample edge and SAMPLE_RESET may follow through one fabric flip-flop,
+so the release timing check of ``resets`` is then bound by the first
+sample edge and one fabric edge instead of the second and two. The bench
+takes this from ``+sync_jitter``.
+
+A run fails on a nonzero exit, a missing ``BENCH PASS``, no late data
+change, or release counts from fewer than the three reset models, which
+would mean a model was not built in. A run may see too few releases to
+draw both ways (``bus`` has only the first reset), so the set fails as a
+whole when no release at all came early or none came late. With the
+reset synchronizer model left out, ``resets`` at seeds 1 and 2 failed on
+two of three models, and ``bus`` at seed 1 alone failed with no early
+release.
+
+Two design copies show that the check sees what the plain bench does
+not. Each passed the plain bench at seeds 1 to 8 and failed this check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - plain bench
+     - this check
+   * - the history read's answer follows the captured data after one
+       fabric clock instead of two (``settle`` loaded with 1 in
+       ``svo_cdc_read``)
+     - ``crossings`` sample sweep passes
+     - sample sweep ends a read OKAY with cleared data at seeds 1, 5,
+       6, 7 and 8
+   * - ``u_sync_sample_reset`` starts at alive and the fabric side
+       holds SAMPLE_RESET for a fixed two cycles after a fabric reset
+       instead of waiting for the copy to show the sample domain up
+     - ``resets`` passes (also at seeds 1 to 48)
+     - after both resets a COUNTS read returns the STAMP_CAPTURE value
+       of the read before, at seeds 2 and 5 (18 of seeds 1 to 48)
+
+The second copy fails when the copy of the sample reset takes three
+clocks to show a reset that was under way at the fabric release. A read
+that starts on the stale value is then cancelled after the sample
+domain has taken it. The same stimulus on the RTL of commit fa9b915,
+whose copy started at alive with no hold, failed ``resets`` at seeds 1
+to 8 of the plain bench (see V-1 in :doc:`design_review`).
+
+The models make no glitch or value other than the old and the new one,
+and they may move a change that came long before the edge, which a
+flip-flop with a settled input does not do. An early change skips the
+first stage, standing in for a release that the nominal count misses by
+an edge. Reset assertion stays asynchronous and is not moved, and
+``fab_rst_n``, which the chip releases synchronously, has no
+synchronizer to move. Scan mode is not run under the models. The data
+words of the qualified crossings arrive at once, since their bound is
+the ``set_max_delay`` of the constraints. With the models in, the
+two-clock hold of the read answer in ``svo_cdc_read`` is still the exact
+margin: one clock fewer fails, as above.
 
 Floorplan, routing and withdrawn macro
 --------------------------------------
@@ -132,7 +212,7 @@ Results
      - pass: no router or antenna marker, no negative slack
    * - withdrawn macro
      - pass
-   * - synchronizer delay (commit 04dbf45)
+   * - synchronizer delay, reset releases moved too (commit COMMIT)
      - pass: 32 of 32 runs
 
 .. list-table:: Clock trees, extracted wires, ns (commit 1a0d084)

@@ -174,3 +174,35 @@ Second review
        with ERROR, decided in the sample domain. Other channels are not
        affected.
      - bus (history read of a clearing channel beside a running one)
+
+Found in verification
+---------------------
+
+Faults that a test found after the reviews are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V-1
+     - Both resets at the minimum length, the sample reset released
+       with the fabric reset or up to 2.5 fabric cycles after it, then
+       sample-domain reads back to back from the first cycle. The
+       fabric copy of the sample reset started at alive, so the first
+       read was sent, and the copy then showed the sample reset already
+       over. The read crossing cancelled a request that the sample side
+       had taken, and its two answers went to the next reads: COUNTS
+       read OKAY ffffffff, the STAMP_CAPTURE value of the read before.
+     - serious
+     - ``u_sync_sample_reset`` starts in reset, so the fabric side sends
+       no read and no configuration until it has seen the sample domain
+       up. SAMPLE_RESET reads 1 and sample-domain reads end with ERROR
+       until then, for at least two cycles after a fabric reset.
+     - resets (both resets in traffic and 32 trials with the sample
+       release 0 to 3.9 fabric cycles later), also with the reset
+       synchronizer and reset copies moved (``make sync-jitter``)

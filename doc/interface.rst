@@ -521,10 +521,9 @@ apply after a fabric reset. Bits not listed read 0 and ignore writes.
      - see text
 
 SAMPLE_RESET is 1 while the sample domain is in reset, as seen through
-its synchronizer. It reads 0 for the first two cycles after a fabric
-reset whatever the sample domain does, and a sample-domain read in that
-time is sent and ends with ERROR if the sample domain turns out to be in
-reset. CLEARING and RUNNING are synchronized bit by bit, so a read at
+its synchronizer. After a fabric reset it reads 1 until the synchronizer
+has seen the sample domain out of reset, which takes at least two
+cycles, and a sample-domain read in that time ends with ERROR. CLEARING and RUNNING are synchronized bit by bit, so a read at
 the step from clearing to running may show both bits or neither. CONFIG_BUSY is 1 while register writes are still on
 their way to the sample domain. CLEARING and RUNNING are synchronized
 copies of the channel states.
@@ -619,8 +618,10 @@ two-cycle ERROR response when:
 - its address is not a register, a history word or a correlator
   register below CORRELATORS;
 - it writes a read-only register or the history;
-- it reads a sample-domain register while the sample domain is in
-  reset, or the sample domain enters reset before the read completes;
+- it reads a sample-domain register while SAMPLE_RESET is 1 (the
+  sample domain is in reset, or a fabric reset has ended less than two
+  cycles before), or the sample domain enters reset before the read
+  completes;
 - it reads the history of a channel that is clearing, as decided in the
   sample domain when the request arrives. Other channels are not
   affected.
@@ -685,7 +686,9 @@ synchronizer and handshake.
        soon as the sample domain sees the fabric reset through its
        synchronizer, and the configuration is then sent again. A read in flight is
        dropped, and the sample side clears its half of the handshakes.
-       A transfer in the first cycle after the release is served.
+       A transfer in the first cycle after the release is served. A
+       sample-domain read ends with ERROR until SAMPLE_RESET reads 0,
+       at least two cycles after the release.
    * - ``smp_rst_n`` alone
      - Channels turn off, record FIFOs and the output register empty, and
        ``rec_valid`` falls. The bus stays up and the registers keep their

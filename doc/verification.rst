@@ -379,6 +379,17 @@ on this traffic.
        sample edge must show SAMPLE_RESET.
      - the two-stage reset synchronizer, then two fabric flip-flops to
        SAMPLE_RESET
+   * - resets
+     - In the first fabric cycle after the sample reset in traffic, a
+       COUNTS read and a THRESH write. After both resets in traffic, a
+       CTRL read and four sample-domain reads back to back from the
+       first cycle. Then 32 trials of both resets at the minimum length,
+       the sample release 0 to 31 eighths of a fabric cycle after the
+       fabric release, with the first sample-domain read after a random
+       gap of 0 to 3 cycles.
+     - a write and a fabric-register read are served at once; a
+       sample-domain read ends with ERROR or returns the reset value of
+       its own register, never another read's answer
    * - bus
      - One channel at a time runs the weak pattern. A read of the high
        word of a history entry of the next channel is followed at once

@@ -60,10 +60,11 @@ module chert_svo #(
     end
   end
 
-  // starts at alive so that a read in the first cycle after the fabric reset is served
-  svo_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_sync_sample_reset (
+  // Starts in reset, so that the fabric side sends nothing until it has seen the
+  // sample domain up. A copy that started at alive could show a sample reset
+  // already over, and the crossings would then cancel a request that the
+  // sample side had taken.
+  svo_sync u_sync_sample_reset (
     .clk   (fab_clk),
     .rst_n (fab_rst_n),
     .d     (sample_up),
