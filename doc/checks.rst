@@ -212,7 +212,7 @@ Results
      - pass: no router or antenna marker, no negative slack
    * - withdrawn macro
      - pass
-   * - synchronizer delay, reset releases moved too (commit COMMIT)
+   * - synchronizer delay, reset releases moved too (commit 66967d8)
      - pass: 32 of 32 runs
 
 .. list-table:: Clock trees, extracted wires, ns (commit 1a0d084)

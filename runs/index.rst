@@ -97,3 +97,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 
      - IR drop 0.39% (4.67 mV)
+   * - :doc:`sync-jitter-reset`
+     - 66967d8
+     - RTL simulation, synchronizer and reset release delays
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fault V-1 found and fixed; 32 of 32 runs pass

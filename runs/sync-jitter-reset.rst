@@ -7,7 +7,7 @@ clock either way, and the ``resets`` run of the testbench gained
 transfers in the first cycle after each reset and a sweep of both
 resets together. The first runs with the new stimulus failed on the RTL
 of commit fa9b915, with the plain bench as well as under the models.
-The fault and its fix are below. All runs are at commit COMMIT unless
+The fault and its fix are below. All runs are at commit 66967d8 unless
 a row says otherwise.
 
 Fault
@@ -57,11 +57,11 @@ case V-1).
      - delay models
      - 3 of 8 pass
      -
-   * - COMMIT
+   * - 66967d8
      - plain
      - 8 of 8 pass
      - 48 of 48 pass
-   * - COMMIT
+   * - 66967d8
      - delay models
      - 8 of 8 pass
      - 48 of 48 pass
