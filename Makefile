@@ -79,10 +79,14 @@ power-sources: $(POWER_SOURCES)
 # hand-off views of the routed block
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast typ
-HANDOFF_VIEWS = $(HANDOFF_DIR)/chert_svo.gds $(HANDOFF_DIR)/chert_svo.v $(HANDOFF_DIR)/chert_svo.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chert_svo_$(corner).lib $(HANDOFF_DIR)/chert_svo_$(corner).spef) \
-	$(HANDOFF_DIR)/chert_svo_func.sdc $(HANDOFF_DIR)/chert_svo_shift.sdc
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chert_svo_$(corner).spef)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/chert_svo.gds $(HANDOFF_DIR)/chert_svo.v $(HANDOFF_DIR)/chert_svo.lef $(HANDOFF_SPEF) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chert_svo_$(mode)_$(corner).lib)) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/chert_svo_$(mode).sdc) \
+	$(HANDOFF_DIR)/chert_svo.odb $(HANDOFF_DIR)/chert_svo.def $(HANDOFF_DIR)/chert_svo_scan_chains.txt
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 
 $(HANDOFF_DIR)/chert_svo.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -92,31 +96,108 @@ $(HANDOFF_DIR)/chert_svo.v: $(PNR_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/chert_svo_%.sdc: constraints/%.sdc
+# the routed database, readable by the router that wrote it, and its DEF for other tools
+$(HANDOFF_DIR)/chert_svo.odb: $(PNR_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_WORK)/abstract.lef: $(PNR_DIR)/final.odb flow/abstract.tcl $(PNR_SCRIPTS)
+$(HANDOFF_DIR)/chert_svo.def: $(PNR_DIR)/final.def
 	@mkdir -p $(@D)
-	$(PNR_ENV) ABSTRACT_FILE=$@ $(PNR_RUN) -threads 1 flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
-		|| { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	cp $< $@
 
-$(HANDOFF_DIR)/chert_svo.lef: $(HANDOFF_WORK)/abstract.lef $(PNR_DIR)/final.def scripts/lef_outline.py
-	python3 scripts/lef_outline.py $< --def $(PNR_DIR)/final.def --out $@
+# scan order: chain, position from scan_in, flip-flop, clock
+$(HANDOFF_DIR)/chert_svo_scan_chains.txt: $(PNR_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --out $@ $(HANDOFF_VIEWS)
+
+# the hand-off constraints name the register nearest the mean clock arrival, where the
+# project's own call the sign-off helper
+$(HANDOFF_WORK)/reference_pins_%.tsv: $(PNR_DIR)/final.def $(HANDOFF_SPEF) constraints/%.sdc flow/reference_pins.tcl flow/views.tcl $(PNR_SCRIPTS)
+	@mkdir -p $(@D)
+	$(PNR_ENV) VIEW_DIR=$(HANDOFF_DIR) REFERENCE_SDC=constraints/$*.sdc REFERENCE_PINS=$@ \
+		openroad -threads 2 -exit flow/reference_pins.tcl > $(HANDOFF_WORK)/reference_pins_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(HANDOFF_WORK)/reference_pins_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/chert_svo_%.sdc: constraints/%.sdc $(HANDOFF_WORK)/reference_pins_%.tsv scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --pins $(HANDOFF_WORK)/reference_pins_$*.tsv --out $@ $<
+
+.PRECIOUS: $(HANDOFF_WORK)/reference_pins_%.tsv $(HANDOFF_WORK)/views_%.sdc
+
+$(HANDOFF_DIR)/chert_svo.lef: $(PNR_DIR)/final.odb flow/abstract.tcl flow/shapes.tcl $(PNR_SCRIPTS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(PNR_ENV) ABSTRACT_FILE=$@ $(PNR_RUN) -threads 1 flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	grep '^abstract:' $(HANDOFF_WORK)/abstract.log
+
+# the routed wires, extracted once as sign-off does and scaled to each corner
+$(HANDOFF_SPEF) &: $(PNR_DIR)/final.def flow/view_spef.tcl scripts/scale_spef.py $(PNR_SCRIPTS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(PNR_ENV) VIEW_DIR=$(HANDOFF_DIR) openroad -threads 2 -exit flow/view_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+		|| { rm -f $(HANDOFF_SPEF); tail -n 20 $(HANDOFF_WORK)/spef.log; exit 1; }
 
 # the port drivers would count into every arc of the timing views, so these are written without them
-$(HANDOFF_WORK)/views.sdc: constraints/func.sdc
+$(HANDOFF_WORK)/views_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# one run for each corner, with only that corner's libraries loaded
-$(HANDOFF_DIR)/chert_svo_%.lib $(HANDOFF_DIR)/chert_svo_%.spef: $(PNR_DIR)/final.odb $(HANDOFF_WORK)/views.sdc flow/timing_view.tcl scripts/scale_spef.py $(PNR_SCRIPTS)
-	$(PNR_ENV) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_DIR) \
-		$(PNR_RUN) -threads 1 flow/timing_view.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
-		|| { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+# one run for each mode and corner, with only that corner's libraries loaded
+VIEW_INPUTS = $(PNR_DIR)/final.odb flow/timing_view.tcl flow/views.tcl $(PNR_SCRIPTS)
+timing_view = $(PNR_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF_WORK)/views_$(1).sdc VIEW_DIR=$(HANDOFF_DIR) \
+	$(PNR_RUN) -threads 2 flow/timing_view.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
+	|| { rm -f $@; tail -n 20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_DIR)/chert_svo_func_%.lib: $(HANDOFF_DIR)/chert_svo_%.spef $(HANDOFF_WORK)/views_func.sdc $(VIEW_INPUTS)
+	$(call timing_view,func,$*)
+
+$(HANDOFF_DIR)/chert_svo_shift_%.lib: $(HANDOFF_DIR)/chert_svo_%.spef $(HANDOFF_WORK)/views_shift.sdc $(VIEW_INPUTS)
+	$(call timing_view,shift,$*)
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
+
+# the timing views in a top of their own, and the hand-off constraints read without the
+# sign-off helper, each held to the routed block timed with the project's constraints
+CHECK_VIEWS_DIR ?= $(HANDOFF_WORK)/check
+CHECK_VIEWS_LOGS = $(foreach mode,$(HANDOFF_MODES),$(CHECK_VIEWS_DIR)/flat_$(mode).log $(CHECK_VIEWS_DIR)/readback_$(mode).log \
+	$(foreach corner,$(HANDOFF_CORNERS),$(CHECK_VIEWS_DIR)/view_$(mode)_$(corner).log))
+flat_slack = mkdir -p $(CHECK_VIEWS_DIR); \
+	$(PNR_ENV) VIEW_DIR=$(HANDOFF_DIR) FLAT_SDC=$< FLAT_SLACKS=$(basename $@) openroad -threads 2 -exit flow/flat_slack.tcl > $@ 2>&1 \
+	|| { mv $@ $@.failed; tail -n 20 $@.failed; exit 1; }
+view_trial = mkdir -p $(CHECK_VIEWS_DIR); \
+	$(PNR_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_DIR) TRIAL_DIR=$(CHECK_VIEWS_DIR) \
+	$(PNR_RUN) -threads 2 flow/view_trial.tcl > $@ 2>&1 || { mv $@ $@.failed; tail -n 20 $@.failed; exit 1; }
+
+$(CHECK_VIEWS_DIR)/flat_%.log: constraints/%.sdc $(HANDOFF_SPEF) flow/flat_slack.tcl flow/views.tcl $(PNR_SCRIPTS)
+	$(flat_slack)
+
+$(CHECK_VIEWS_DIR)/readback_%.log: $(HANDOFF_DIR)/chert_svo_%.sdc $(HANDOFF_SPEF) flow/flat_slack.tcl flow/views.tcl $(PNR_SCRIPTS)
+	$(flat_slack)
+
+$(CHECK_VIEWS_DIR)/view_func_%.log: $(HANDOFF_DIR)/chert_svo_func_%.lib flow/view_trial.tcl flow/views.tcl $(PNR_SCRIPTS)
+	$(call view_trial,func,$*)
+
+$(CHECK_VIEWS_DIR)/view_shift_%.log: $(HANDOFF_DIR)/chert_svo_shift_%.lib flow/view_trial.tcl flow/views.tcl $(PNR_SCRIPTS)
+	$(call view_trial,shift,$*)
+
+.PHONY: check-views
+check-views: $(CHECK_VIEWS_LOGS) scripts/check_views.py
+	python3 scripts/check_views.py --views $(HANDOFF_DIR) --work $(CHECK_VIEWS_DIR) --table $(CHECK_VIEWS_DIR)/ports.tsv
+
+# the abstract routed in a small chip top: no top wire or via inside the L below
+# the chip's own layer, no router violation, and every net reaches its pins
+ABSTRACT_CHECK_DIR ?= build/abstract
+ABSTRACT_CHECK_LEF ?= $(HANDOFF_DIR)/chert_svo.lef
+
+.PHONY: check-abstract
+check-abstract: $(ABSTRACT_CHECK_LEF) $(PNR_DIR)/final.def scripts/check_abstract.tcl flow/shapes.tcl $(PNR_SCRIPTS)
+	@mkdir -p $(ABSTRACT_CHECK_DIR)
+	$(PNR_ENV) ABSTRACT_FILE=$(ABSTRACT_CHECK_LEF) OUTLINE_DEF=$(PNR_DIR)/final.def CONTEXT_DIR=$(ABSTRACT_CHECK_DIR) \
+		$(PNR_RUN) -threads 4 scripts/check_abstract.tcl > $(ABSTRACT_CHECK_DIR)/check.log 2>&1; status=$$?; \
+		grep '^check-abstract:' $(ABSTRACT_CHECK_DIR)/check.log || tail -n 20 $(ABSTRACT_CHECK_DIR)/check.log; \
+		test $$status -eq 0 && grep -q '^check-abstract: PASS' $(ABSTRACT_CHECK_DIR)/check.log
 
 # own checks
 .PHONY: check-withdrawn check-floorplan equiv xcheck sync-jitter
@@ -148,18 +229,19 @@ scan-flush: $(SCAN_FLUSH_DIR)/scan_chains.svh $(SCAN_FLUSH_NETLIST) tests/scan_f
 		grep 'scan flush' $(SCAN_FLUSH_DIR)/scan_flush.log || tail -n 20 $(SCAN_FLUSH_DIR)/scan_flush.log; \
 		test $$status -eq 0 && grep -q '^scan flush: PASS' $(SCAN_FLUSH_DIR)/scan_flush.log
 
-# clock insertion delay and skew at both corners
-# SPEF_SLOW and SPEF_FAST take the parasitics of sign-off; without them the
+# clock insertion delay and skew at the slow, typical and fast corners
+# SPEF_SLOW, SPEF_TYP and SPEF_FAST take the parasitics of sign-off; without them the
 # routed wires are extracted, or an unrouted design is estimated
 CLOCK_DESIGN ?= $(PNR_DIR)/final.odb
 CLOCK_REPORT ?= $(PNR_DIR)/clock_report.txt
 SPEF_SLOW ?=
+SPEF_TYP ?=
 SPEF_FAST ?=
 
 .PHONY: clock-report
 clock-report: $(CLOCK_DESIGN) scripts/clock_report.tcl
 	@rm -f $(CLOCK_REPORT)
-	$(PNR_ENV) CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_REPORT=$(CLOCK_REPORT) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	$(PNR_ENV) CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_REPORT=$(CLOCK_REPORT) SPEF_SLOW=$(SPEF_SLOW) SPEF_TYP=$(SPEF_TYP) SPEF_FAST=$(SPEF_FAST) \
 		$(PNR_RUN) -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT:.txt=.log) 2>&1; status=$$?; \
 		if [ -s $(CLOCK_REPORT) ]; then cat $(CLOCK_REPORT); else tail -n 20 $(CLOCK_REPORT:.txt=.log); fi; \
 		exit $$status
@@ -181,10 +263,17 @@ signoff-early: $(PNR_DIR)/6_place.odb
 # every check of the sign-off command, then the project's own
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# the release bars: nothing may be open; SIGNOFF_RELEASE= runs the plain full check instead
+SIGNOFF_RELEASE ?= --release
+# the clock report takes the parasitics that sign-off extracted
+SIGNOFF_SPEF = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/signoff/full/parasitics/$(corner).spef)
+
 signoff: final $(POWER_SOURCES) handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) -k check-floorplan check-withdrawn check-route equiv xcheck scan-flush clock-report sync-jitter || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) -k check-floorplan check-withdrawn check-route equiv xcheck scan-flush sync-jitter check-abstract check-views \
+		clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) SPEF_FAST=$(word 3,$(SIGNOFF_SPEF)) \
+		|| status=1; \
 	exit $$status
 
 ci: signoff-function final check-route check-floorplan check-withdrawn equiv sync-jitter signoff-early

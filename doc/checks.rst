@@ -59,10 +59,13 @@ Clock trees
 ``make clock-report`` times the routed database with propagated clocks
 and without derates, on wires extracted from the routing or on the SPEF
 of sign-off where it is given. It reports the insertion delay at the
-register clock pins of each clock at the slow and fast corners, the skew
+register clock pins of each clock at the slow, typical and fast corners, the skew
 between the earliest and latest register, and the arrival at every SRAM
 clock pin. It fails when a clock has no tree buffer, or a register is
-reached by no clock or has no arrival.
+reached by no clock or has no arrival. The report also gives the
+insertion delay at the port registers, those that a budgeted input
+reaches or that reach a budgeted output, and the typical corner, for
+the integration notes.
 
 Synchronizer delay
 ------------------
@@ -171,6 +174,30 @@ words of the qualified crossings arrive at once, since their bound is
 the ``set_max_delay`` of the constraints. With the models in, the
 two-clock hold of the read answer in ``svo_cdc_read`` is still the exact
 margin: one clock fewer fails, as above.
+
+Hand-off views
+--------------
+
+``make check-abstract`` places the abstract in a chip top of its own,
+302.4 um larger on every side, and routes nets to four pins of each
+edge that carries pins (west, south, notch west, notch south) and eight
+nets that must pass the block, on Metal1 to TopMetal2. It fails on a
+warning while the LEF is read, on a top wire or via inside the L below
+TopMetal2 outside the pin paths, on a router violation, and on a pin
+that its net does not reach. The L is read from the routed DEF, not
+from the abstract under check. It failed on the abstract that the
+earlier hand-off rule wrote (131 top shapes inside the L) and on a copy
+of the new one with a strip of Metal3 obstruction removed.
+
+``make check-views`` times a top that holds the block as one cell of
+its Liberty view, for each mode and corner, with the port budgets at
+the top's ports, and holds every port slack to flat timing of the
+routed block with the project's constraints, within 10% of the clock's
+insertion delay plus 20 ps. It also reads the hand-off constraints on
+the routed block without the sign-off helper and requires the port
+slacks of the project's constraints and no warning. It failed on a
+read-back slack moved by 5 ps and on a top that did not derate the
+block.
 
 Floorplan, routing and withdrawn macro
 --------------------------------------

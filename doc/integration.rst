@@ -17,6 +17,18 @@ The free quarter is blocked for placement and on every routing layer
 inside the block's bounding box. The abstract leaves it free on every
 layer, so the top can place its own cells there (see Hand-off views).
 
+The top needs no placement keep-out around the L. The block keeps its
+own cells, rails and supply straps at least 15 um inside every edge of
+the L (the core margin), so a top cell that abuts the edge meets none
+of them. The abstract obstructs Metal1 to TopMetal1 up to the edge, so
+the top's router keeps its spacing from the block by itself. The pins
+sit on the edge, on Metal3 and Metal4. Along the edges that carry them
+(the west edge, the south edge west of the macros, and both notch
+edges) the top should leave about 10 um free of its own blockages and
+wide wires, so that every pin is reached on its own layer without a
+detour. The sample pins also set the input budget of 2.75 ns, which
+assumes the ADCs abut the notch.
+
 The sample pins lie on the two inner edges of the notch, so the ADCs
 abut them: head module 0 (channels 0 and 1) on the notch west edge with
 ``smp_clk`` next to the inner corner, head module 1 (channels 2 and 3)
@@ -40,10 +52,20 @@ a pitch of 150 um for each net, VDD from 37.5 um and VSS from 112.5 um
 above the block's bottom edge. That gives 532 feed points on each net,
 listed in ``signoff/chert_svo.power.toml``, which
 ``scripts/power_sources.py`` writes from the routed DEF
-(``make power-sources``). A coarser chip grid raises the block's drop,
-and the figure must be taken again with the chip's real pitch. The
-static IR-drop limit of 3% per rail applies to the whole supply path,
-so the chip's grid above the block and the block's own drop share it.
+(``make power-sources``), and sign-off gives 0.07% (0.87 mV) with them.
+
+The static IR-drop limit of 3% per rail applies to the whole supply
+path, and the chip's drop and the block's add. The block takes 0.5% of
+it (6 mV), from the TopMetal2 crossings to its cells, and leaves 2.5%
+to the chip's pads and grid. The block stays within its share as long
+as the chip's TopMetal2 straps of each net are at most 900 um apart and
+cross every TopMetal1 strap of the block, wherever they fall: a
+sign-off IR run at a 900 um pitch, placed to leave the longest unfed
+strap ends, gave 0.39% (4.67 mV). The plan derives the share and the
+pitch. ``scripts/power_sources.py`` takes the chip's real pitch and
+first strap (``--pitch``, ``--first``), and stops if a block strap is
+left without a crossing. The figure must be taken again with the chip's
+real grid.
 
 Clocks and resets
 -----------------
@@ -57,32 +79,114 @@ own.
 ``fab_rst_n`` must be asserted asynchronously and released synchronously
 to ``fab_clk``, as for any AHB slave. ``smp_rst_n`` may be released at
 any time. Each reset must last at least 16 cycles of the slower clock
-in use.
+in use, 213 ns in functional use and 640 ns in scan shift. After a
+fabric reset, SAMPLE_RESET reads 1 and sample-domain reads end with
+ERROR for at least two fabric cycles (see :doc:`interface`).
+
+The clock ports are taken as driven by ``sg13g2_buf_8``. With the
+block's own pin load that gives a transition at the pin of 0.092,
+0.053 and 0.029 ns on ``smp_clk`` and 0.077, 0.046 and 0.027 ns on
+``fab_clk`` at the slow, typical and fast corners. The timing views
+take the top's real transition instead.
+
+The insertion delay from each clock port to the register clock pins,
+without derates, on the parasitics that sign-off extracted, is given
+below (``make clock-report``). Port budgets count from the mean at
+the registers. The port registers are those that a budgeted input
+reaches or that reach a budgeted output, and the top balances its own
+registers that talk to the block against their mean.
+
+.. list-table:: Insertion delay, ns (layout of release 1.0)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - all registers, min / mean / max
+     - port registers, min / mean / max
+   * - ``smp_clk``
+     - slow
+     - 1.794 / 1.906 / 2.122
+     - 1.848 / 1.890 / 1.950
+   * - ``smp_clk``
+     - typ
+     - 1.154 / 1.224 / 1.388
+     - 1.186 / 1.219 / 1.253
+   * - ``smp_clk``
+     - fast
+     - 0.772 / 0.837 / 0.960
+     - 0.808 / 0.834 / 0.856
+   * - ``fab_clk``
+     - slow
+     - 0.821 / 0.852 / 0.885
+     - 0.821 / 0.852 / 0.885
+   * - ``fab_clk``
+     - typ
+     - 0.520 / 0.543 / 0.566
+     - 0.520 / 0.543 / 0.566
+   * - ``fab_clk``
+     - fast
+     - 0.351 / 0.369 / 0.385
+     - 0.351 / 0.369 / 0.385
+
+The sample clock reaches 171 port registers. Almost every fabric
+register lies behind the AHB address and write decode, so 1,174 of the
+1,230 count as port registers.
 
 Timing budgets
 --------------
 
 Port budgets count from the mean clock arrival at the block's
-registers.
+registers. The hand-off constraints give each budget as a plain number
+from a reference register of its clock (see Constraints under Hand-off
+views). These are the numbers that they hold, in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - budget outside the block
+     - ``func``, max / min
+     - ``shift``, max / min
    * - ``smp_data``, ``smp_valid``
      - smp_clk
-     - input 2.75 ns
-   * - ``rec_data``, ``rec_valid``, ``rec_ready``
+     - input 2.75 / 0.0
+     - input 10.0 / 0.0
+   * - ``rec_ready``
      - smp_clk
-     - output 3.9 ns, input 3.9 ns
-   * - ``ahb_*``, ``fab_rst_n``
+     - input 3.9 / 0.0
+     - input 10.0 / 0.0
+   * - ``rec_data``, ``rec_valid``
+     - smp_clk
+     - output 3.9 / 0.0
+     - output 10.0 / 0.0
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``,
+       ``ahb_hready``
      - fab_clk
-     - input and output 6.0 ns
-   * - every port in scan shift
+     - input 6.0 / 0.0
+     - input 10.0 / 0.0
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - fab_clk
+     - output 6.0 / 0.0
+     - output 10.0 / 0.0
+   * - ``fab_rst_n``
+     - fab_clk, both in ``shift``
+     - input 6.0 / 0.0
+     - input 10.0 / 0.0 on each clock
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``smp_rst_n``
      - both
-     - input and output 10 ns
+     - none
+     - input 10.0 / 0.0 on each clock
+   * - ``scan_out``
+     - both
+     - none
+     - output 10.0 / 0.0 on each clock
+
+In ``func``, ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0
+by case analysis, and ``scan_out`` is then quiet. ``smp_rst_n`` reaches
+only reset synchronizers, so its wire is bounded to 7.843 ns from the
+port (``set_max_delay``) and it has no hold check. In ``shift``,
+``scan_mode`` is held at 1.
 
 Inputs are taken as driven by ``sg13g2_buf_2`` (clocks by
 ``sg13g2_buf_8``) and outputs as loaded by 30 fF.
@@ -91,9 +195,13 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-14 hold sample-clock flip-flops and chain 15 the fabric-clock
-flip-flops. ``scan_out`` is forced to 0 while ``scan_mode`` is 0. The
-chain order of each build is written to ``build/pnr/scan_chains.txt``.
+14 hold the 21,724 sample-clock flip-flops, 1,448 or 1,449 each, and
+chain 15 the 1,230 fabric-clock flip-flops. ``scan_out`` is forced to 0
+while ``scan_mode`` is 0. The chains are stitched by placement after the
+first global placement, so the order changes with every layout. The
+hand-off set carries the order of its own layout in
+``chert_svo_scan_chains.txt``: one line per flip-flop with the chain,
+its position counted from ``scan_in``, the instance and its clock.
 
 Hand-off views
 --------------
@@ -114,18 +222,39 @@ view is committed.
    * - ``chert_svo.v``
      - the routed netlist without fill cells
      - copy of ``build/pnr/final.v``
+   * - ``chert_svo.odb``
+     - the routed database, for the router that wrote it
+     - copy of ``build/pnr/final.odb``
+   * - ``chert_svo.def``
+     - the routed design in DEF, fill cells included, for other tools
+     - copy of ``build/pnr/final.def``
+   * - ``chert_svo_scan_chains.txt``
+     - the scan order of this layout
+     - copy of ``build/pnr/scan_chains.txt``
+   * - ``MANIFEST.txt``
+     - every file above with its size and sha256, and the commit that
+       built them
+     - ``scripts/handoff_manifest.py``
    * - ``chert_svo.lef``
-     - the abstract, with the L outline
-     - ``flow/abstract.tcl``, then ``scripts/lef_outline.py``
-   * - ``chert_svo_slow.lib``, ``chert_svo_typ.lib``, ``chert_svo_fast.lib``
-     - the timing view of each corner, functional mode
-     - ``flow/timing_view.tcl``, one run for each corner
+     - the abstract: L outline, obstructions and antenna figures
+     - ``flow/abstract.tcl``
+   * - ``chert_svo_func_slow.lib``, ``chert_svo_func_typ.lib``,
+       ``chert_svo_func_fast.lib``, ``chert_svo_shift_slow.lib``,
+       ``chert_svo_shift_typ.lib``, ``chert_svo_shift_fast.lib``
+     - the timing view of each mode and corner
+     - ``flow/timing_view.tcl``, one run for each view
    * - ``chert_svo_slow.spef``, ``chert_svo_typ.spef``, ``chert_svo_fast.spef``
-     - the routed wires of each corner
-     - the same run as that corner's timing view
+     - the routed wires of each corner, for both modes
+     - ``flow/view_spef.tcl``, one extraction scaled to each corner
    * - ``chert_svo_func.sdc``, ``chert_svo_shift.sdc``
-     - the constraints of both modes
-     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - the constraints of both modes, without the sign-off helper
+     - ``scripts/handoff_sdc.py``, with the registers of ``flow/reference_pins.tcl``
+
+The GDS holds no metal fill, which the chip adds over the whole die,
+and its metal density was not checked. The netlist has no supply ports
+and no fill cells, and the DEF and the database hold the whole layout.
+The Liberty views, the abstract and the constraints each list below
+what they leave out.
 
 The corners take these libraries:
 
@@ -148,65 +277,194 @@ The corners take these libraries:
 Timing views
 ~~~~~~~~~~~~
 
-Each corner is written in a run of its own, with only that corner's
-libraries loaded. With several corners loaded, the fast view would take
-the slow corner's clock-to-output and hide hold misses at the top. The
-run extracts the routed wires with the platform's extraction rules,
-writes the SPEF, reads it back, and writes the timing model from it.
+There is one view for each mode and corner, written in a run of its own
+with only that corner's libraries loaded. With several corners loaded,
+the fast view would take the slow corner's clock-to-output and hide hold
+misses at the top. A run reads the corner's SPEF and a copy of the
+mode's constraints without its ``set_driving_cell`` lines
+(``build/handoff/work/views_func.sdc`` and ``views_shift.sdc``), because
+the assumed port driver would otherwise count into every arc.
 
-The views are written from a copy of ``constraints/func.sdc`` without
-its ``set_driving_cell`` lines, made at build time in
-``build/handoff/work/views.sdc``, because the assumed port driver would
-otherwise count into every arc. The rest of the functional constraints
-stays in force, the 5% derates included. ``scan_en``, ``scan_mode`` and
-``scan_in`` are held at 0 there, so the scan ports carry no arcs, and
-the shift mode has no timing view. Path exceptions with ``-to`` or
-``-through`` are left out of the model. These are the delay bounds and
-hold exceptions between the two clocks.
+Each view is one cell, ``chert_svo``, and holds:
 
-The kit's extraction rules hold one nominal model. As in sign-off, the
-slow and fast SPEF files take that model with every capacitance scaled
-by 1.12 and 0.88 (``scripts/scale_spef.py``), and the typical file keeps
-it as extracted. Sign-off extracts its own parasitics, so timing from
-these views can still differ slightly from the sign-off figures.
+- a setup and a hold arc from every timed input to its clock, with the
+  recovery and removal checks of the resets written as setup and hold,
+- a clock-to-output arc to every timed output, by clock transition and
+  output load, with the early delay in the group that carries an
+  ``sdf_cond`` and the late delay in the other,
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``smp_clk``
+  and ``fab_clk``, the derated insertion delay to the earliest and the
+  latest register,
+- ``min_pulse_width`` and ``minimum_period`` on both clocks,
+- the capacitance of every pin, and the transition and load limits.
+
+In the ``shift`` views, ``scan_en`` has arcs to both clocks, ``scan_in``
+and ``scan_out`` to the clock of their chain, and each reset to its own
+domain. The fast views carry a hold arc on every input that has a hold
+check.
+
+The views leave out:
+
+- On-chip variation. The arcs are nominal, and the early and late
+  groups differ by a few ps only, although the run sets the 5%
+  derates. A top must derate the block's instance as it derates any
+  cell, which makes the clock-to-output arcs pessimistic by about the
+  derate on the insertion delay and leaves setup and hold at nominal.
+- The mean insertion delay, from which the budgets count. The table
+  below gives it from the block's clock pin with an ideal edge, for the
+  layout of the timing views record in ``runs/``. The midpoint of the
+  two clock tree paths at the slew that reaches the pin came within
+  60 ps of it.
+- Path exceptions with ``-to`` or ``-through``. These are the delay
+  bounds and hold exceptions between the two clocks, inside the block.
+- The 7.843 ns bound on the wire of ``smp_rst_n`` in ``func``, which the
+  view writes as a setup arc against ``smp_clk``. The top must bound
+  that wire itself.
+- Ports held by case analysis (the scan ports in ``func``, ``scan_mode``
+  in both modes) and the AHB inputs that no cell reads (``ahb_hburst``,
+  ``ahb_hprot``, ``ahb_htrans[0]``). These have no arcs.
+- Power, leakage and noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean insertion delay, slow / typ / fast (ns)
+   * - smp_clk
+     - 1.480 / 0.971 / 0.676
+   * - fab_clk
+     - 0.789 / 0.514 / 0.357
+
+The SPEF files are extracted once from ``final.def`` by OpenROAD with
+the platform's extraction rules, as sign-off does, because the router's
+own extraction gave the clock nets 35 to 45% less resistance than
+sign-off's. The kit's rules hold one nominal model, so the slow and fast
+files scale every capacitance by 1.12 and 0.88
+(``scripts/scale_spef.py``), and the typical file keeps it as extracted.
+
+``make check-views`` times a top that holds the block as one cell of
+its view, with the budgets of the table in Timing budgets at the top's
+ports, each counted from the midpoint of the view's clock tree paths.
+Its port slacks are held to flat timing of the routed block with the
+project's constraints. They must agree within 10% of the clock's
+insertion delay plus 20 ps, which covers the nominal arcs, the
+reference register and the table lookup. The figures are in the timing
+views record in ``runs/``.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints place each port budget with
+``at_mean_arrival``, a procedure of the sign-off command that a chip
+team does not have. The hand-off constraints are written by
+``scripts/handoff_sdc.py``, which copies the mode's constraints line by
+line, with every exception and its reason, and gives each budget as
+``-clock CLOCK -reference_pin PIN`` with the number of the source. PIN
+is the clock pin of the register nearest the mean clock arrival at the
+slow, typical and fast corners at once, as ``flow/reference_pins.tcl``
+finds it on the routed block with the helper loaded. Each file opens
+with a line that says that it is generated and by what, and the
+comment above the budgets names both registers.
+
+A reference pin is kept, not a number with the insertion delay added,
+because a team that times the block netlist then gets the right
+reference at every corner from one file, and after any change to the
+clock tree. A number would hold one corner's insertion delay only. The
+chosen register lies within 1.5 ps of the mean at every corner.
+Sign-off picks a register for each corner alone.
+
+Read on the routed block without the helper, the hand-off constraints
+give no warning and the port slacks of the project's constraints.
+``make check-views`` repeats that check for both modes.
+
+Timers differ in which arrival at a reference pin they take. OpenSTA,
+which sign-off runs, takes the late arrival for setup and the early one
+for hold, without reconvergence credit. The router's timer takes the
+early arrival for setup and the late one for hold, with credit, which
+moved the slack of ``rec_valid`` by about 50 ps at the fast corner. A
+team that times with another timer should compare one output port
+against the figures of the timing views record.
 
 Abstract
 ~~~~~~~~
 
-``chert_svo.lef`` gives the bounding box of the L, D by D, as its
-``SIZE``, and the L itself as a polygon on the ``OVERLAP`` layer, read
-from the ``DIEAREA`` of ``final.def``. The router's abstract obstructs
-the notch on every layer, TopMetal2 included, and merges that
-obstruction with the shapes of the block's own wires along the notch
-edges. ``scripts/lef_outline.py`` removes the notch from the
-obstructions of every layer on which the block has no wire or pin
-inside the notch, and stops if a cell is placed there. On the current
-layout that is every layer from ``LOCKED`` to TopMetal2, so the front
-end can be placed and routed in the notch. Over the L the obstructions
-of the router stay as written: the block's shapes on each layer, grown
-until neighbours merge.
-TopMetal2 carries no obstruction, so the chip's straps can cross the
-block.
+``chert_svo.lef`` is a ``CLASS BLOCK`` macro written from
+``final.odb``. Its ``SIZE`` is the bounding box of the L, D by D, and
+the L itself is a polygon on the ``OVERLAP`` layer, taken from the die
+area of the routed block.
 
-The 37 sample pins end 0.48 um inside the notch edges (Metal3 on the
-west edge, Metal4 on the south edge). The grown shapes of the router
-cover the gap between each of these pins and the edge on the pin's own
-layer, so the script opens a strip as wide as the pin from the pin to
-the edge. A trial route of four nets from the notch to ``smp_clk``,
-``smp_data[0]``, ``smp_data[16]`` and ``smp_data[17]`` on this LEF
-ended with no router violations. The chip top itself has not been
-routed against it.
+Every routing layer from the lowest to the highest that holds a shape of
+the block is obstructed over the whole L. The layers are found from the
+block's routing range, its special wires and the pins and obstructions
+of its cells and SRAMs, which gives Metal1 to TopMetal1. The notch is
+free on every layer, so the front end can be placed and routed there,
+and TopMetal2 is free over the whole block for the chip's straps.
+``flow/abstract.tcl`` stops if a cell, wire or special wire of the
+block lies in the notch.
 
-The constraints source ``/opt/signoff/sdc.tcl``, the sign-off helper
-that gives ``at_mean_arrival``, so the top must read them where that
-file exists.
+The obstruction is cut back only at the pins:
+
+- Each signal pin keeps a path on its own layer, as wide as the pin,
+  from the pin to the nearest edge of the L. The pins on the west and
+  south edges touch the edge. The 37 sample pins end 0.48 um inside the
+  notch edges (Metal3 on the west edge, Metal4 on the south edge), so
+  their path also covers that gap. The script stops if another net of
+  the block has a shape within spacing of such a path.
+- The TopMetal1 straps of VDD and VSS stay as pin shapes, to be joined
+  from TopMetal2.
+
+Around each path and strap the obstruction keeps the spacing that the
+layer asks of a wide shape along it (0.21 um or 0.24 um on Metal3 and
+Metal4 by the length of the path, and 1.64 um on TopMetal1), so the
+abstract is legal on its own. No wire of the top fits into these gaps.
+
+Each signal pin carries the antenna figures of the block's side of its
+net, summed over the cells that the net reaches inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - keyword
+     - value
+     - pins
+   * - ``ANTENNAGATEAREA``
+     - gate area of every cell input on the net, from the cells' LEF, under ``ANTENNAMODEL OXIDE1``
+     - 114
+   * - ``ANTENNADIFFAREA``
+     - diffusion area of the driver and of any antenna diode on the net
+     - 125
+   * - ``ANTENNAPARTIALMETALAREA``
+     - metal area of the net's own wire and pin, for each layer that carries it
+     - 237
+
+Gate and diffusion areas are given on the pin's layer. The kit's rules
+are cumulative area ratios on metal and plain ratios on cuts, so side
+and cut areas are not given. Ten inputs carry both a gate and a
+diffusion area, since the block placed a diode on their net. The eight
+AHB inputs that the slave ignores (``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``) reach no cell and carry the metal area of the pin
+alone. With these
+figures the top's router counts the block's gates on every net that
+crosses the edge.
+
+``make check-abstract`` routes the abstract in a small chip top of its
+own and fails on a top wire or via inside the L below TopMetal2 outside
+the pin paths, on a router violation, on a pin that its net does not
+reach, and on a warning while the LEF is read. Its context and results
+are in the abstract routing check record in ``runs/``.
 
 Open points
 -----------
 
-- Only the functional mode has timing views.
-- The obstructions over the L leave gaps that the top's router can use.
-  In the trial route, one wire ran on Metal4 for about 1,100 um, 1 um
-  inside the notch west edge. A top that must keep its wires off the
-  block needs a routing blockage of its own over the L on Metal1 to
-  TopMetal1.
+- The chip top has not been routed against the abstract, and no
+  antenna check of the merged chip layout has used its figures. The
+  routing check joins 16 of the 237 signal pins.
+- IR drop was taken with assumed chip straps (150 um a net) and bounded
+  at 900 um. It must be taken again with the chip's real grid.
+- The block carries no metal fill, and density was not checked.
+- The Liberty arcs are nominal, so the top must derate the block's
+  instance. In ``shift`` the ports timed against both clocks
+  (``scan_en``, ``scan_in``, ``scan_out`` and the resets) were left out
+  of the comparison with flat timing.
+- Timers differ in the arrival that they take at a ``-reference_pin``
+  (see Constraints).

@@ -106,3 +106,21 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 
      - fault V-1 found and fixed; 32 of 32 runs pass
+   * - :doc:`abstract-check`
+     - 3825674
+     - abstract routed in a small chip top
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 16 pins and 8 passing nets routed
+   * - :doc:`views`
+     - 3825674
+     - timing views in a top, hand-off constraints read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,298 port slacks within tolerance

@@ -5,11 +5,25 @@ source $flow_dir/timing.tcl
 set design_file [setting_from_env CLOCK_DESIGN $results_dir/final.odb]
 set report_file [setting_from_env CLOCK_REPORT $results_dir/clock_report.txt]
 set spef_slow [setting_from_env SPEF_SLOW ""]
+set spef_typ [setting_from_env SPEF_TYP ""]
 set spef_fast [setting_from_env SPEF_FAST ""]
 set clocks {smp_clk fab_clk}
+set scenes {slow typ fast}
+
+# ports with a budget, whose registers the chip top times against
+set port_inputs {smp_data[*] smp_valid[*] rec_ready ahb_*}
+set port_outputs {rec_data[*] rec_valid ahb_*}
 
 # design
-read_corner_libraries
+# the typical libraries lie beside the slow ones, named alike
+define_corners {*}$scenes
+foreach lib [concat $cell_slow_libs $macro_slow_libs] {
+  read_liberty -corner slow $lib
+  read_liberty -corner typ [string map {slow_1p08V_125C typ_1p20V_25C} $lib]
+}
+foreach lib [concat $cell_fast_libs $macro_fast_libs] {
+  read_liberty -corner fast $lib
+}
 if {[file extension $design_file] eq ".def"} {
   read_lef $tech_lef
   read_lef $cell_lef
@@ -36,14 +50,14 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$spef_slow ne "" || $spef_fast ne ""} {
-  foreach {scene spef} [list slow $spef_slow fast $spef_fast] {
+if {$spef_slow ne "" || $spef_typ ne "" || $spef_fast ne ""} {
+  foreach {scene spef} [list slow $spef_slow typ $spef_typ fast $spef_fast] {
     if {![file readable $spef]} {
       error "clock report: no SPEF for the $scene corner ($spef)"
     }
     read_spef -corner $scene $spef
   }
-  set parasitics "SPEF $spef_slow and $spef_fast"
+  set parasitics "SPEF $spef_slow, $spef_typ and $spef_fast"
 } elseif {$routed} {
   set_extraction_rules_file $extraction_rules
   extract_parasitics -for_timing
@@ -124,6 +138,31 @@ proc is_macro_pin {pin} {
   return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
 }
 
+# registers that a budgeted input reaches or that reach a budgeted output
+proc port_register_names {} {
+  global port_inputs port_outputs
+  set names {}
+  set reached [concat \
+    [get_fanout -from [get_ports $port_inputs] -endpoints_only -flat] \
+    [get_fanin -to [get_ports $port_outputs] -startpoints_only -flat]]
+  foreach pin $reached {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && $inst ne ""} {
+      dict set names [get_full_name $inst] 1
+    }
+  }
+  return $names
+}
+
+proc summary {values} {
+  set sorted [lsort -real -index 1 $values]
+  set total 0.0
+  foreach entry $values {
+    set total [expr {$total + [lindex $entry 1]}]
+  }
+  return [list [lindex $sorted 0] [expr {$total / [llength $values]}] [lindex $sorted end]]
+}
+
 set failures {}
 set lines {}
 lappend lines "clock tree report of $design_file"
@@ -134,6 +173,8 @@ lappend lines [format "%-8s %-5s %9s %8s %6s %6s %8s %8s %8s %8s" \
   clock scene registers buffers depth gates min mean max skew]
 
 set clocked {}
+set port_registers [port_register_names]
+set port_lines {}
 foreach clock $clocks {
   lassign [walk_tree $clock] buffers gates macros others depths
   if {$buffers == 0} {
@@ -160,7 +201,7 @@ foreach clock $clocks {
     }
   }
 
-  foreach scene {slow fast} {
+  foreach scene $scenes {
     set values {}
     set missing 0
     foreach entry [pin_arrivals $register_pins $clock $scene] {
@@ -181,20 +222,29 @@ foreach clock $clocks {
       lappend failures "$clock $scene: no register has an arrival"
       continue
     }
-    set sorted [lsort -real -index 1 $values]
-    lassign [lindex $sorted 0] earliest_name earliest
-    lassign [lindex $sorted end] latest_name latest
-    set total 0.0
-    foreach entry $values {
-      set total [expr {$total + [lindex $entry 1]}]
-    }
-    set mean [expr {$total / [llength $values]}]
+    lassign [summary $values] earliest_entry mean latest_entry
+    lassign $earliest_entry earliest_name earliest
+    lassign $latest_entry latest_name latest
     lappend lines [format "%-8s %-5s %9d %8d %6s %6d %8.3f %8.3f %8.3f %8.3f" \
       $clock $scene [llength $register_pins] $buffers $depth_range $gates $earliest $mean $latest \
       [expr {$latest - $earliest}]]
     lappend extremes "$clock $scene earliest $earliest_name [format %.3f $earliest]"
     lappend extremes "$clock $scene latest   $latest_name [format %.3f $latest]"
     set register_mean($clock,$scene) $mean
+
+    set port_values {}
+    foreach entry $values {
+      if {[dict exists $port_registers [file dirname [lindex $entry 0]]]} {
+        lappend port_values $entry
+      }
+    }
+    if {[llength $port_values] == 0} {
+      lappend failures "$clock $scene: no port register found"
+    } else {
+      lassign [summary $port_values] port_earliest port_mean port_latest
+      lappend port_lines [format "%-8s %-5s %9d %8.3f %8.3f %8.3f %8.3f" $clock $scene [llength $port_values] \
+        [lindex $port_earliest 1] $port_mean [lindex $port_latest 1] [expr {[lindex $port_latest 1] - [lindex $port_earliest 1]}]]
+    }
 
     foreach entry [pin_arrivals $macro_pins $clock $scene] {
       lassign $entry name arrival
@@ -227,20 +277,25 @@ if {$unclocked > 10} {
 
 # report
 lappend lines ""
+lappend lines "registers at the ports with a budget ([join $port_inputs { }] in, [join $port_outputs { }] out)"
+lappend lines [format "%-8s %-5s %9s %8s %8s %8s %8s" clock scene registers min mean max skew]
+lappend lines {*}$port_lines
+lappend lines ""
 if {[info exists extremes]} {
   lappend lines {*}$extremes
   lappend lines ""
 }
 if {[info exists macro_arrivals]} {
-  lappend lines [format "%-64s %-8s %8s %8s %12s %12s" "macro clock pin" clock slow fast "slow - mean" "fast - mean"]
+  lappend lines [format "%-64s %-8s %8s %8s %8s %12s %12s %12s" "macro clock pin" clock slow typ fast \
+    "slow - mean" "typ - mean" "fast - mean"]
   foreach name [lsort [dict keys $macro_arrivals]] {
     set entry [dict get $macro_arrivals $name]
     set clock [dict get $entry clock]
     set row [format "%-64s %-8s" $name $clock]
-    foreach scene {slow fast} {
+    foreach scene $scenes {
       append row [format " %8.3f" [dict get $entry $scene]]
     }
-    foreach scene {slow fast} {
+    foreach scene $scenes {
       append row [format " %12.3f" [expr {[dict get $entry $scene] - $register_mean($clock,$scene)}]]
     }
     lappend lines $row
