@@ -3,6 +3,7 @@
 import argparse
 import json
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -48,6 +49,7 @@ def main():
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--memory", type=int, required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--hints", help="stages folder of synthesis, copied below the job")
     arguments = parser.parse_args()
 
     design = json.loads(Path(arguments.design).read_text())
@@ -66,6 +68,15 @@ def main():
     for hold in arguments.hold:
         name, value = hold.split("=")
         holds.append(f"{name}: {int(value)}")
+
+    # eqcheck refuses a path through a link, so the hints are copied, not linked
+    hints = None
+    if arguments.hints:
+        if not (Path(arguments.hints) / "hints.lec").is_file():
+            sys.exit(f"equiv_job: no hints.lec in {arguments.hints}")
+        hints = Path("hints")
+        shutil.rmtree(out / hints, ignore_errors=True)
+        shutil.copytree(arguments.hints, out / hints)
 
     boxes = f"{reference}.boxes"
     lines = [
@@ -87,6 +98,8 @@ def main():
         lines.append("control_rule: off")
     if holds:
         lines.append("constants: {" + ", ".join(holds) + "}")
+    if hints:
+        lines.append(f"hints: {quoted_list([hints])}")
     lines += [
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",

@@ -11,7 +11,8 @@ EQUIV_RUN = $(EQUIV) --config
 CORRELATORS ?=
 SYNTH_THREADS ?= 8
 SYNTH_DIR ?= build/synth
-SYNTH_STAGES ?=
+# the stages of synthesis carry the hints that equivalence needs to pair clock gates
+SYNTH_STAGES ?= $(SYNTH_DIR)/stages
 MACRO_DIR ?= build/macros
 
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
