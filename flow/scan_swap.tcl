@@ -9,9 +9,11 @@ lassign $scan_tie_cell tie_master_name tie_pin
 
 # scan data tie
 # every scan data pin is held low by one tie cell until the chains are
-# stitched. Placement repair splits its net by location.
+# stitched. Placement repair splits its net by location. The net is named
+# apart from the cell, because repair can join other constant loads to it,
+# and a netlist with a cell and a net of one name cannot be read.
 set tie [odb::dbInst_create $block [$db findMaster $tie_master_name] scan_data_tie]
-set tie_net [odb::dbNet_create $block scan_data_tie]
+set tie_net [odb::dbNet_create $block scan_data_low]
 [$tie findITerm $tie_pin] connect $tie_net
 
 # plain flops
