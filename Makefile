@@ -263,7 +263,9 @@ signoff-early: $(PNR_DIR)/6_place.odb
 # every check of the sign-off command, then the project's own
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# the release bars: nothing may be open; SIGNOFF_RELEASE= runs the plain full check instead
+# the release bars: nothing may be open. SIGNOFF_RELEASE= runs the plain full check instead,
+# with the extra DRC rules, and is the run that renews the record (SIGNOFF_FLAGS=--record),
+# since a release run compares with the record and cannot write it
 SIGNOFF_RELEASE ?= --release
 # the clock report takes the parasitics that sign-off extracted
 SIGNOFF_SPEF = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/signoff/full/parasitics/$(corner).spef)
@@ -271,7 +273,7 @@ SIGNOFF_SPEF = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,bu
 signoff: final $(POWER_SOURCES) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) -k check-floorplan check-withdrawn check-route equiv xcheck scan-flush sync-jitter check-abstract check-views \
+	$(MAKE) -k -j 4 check-floorplan check-withdrawn check-route equiv xcheck scan-flush sync-jitter check-abstract check-views \
 		clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) SPEF_FAST=$(word 3,$(SIGNOFF_SPEF)) \
 		|| status=1; \
 	exit $$status
