@@ -79,15 +79,33 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 120,787 cells, 87.9 mW
-   * - :doc:`closure`
-     - 3825674
-     - paths and margins of the signed-off layout, no new run
-     - +0.550
+   * - :doc:`signoff-4`
+     - fa9b915, bc92332, 045ff92
+     - three full sign-off runs without a verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan tie name clash found and fixed
+   * - :doc:`signoff-5`
+     - 95544a8
+     - clean checkout to full sign-off with the outline goal, record run, SIGNOFF PASS
+     - +0.227
      - 0.000
-     - +0.084 (fast, both modes)
+     - +0.045 (fast, ``shift``)
+     - 
+     - 0 (drc pass, extra rules too)
+     - 120,959 cells, 88.4 mW
+   * - :doc:`closure`
+     - 95544a8
+     - paths and margins of the signed-off layout, timing sessions only
+     - +0.227
+     - 0.000
+     - +0.045 (shift, fast)
      - 
      - 
-     - 1,196 hold buffers
+     - 1,205 hold buffers
    * - :doc:`ir-bound`
      - 3825674
      - sign-off ir alone, chip straps at 900 um a net

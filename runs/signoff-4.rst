@@ -54,3 +54,15 @@ cell's name. The checks that passed in this run (bench, coverage,
 mutants 28 of 30 and 19 of 20, slack, electrical, routing, LVS and the
 rest) and its figures were not recorded. Later runs of sign-off are run
 with nothing heavy beside them.
+
+Record run at commit 045ff92, clean checkout
+--------------------------------------------
+
+A third run, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=``
+in a fresh clone of commit 045ff92, built the routed DEF 761b1487 and
+had passed every check that had ended (bench, equivalence, gatesim,
+LVS, slack and the rest) when the machine that ran it was shut down
+during the DRC step. Its reports were lost with the machine and no
+verdict was written. The run was repeated at commit 95544a8, whose
+flow inputs are the same, and the flow built the same routed DEF byte
+for byte (:doc:`signoff-5`).
