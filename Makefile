@@ -66,7 +66,13 @@ $(POWER_SOURCES): $(PNR_DIR)/final.def scripts/power_sources.py
 $(PNR_DIR)/6_place.png: $(PNR_DIR)/6_place.odb flow/picture.tcl
 	PNR_DIR=$(PNR_DIR) PICTURE_STAGE=6_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
-.PHONY: floorplan place stitch cts route final picture power-sources
+# the README's picture of the routed layout: flow/picture.tcl draws the final DEF,
+# and ImageMagick reduces it to 480 pixels and 256 colours in doc/layout.png
+layout-picture: $(PNR_DIR)/final.def flow/picture.tcl
+	PNR_DIR=$(PNR_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1
+	convert $(PNR_DIR)/final.png -resize 480x480 -colors 256 PNG8:doc/layout.png
+
+.PHONY: floorplan place stitch cts route final picture layout-picture power-sources
 floorplan: $(PNR_DIR)/5_pdn.odb
 place: $(PNR_DIR)/6_place.odb
 stitch: $(PNR_DIR)/6_stitch.odb
