@@ -221,13 +221,14 @@ that it cannot read.
 Results
 -------
 
-.. list-table:: Commit 1a0d084, layout of that commit (``make signoff``)
+.. list-table:: Record run of commit 95544a8, layout of that commit (``make signoff``)
    :header-rows: 1
 
    * - check
      - result
    * - equivalence, routed netlist
-     - equivalent: 99 outputs and 2,600 macro pins compared, 28 s
+     - equivalent, with the hints of the synthesis stages (the Lean
+       checker accepted the certificate)
    * - four-state reset, synthesized netlist
      - pass: 1,081 samples of the control outputs, none unknown
    * - scan flush
@@ -239,10 +240,17 @@ Results
      - pass: no router or antenna marker, no negative slack
    * - withdrawn macro
      - pass
-   * - synchronizer delay, reset releases moved too (commit 66967d8)
-     - pass: 32 of 32 runs
+   * - synchronizer delay, reset releases moved too
+     - pass: 32 of 32 runs, 1,331 releases moved early and 1,264 late
+   * - abstract in a routing context
+     - pass: 16 pins on four edges and 8 passing nets routed, no shape
+       inside the L below TopMetal2, no router violation
+   * - timing views and hand-off constraints
+     - pass: 2,298 port slacks within tolerance, largest difference
+       0.083 ns against 0.105 ns allowed (``func`` fast hold of
+       ``smp_data[31]``)
 
-.. list-table:: Clock trees, extracted wires, ns (commit 1a0d084)
+.. list-table:: Clock trees, extracted wires, ns (record run of commit 95544a8)
    :header-rows: 1
 
    * - clock
@@ -257,37 +265,38 @@ Results
      - slow
      - 21724
      - 3093
-     - 1.391
-     - 1.487
-     - 1.626
-     - 0.235
+     - 1.794
+     - 1.906
+     - 2.122
+     - 0.328
    * - ``smp_clk``
      - fast
      - 21724
      - 3093
-     - 0.604
-     - 0.656
-     - 0.745
-     - 0.141
+     - 0.772
+     - 0.837
+     - 0.960
+     - 0.188
    * - ``fab_clk``
      - slow
      - 1230
      - 211
-     - 0.795
-     - 0.828
-     - 0.864
-     - 0.069
+     - 0.821
+     - 0.852
+     - 0.885
+     - 0.064
    * - ``fab_clk``
      - fast
      - 1230
      - 211
-     - 0.345
-     - 0.359
-     - 0.374
-     - 0.029
+     - 0.351
+     - 0.369
+     - 0.385
+     - 0.034
 
-The SRAM clock pins arrive between 163 ps and 52 ps early against the
-mean register arrival at the slow corner, which gives the 512x16 read
-path its useful skew. The sample clock's skew grew from 0.151 ns to
-0.235 ns at the slow corner once its 3,093 clock gates were added, and
-setup and hold still pass with margin in sign-off.
+At the slow corner the SRAM clock pins arrive between 157 ps before and
+55 ps after the mean register arrival, where the layout of commit
+1a0d084 had them all 52 to 163 ps early. The sample clock's skew grew
+from 0.235 ns on that layout to 0.328 ns with the deeper tree of this
+one (see the closure record in ``runs/``), and setup and hold still
+pass in sign-off.
