@@ -1,0 +1,141 @@
+Release 1.0
+===========
+
+Release 1.0 of ``chert_svo`` is the first hand-off of the block to chip
+integration: the four-channel servo demodulator at three correlators a
+channel, rebanked onto the 512x16 two-port and 256x64 single-port
+SRAMs, laid out flat in the L outline and signed off at 127.5 MHz at
+the slow corner. The release is tagged ``v1.0``. Everything in it is
+rebuilt from the repository by ``make``; no view is committed.
+
+Contents
+--------
+
+``make handoff`` writes the hand-off set into ``build/handoff/``. The
+integration notes describe each file and what it leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``chert_svo.gds``
+     - the merged layout, standard cells and SRAMs included
+   * - ``chert_svo.odb``, ``chert_svo.def``
+     - the routed database and its DEF
+   * - ``chert_svo.v``
+     - the routed netlist
+   * - ``chert_svo.lef``
+     - the abstract: L outline, obstructions over the L, antenna figures
+   * - ``chert_svo_{func,shift}_{slow,typ,fast}.lib``
+     - timing views of both modes at the three corners
+   * - ``chert_svo_{slow,typ,fast}.spef``
+     - parasitics of the routed wires
+   * - ``chert_svo_func.sdc``, ``chert_svo_shift.sdc``
+     - constraints of both modes, readable without the sign-off helper
+   * - ``chert_svo_scan_chains.txt``
+     - scan order of this layout
+   * - ``MANIFEST.txt``
+     - size and sha256 of every file, and the commit that built them
+
+Figures
+-------
+
+All figures come from the record run of sign-off at commit 95544a8,
+whose flow built the routed DEF with sha256 761b1487 (the run record
+"Record run of sign-off on the layout of commit 95544a8" in ``runs/``),
+unless a row names another run. The release run of the tagged commit
+compares every recorded figure with that record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sample clock (``smp_clk``), setup at the slow corner
+     - 7.843 ns period, +0.227 ns slack (tracker loop filter)
+   * - fabric clock (``fab_clk``), setup at the slow corner
+     - 13.333 ns period, +3.006 ns slack
+   * - hold at the fast corner
+     - +0.065 ns in ``func``, +0.045 ns in ``shift``
+   * - latencies, sample to accumulated correlation and to phase update
+     - 10 and 22 cycles (bounds 12 and 28)
+   * - power in the workload run
+     - 88.4 mW, 36.3 mW of it in the clock network
+   * - static IR drop
+     - 0.069% (0.83 mV) at assumed chip straps 150 um apart a net;
+       0.39% at 900 um (IR bound run, layout of commit 3825674); the
+       block's share of the 3% limit is 0.5%
+   * - outline
+     - L of 6.060 mm2 in a square of side 2842.56 um (8,080,147 um2,
+       goal at most 8,080,200)
+   * - cells
+     - 120,959 (22,954 registers, 3,304 clock gates), 1,205 hold
+       buffers in the layout
+   * - insertion delay at the slow corner, min / mean / max
+     - ``smp_clk`` 1.794 / 1.906 / 2.122 ns, ``fab_clk`` 0.821 / 0.852 /
+       0.885 ns
+   * - DRC, LVS, antennas, router markers
+     - none (main and extra DRC rules; metal density not checked)
+   * - equivalence of the routed netlist to the RTL
+     - proved
+   * - scan
+     - 16 chains, 15 of 1448 or 1449 flip-flops on ``smp_clk`` and one of
+       1230 on ``fab_clk``, all flushed
+   * - abstract routing check, view timing check
+     - pass; 2,298 port slacks within tolerance
+
+Known limits
+------------
+
+- The chip top has not been routed against the abstract. Its routing
+  check joins 16 of the 237 signal pins and the nets that pass the
+  block, and no antenna check of a merged chip layout has used the
+  abstract's antenna figures.
+- IR drop was judged with assumed chip TopMetal2 straps, 150 um a net,
+  and bounded at 900 um. It must be taken again with the chip's grid.
+- The block carries no metal fill, and metal density was not checked.
+- The Liberty arcs are nominal, so the top must derate the block's
+  instance. In ``shift`` the ports timed against both clocks were not
+  compared with flat timing.
+- Three mutants survive, each with a written reason
+  (:doc:`verification`).
+- The synchronizer delay models make no glitch and may delay a change
+  that came long before the clock edge (:doc:`checks`).
+- The size is 120,971 cells at three correlators, against the 110,000
+  planned, so a channel decodes one data bit per burst.
+- The sample clock tree of this layout is deeper than that of the
+  layout of commit 3825674 (path depth 9 to 13 against 7 to 9), and the
+  worst sample clock slack fell from +0.550 to +0.227 ns. The cause was
+  not found (closure record in ``runs/``).
+- The release bars of the sign-off command leave out the kit's extra DRC
+  rules on a design of over 10,000 cells. The record run, the plain full
+  check, ran them and passed.
+
+Rebuilding the views
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - rebuilds
+   * - ``make final``
+     - synthesis, layout, routed database, DEF, netlist and GDS in
+       ``build/pnr/``, about three minutes
+   * - ``make handoff``
+     - every file of the hand-off set, from ``build/pnr/``; each
+       Liberty view in a run of its own
+   * - ``make power-sources``
+     - the IR-drop feed points; ``scripts/power_sources.py --pitch P
+       --first Y`` takes the chip's own strap pitch
+   * - ``make check-abstract``, ``make check-views``
+     - the routing check of the abstract and the timing check of the
+       views and constraints
+   * - ``make clock-report``
+     - insertion delay and skew at the three corners, with
+       ``SPEF_SLOW``, ``SPEF_TYP`` and ``SPEF_FAST`` for sign-off's
+       parasitics
+   * - ``make signoff``
+     - all of the above, the sign-off command with the release bars
+       and every project check
