@@ -252,6 +252,16 @@ clock-report: $(CLOCK_DESIGN) scripts/clock_report.tcl
 		if [ -s $(CLOCK_REPORT) ]; then cat $(CLOCK_REPORT); else tail -n 20 $(CLOCK_REPORT:.txt=.log); fi; \
 		exit $$status
 
+# the clock trees level by level, buffers, gates and sinks at each depth (no timing)
+TREE_DESIGN ?= $(PNR_DIR)/7_cts.odb
+TREE_REPORT ?= $(PNR_DIR)/clock_tree_levels.txt
+.PHONY: clock-tree-levels
+clock-tree-levels: $(TREE_DESIGN) scripts/clock_tree_levels.tcl
+	$(PNR_ENV) TREE_DESIGN=$(TREE_DESIGN) TREE_REPORT=$(TREE_REPORT) \
+		$(PNR_RUN) -threads 2 scripts/clock_tree_levels.tcl > $(TREE_REPORT:.txt=.log) 2>&1 \
+		|| { tail -n 20 $(TREE_REPORT:.txt=.log); exit 1; }
+	@cat $(TREE_REPORT)
+
 # the routed netlist against the RTL, with scan held off
 equiv: $(EQUIV_PASSED)
 

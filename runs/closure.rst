@@ -38,7 +38,45 @@ the clock tree stage then built a deeper sample clock tree:
    [INFO CTS-0901]  Latency 1802.2 - 2055.2 ps, skew 252.9 ps, largest slew at a register 102.4 ps, wire 533426 um
 
 The log does not say why the tree went deeper on a netlist that differs
-by 172 cells, and the cause is not known. At sign-off the sample clock
+by 172 cells. ``make clock-tree-levels`` walks each clock tree of the
+clock tree stage's database depth by depth. It was run on the database
+of this layout and on that of commit 3825674, whose flow was rebuilt to
+the clock tree stage in a scratch checkout (its ``7_cts.log`` gave the
+lines quoted above again). It shows where the depth came from:
+
+.. code-block:: text
+
+   make clock-tree-levels on 7_cts.odb, smp_clk: buffers, clock gates and sinks at each depth
+            commit 3825674                    commit 95544a8
+   depth  buffers gates registers macros   buffers gates registers macros
+     0        2      0        0      0          1      0        0      0
+     1        4      0        0      0          3      0        0      0
+     2        7      0        0      0          4      0        0      0
+     3       23      0        0      0          8      0        0      0
+     4       96      3        0      0         14      0        0      0
+     5      390     56        0      0         25      0        0      0
+     6      188   2939        0      0         62      5        0      0
+     7     3691     95      216     18        266     24        0      0
+     8      107      0    20919      2        350   1414        0      0
+     9        0      0      589      0       1762   1433      107      3
+    10                                        1696    217     9345     10
+    11                                         273      0    10267      4
+    12                                          62      0     1514      3
+    13                                           0      0      491      0
+
+On the old layout the port drove two buffers of level 1 of the builder's
+H-tree, the tree went from level 4 to level 6 at depth 4, and 42 leaf
+buffers already hung at depths 3 and 4, so most clock gates sat at
+depth 6 and most registers at depth 8. On this layout the port drives a
+root buffer (``clkbuf_0_smp_clk``), the tree buffers every level from 2
+to 5 at depths 1 to 4 and stays narrow there (14 buffers at depth 4
+against 96), and the gates sit at depths 8 and 9, the registers at 10
+and 11. The builder thus chose another topology for the top of the
+tree, two to three levels deeper, on a placement that differs by 172
+cells. Why it chose so is not known, since its log gives no reason and
+its settings did not change. A trunk that the flow's clock tree stage
+places itself, with the builder adding only the branches below it,
+would take that choice away from the builder; that was not tried. At sign-off the sample clock
 sinks are reached 0.30 ns later on average (1.905 ns against 1.608 ns).
 In the timing session on both DEFs the skew on the new worst path
 (``update_error[7]`` to ``upd_step[3]`` of channel 2) hardly changed.
@@ -564,6 +602,7 @@ Sign-off's figures stand in the tables above.
 
 Not checked: the typical corner, setup in ``shift`` (sign-off reports
 20.154 ns of slack at the slow corner), minimum pulse width and the
-electrical limits. The cause of the deeper clock tree and of the
-heavier buffering on the loop filter was not found. The speeds in the
+electrical limits. The deeper clock tree is traced to the builder's
+choice of topology at the top of the tree, but why it chose so was not
+found, nor the cause of the heavier buffering on the loop filter. The speeds in the
 last section are reasoned from these paths and were not run.
