@@ -169,3 +169,22 @@ back by the router of the flow and by OpenROAD 26Q2, both without a
 warning, and by no other tool. No DRC deck was run on the routed
 context, and the chip top itself has not been routed against the
 abstract.
+
+On the layout of commit 95544a8
+-------------------------------
+
+The record run of sign-off at commit 95544a8 (routed DEF 761b1487) ran
+``make check-abstract`` on the abstract that the same run wrote, as
+one of the project checks of ``make signoff``. It passed:
+
+.. code-block:: text
+
+   record run of commit 95544a8, make check-abstract (excerpt)
+   check-abstract: context 3447.36 x 3447.36 um, block at (302.4, 302.4), 16 block pins joined, 8 nets passing
+   check-abstract: abstract read back with 0 warnings
+   check-abstract: 24 nets, 247 wire and via shapes, 4 of them on TopMetal2 over the L
+   check-abstract: 0 shapes inside the L below TopMetal2
+   check-abstract: 0 router violations in the report, 0 more against cells and blockages
+   check-abstract: 0 pins not reached by their net
+   check-abstract: the router found antenna violations on 8 nets (reported, not checked)
+   check-abstract: PASS

@@ -219,3 +219,29 @@ Not checked
 - The hand-off constraints in any timer other than OpenSTA.
 - ``make handoff`` as a whole. The GDS, netlist and abstract were not
   rebuilt, and nothing was written into ``build/handoff``.
+
+On the layout of commit 95544a8
+-------------------------------
+
+The record run of sign-off at commit 95544a8 (routed DEF 761b1487) ran
+``make check-views`` as one of the project checks of ``make signoff``,
+on views that the same run had written into ``build/handoff``. It
+passed. The worst port slacks of ``func``, flat against the view:
+
+.. code-block:: text
+
+   record run of commit 95544a8, make check-views (excerpt)
+   func slow input hold: worst smp_data[23] 0.306 ns flat, 0.427 ns through the view
+   func slow input setup: worst rec_ready 0.649 ns flat, 0.710 ns through the view
+   func slow output hold: worst rec_valid 0.838 ns flat, 0.709 ns through the view
+   func slow output setup: worst rec_data[38] 1.787 ns flat, 1.715 ns through the view
+   func fast input hold: worst smp_data[17] 0.087 ns flat, 0.148 ns through the view
+   func fast output hold: worst rec_valid 0.298 ns flat, 0.234 ns through the view
+   largest difference: func fast hold of smp_data[31], +0.083 ns against 0.105 ns allowed
+   check views: 2298 port slacks compared, 0 failures
+
+Where the closure record in ``runs/`` gives sign-off's slack on the same
+port, the flat figure is within 1 ps of it: 0.087 ns flat against
+0.088 ns for the hold of ``smp_data[17]`` at the fast corner, and
+1.787 ns against 1.786 ns for the setup of ``rec_data[38]`` at the slow
+corner.
