@@ -125,7 +125,7 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - fault V-1 found and fixed; 32 of 32 runs pass
    * - :doc:`abstract-check`
-     - 3825674
+     - 3825674, 95544a8
      - abstract routed in a small chip top
      - 
      - 
@@ -134,7 +134,7 @@ sample clock at the slow corner, hold at the fast corner.
      - 0 router violations
      - 16 pins and 8 passing nets routed
    * - :doc:`views`
-     - 3825674
+     - 3825674, 95544a8
      - timing views in a top, hand-off constraints read back
      - 
      - 
