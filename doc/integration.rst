@@ -96,7 +96,7 @@ the registers. The port registers are those that a budgeted input
 reaches or that reach a budgeted output, and the top balances its own
 registers that talk to the block against their mean.
 
-.. list-table:: Insertion delay, ns (record run of commit 95544a8, the layout of release 1.0)
+.. list-table:: Insertion delay, ns (release run of commit 11562f2, release 1.0; the record run of commit 95544a8 gave the same)
    :header-rows: 1
 
    * - clock

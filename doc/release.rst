@@ -45,7 +45,10 @@ All figures come from the record run of sign-off at commit 95544a8,
 whose flow built the routed DEF with sha256 761b1487 (the run record
 "Record run of sign-off on the layout of commit 95544a8" in ``runs/``),
 unless a row names another run. The release run of the tagged commit
-compares every recorded figure with that record.
+11562f2 (the run record "Release run of release 1.0" in ``runs/``),
+``make signoff`` from a clean checkout with the release bars, ended
+with SIGNOFF PASS, built the same routed DEF, matched every recorded
+figure and passed every project check.
 
 .. list-table::
    :header-rows: 1

@@ -97,6 +97,15 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass, extra rules too)
      - 120,959 cells, 88.4 mW
+   * - :doc:`release-1.0`
+     - 11562f2 (``v1.0``)
+     - clean checkout to full sign-off with the release bars, SIGNOFF PASS, record matched
+     - +0.227
+     - 0.000
+     - +0.045 (fast, ``shift``)
+     - 
+     - 0 (drc pass, main rules)
+     - 120,959 cells, 88.4 mW
    * - :doc:`closure`
      - 95544a8
      - paths and margins of the signed-off layout, timing sessions only

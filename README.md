@@ -18,8 +18,10 @@ The routed layout of the record run at commit 95544a8 (routed DEF with
 sha256 761b1487, drawn by `make layout-picture`): the notch in the northeast, the macro groups of channels 1 and 0
 in the northwest arm and of channels 3 and 2 in the southeast arm.
 
-**Sign-off: SIGNOFF PASS.** `make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a clean checkout
-of commit 95544a8 rebuilt the design from its sources to GDS and the
+**Sign-off: SIGNOFF PASS.** Release 1.0 (commit 11562f2, tag `v1.0`)
+passed the release bars from a clean checkout (`runs/release-1.0.rst`).
+Before it, `make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a
+clean checkout of commit 95544a8 rebuilt the design from its sources to GDS and the
 hand-off set, ran the full sign-off command with the outline goal
 (SIGNOFF PASS, 29 checks passed; `frozen`, `rebuilt`, `levels` and
 `faults` have nothing to judge here, and `record` nothing in a run that
@@ -37,12 +39,19 @@ the RTL and on both netlists (sign-off `bench` and `gatesim`).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its release run is `make
-signoff` (the sign-off command with `--release`, under which nothing may
-be open, then every project check) from a clean checkout of that commit
-with an empty `build/`; it compares every figure with the record of the
-run above. Its record will be `runs/release-1.0.rst`; until it lands, the
-figures below are those of the record run, on the same layout.
+Release 1.0 is commit 11562f2, tagged `v1.0`. Its release run, `make
+signoff` from a clean checkout of that commit with an empty `build/`
+(the sign-off command with `--release`, under which nothing may be
+open, then every project check), ended with **SIGNOFF PASS** (30
+checks passed; `frozen`, `rebuilt`, `levels` and `faults` have nothing
+to judge), every figure matched the record of the record run, every
+project check passed, and make ended with status 0 in 43 minutes
+(`runs/release-1.0.rst`). It built the same routed DEF (sha256
+761b1487) as the record run. The release bars leave out the kit's
+extra DRC rules on a design of this size; the record run ran them and
+passed. Later commits add documents, run records and one report
+(`make clock-tree-levels`), and change neither the design, the
+constraints nor the flow.
 
 The release holds the RTL, bench, reference model, constraints and
 flow from which `make` rebuilds the hand-off set: the routed database
@@ -59,7 +68,9 @@ top needs.
 
 Figures come from the record run of `make signoff` in a clean checkout
 of commit 95544a8 (`runs/signoff-5.rst`), whose routed DEF is the one
-shown above, unless a row says otherwise. Run records are in `runs/`.
+shown above, unless a row says otherwise. The release run of commit
+11562f2 (`runs/release-1.0.rst`) built the same DEF and matched every
+recorded figure; its clock report gave the same insertion delays. Run records are in `runs/`.
 
 | target | bound | measured | source |
 |---|---|---|---|
@@ -93,6 +104,7 @@ Closed:
 - Specification (`doc/interface.rst`), plan, review table with both review rounds and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
 - Synthesis with clock gating in both domains, L floorplan within the outline goal, scan swap and stitching of 16 chains, clock trees, routing, fill and GDS in a few minutes (`make final`).
 - Full sign-off with the outline goal (die area at most 8,080,200 um2): SIGNOFF PASS from a clean checkout of commit 95544a8, record renewed (`runs/signoff-5.rst`).
+- Release 1.0 (commit 11562f2, tag `v1.0`): SIGNOFF PASS with the release bars from a clean checkout, record matched, every project check passed (`runs/release-1.0.rst`); release notes in `doc/release.rst`.
 - Worst paths and margins of the layout on record (`runs/closure.rst`): the sample clock is bounded by the tracker's loop filter, then the 512x16 read.
 - IR drop: the block's share of the 3% limit is 0.5%, held with chip TopMetal2 straps up to 900 um apart a net (`runs/ir-bound.rst`, `doc/plan.rst`, `doc/integration.rst`).
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
