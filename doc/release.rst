@@ -105,7 +105,7 @@ Known limits
   (:doc:`verification`).
 - The synchronizer delay models make no glitch and may delay a change
   that came long before the clock edge (:doc:`checks`).
-- The size is 120,971 cells at three correlators, against the 110,000
+- The size is 120,959 cells at three correlators, against the 110,000
   planned, so a channel decodes one data bit per burst.
 - The sample clock tree of this layout is deeper than that of the
   layout of commit 3825674 (path depth 9 to 13 against 7 to 9), and the

@@ -110,16 +110,17 @@ Closed:
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
 - Hand-off views (`make handoff`): abstract with full obstructions and antenna figures, checked by routing it in a chip context (`make check-abstract`, `runs/abstract-check.rst`); Liberty and SPEF for both modes at three corners, and hand-off constraints that read back without the sign-off helper, checked against sign-off's port slacks (`make check-views`, `runs/views.rst`); routed database and DEF with a manifest.
 - The project's own checks: equivalence, four-state reset, scan flush, clock report, floorplan, route, withdrawn macro, synchronizer delay, abstract and views (`doc/checks.rst`). `make signoff` runs all of them after the sign-off command.
+- CI: `.ci/run` on a clean checkout of commit 940d23b with an empty HOME ended with status 0.
 
 Open or limited, each with its reason:
 
-- The sample clock tree of this layout is deeper than that of the layout of commit 3825674 (path depth 9 to 13 against 7 to 9, from a netlist that differs by 172 cells), and the worst sample clock slack fell from +0.550 to +0.227 ns. The cause was not found (`runs/closure.rst`).
+- The sample clock tree of this layout is deeper than that of the layout of commit 3825674 (path depth 9 to 13 against 7 to 9, from a netlist that differs by 172 cells), and the worst sample clock slack fell from +0.550 to +0.227 ns. `make clock-tree-levels` traces it to the top of the tree, where the builder now puts a root buffer and buffers every H-tree level, so the clock gates sit two to three levels deeper; why the builder chose so was not found, and a trunk built by the flow was not tried (`runs/closure.rst`).
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net, bounded at 900 um). It must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
 - The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record run (plain full check) ran them and passed (`runs/signoff-5.rst`).
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
-- Size: 120,971 cells against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
+- Size: 120,959 cells (sign-off `size`; the synthesis log counts 120,971) against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
 - Three mutants survive in the draw, each with a written reason why no port or register shows it (`doc/verification.rst`).
 - The synchronizer delay models make no glitch and may delay a change that came long before the clock edge (`doc/checks.rst`).
 
