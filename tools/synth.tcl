@@ -69,9 +69,10 @@ puts "clock gates held: [llength $gates]"
 
 read_sdc -read_dir $signoff_dir $sdc
 
-# enabled registers behind clock gates; the scan stage joins their test pins to scan_en
+# enabled registers behind clock gates; the scan stage joins their test pins to scan_en.
+# A gate takes at most eight registers, the fanout that one buffer behind it may drive.
 if {$clock_gate ne ""} {
-    set_clock_gating -cells $clock_gate -min_bits 4
+    set_clock_gating -cells $clock_gate -min_bits 4 -max_bits 8
 }
 
 if {$stages ne ""} {
