@@ -91,7 +91,8 @@ set top_tracks {
   TopMetal2 {2.0 4.0 2.0 4.0}
 }
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+# clock nets above the leaves
+set clock_layers Metal4-Metal5
 
 # scan
 set scan_twins {
@@ -153,15 +154,28 @@ set place_density_margin 0.10
 set ocv_derate 0.05
 
 # clock tree
-# Liberty limits every pin to a fanout of 8, the tree's leaves too. No
-# distance between buffers is given, because any such limit (at least 151 um
-# here) tripled the depth of the sample tree to 33 levels and its latency to
-# 2.6 ns. The skew bound keeps the port registers near the mean arrival.
+# Liberty limits every pin to a fanout of 8, the tree's leaves too. The
+# sample clock's trunk runs from the port to the centre of each arm's sinks
+# in equal segments on Metal4 and Metal5 at twice the width and spacing. A
+# clock gate cannot drive its registers within the clock pin slew limit, so
+# each gets one buffer at the centre of its registers, and the builder
+# makes the tree behind a gate whose registers lie further apart.
 set cts_cluster_size 8
 set cts_max_skew 0.2
+set trunk_cell sg13g2_buf_16
+set trunk_segments 2
+set trunk_layers Metal4-Metal5
+set gate_buffer_cell sg13g2_buf_4
+set gate_tree_span 200.0
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set gated_tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 
 # timing repair
-set setup_margin 0.0
+# repair gives back for area what it does not need for the margin, so the
+# margin holds what the release aims at (0.45 ns) plus what routing and
+# extraction took from the clock tree stage on the layout of release 1.0
+# (0.392 ns in the flow, 0.227 ns at sign-off)
+set setup_margin 0.6
 set hold_margin 0.03
 # hold uncertainty at the SRAM clock pins, so that repair leaves 0.1 ns on
 # their inputs beyond the 0.05 ns of the constraints

@@ -68,3 +68,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
+
+# release 1.1 aims, beyond the specification's limits
+[[goal]]
+figure = "clock_power_mw"
+max = 30.0
+
+[[goal]]
+figure = "power_mw"
+max = 83.0
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.45
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.0
