@@ -262,6 +262,17 @@ clock-tree-levels: $(TREE_DESIGN) scripts/clock_tree_levels.tcl
 		|| { tail -n 20 $(TREE_REPORT:.txt=.log); exit 1; }
 	@cat $(TREE_REPORT)
 
+# power of the clock tree stage's database at the typical corner, with the
+# switching activity of a sign-off workload run read by pin name
+POWER_DESIGN ?= $(PNR_DIR)/7_cts.odb
+POWER_ACTIVITY ?= build/signoff/full/activity/activity.tcl
+.PHONY: tree-power
+tree-power: $(POWER_DESIGN) scripts/tree_power.tcl
+	$(PNR_ENV) POWER_DESIGN=$(POWER_DESIGN) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+		$(PNR_RUN) -threads 2 scripts/tree_power.tcl > $(POWER_DESIGN:.odb=_power.log) 2>&1 \
+		|| { tail -n 20 $(POWER_DESIGN:.odb=_power.log); exit 1; }
+	@sed -n '/^tree power/,$$p' $(POWER_DESIGN:.odb=_power.log)
+
 # the routed netlist against the RTL, with scan held off
 equiv: $(EQUIV_PASSED)
 

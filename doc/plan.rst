@@ -369,11 +369,175 @@ synchronizer. Clock gates open while ``scan_en`` is 1.
 Clock gating
 ------------
 
-Synthesis turns every enable of four register bits or more into a
-``sg13g2_slgcp_1`` clock gate, in both domains. It gates an enable only
+Synthesis turns every enable of four register bits or more into
+``sg13g2_slgcp_1`` clock gates, in both domains, with at most eight
+registers behind one gate, the fanout that the single buffer behind each
+gate may drive (see Clock distribution). It gates an enable only
 where the asynchronous clear of its registers is timed, and in the
 sample domain that clear passes the scan bypass of the reset
 synchronizer from ``smp_rst_n`` and ``scan_mode``. Synthesis therefore
 reads ``constraints/synth.sdc``, which times those two inputs on the
 sample clock. Layout and sign-off read ``func.sdc``, in which
 ``smp_rst_n`` stays asynchronous with its ``set_max_delay``.
+
+Clock distribution
+------------------
+
+The sample clock enters at ``smp_clk`` on the notch's west edge, 40 um
+above the inner corner, and reaches 21,724 registers and 20 macro clock
+pins. Synthesis puts 18,000 of those registers behind 2,315 clock gates,
+so the port drives 6,241 loads: the gates, 3,926 registers without a
+gate and the macros. The three parts of the L hold about a third of
+them each.
+
+.. list-table:: Sample clock loads by part of the L (clock tree stage of commit 670477b)
+   :header-rows: 1
+
+   * - part
+     - loads at the port
+     - registers
+     - centre of the loads (um)
+     - trunk length (um)
+   * - northwest arm (channels 0 and 1)
+     - 1,951
+     - 6,217
+     - 752, 1928
+     - 1,126
+   * - southwest quadrant (shared units, ends of both correlator clusters)
+     - 2,195
+     - 9,112
+     - 728, 795
+     - 1,349
+   * - southeast arm (channels 2 and 3)
+     - 2,095
+     - 6,415
+     - 1908, 627
+     - 1,332
+
+Trunk
+~~~~~
+
+One trunk runs from the port to the centre of each part's loads. It
+has three ``sg13g2_buf_16``: one at the port, one half way and the tap
+at the centre, so each segment is 560 to 680 um long. The southeast
+trunk runs down the notch edge before it turns east, to stay clear of
+the notch. Trunk wires take Metal4 and Metal5 at twice the width and
+spacing, which cuts their resistance in half. At the clock tree stage a
+single unbuffered segment of 1,300 um left 0.55 ns of slew at the tap,
+and three buffers on default wires reached the tap output after 0.71
+ns. With the wide upper metal the tap output is reached after 0.43 to
+0.52 ns, and 0.55 ns at sign-off on the routed wires.
+
+Branches and gates
+~~~~~~~~~~~~~~~~~~
+
+The builder adds the branches below each tap, with a fanout of at most
+8 (the Liberty limit) and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` only.
+About 2,100 loads a tap need four levels of branches (8^3 = 512 is too
+few, 8^4 = 4,096 enough). A clock gate cannot drive its registers within
+the clock pin slew limit, since ``sg13g2_slgcp_1`` reached 0.18 to 0.26
+ns at the typical corner when it did. Each gate therefore drives one
+``sg13g2_buf_4`` placed at the centre of its registers. Where the
+registers of one gate lie 200 um or more apart (223 gates), the builder
+makes a small tree behind the gate with ``sg13g2_buf_2`` and
+``sg13g2_buf_4``, and those trees are built first, so that the branches
+above allow for their delay. Gates and the registers without a gate
+thus sit at the same depth, the registers one buffer below the gates.
+
+The 512x16 and 256x64 macros are loads of the branches like any
+register. Clocking the 512x16 macros ahead of their capture registers
+(the useful skew that the closure record of release 1.0 proposed, about
+0.5 ns paid from the 4.49 ns of setup slack at the macro inputs) is left
+out. The release aims at a skew of 0.25 ns over all registers and
+macros, which an offset of 0.5 ns would break, and with the macros at
+the depth of their capture registers the read keeps 0.53 ns.
+
+The fabric clock has no trunk, since its 1,230 registers lie in the
+southwest quadrant beside its port. Its gates get the same buffer as
+the sample clock's, and the builder builds its tree from the port.
+
+Expected and measured tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register lies behind the three trunk buffers, four levels of
+branches, a gate and the gate's buffer: eight buffers deep. At the slow
+corner a branch level costs 0.15 to 0.2 ns and a gate about 0.22 ns, so
+the expected insertion delay is 0.55 + 4 x 0.18 + 0.22 + 0.15 = 1.64 ns.
+The typical and fast corners scale it by about 0.65 and 0.45. The skew
+comes from the different extent of the three parts and from gates
+against branch buffers, and is aimed at 0.25 ns.
+
+.. list-table:: Sample clock tree, slow corner, ns (clock report on the routed layout of commit 670477b)
+   :header-rows: 1
+
+   * - figure
+     - aim
+     - release 1.0
+     - release 1.1
+   * - buffer depth of the registers
+     - 8
+     - 10 to 13
+     - 5 to 11 (most 9 to 11)
+   * - earliest, mean and latest arrival
+     - 1.64 mean, latest 1.70
+     - 1.794, 1.906, 2.122
+     - 1.554, 1.724, 1.881
+   * - skew
+     - 0.25
+     - 0.328
+     - 0.327
+
+The builder adds levels where it balances its branches against the
+deeper ones, so registers lie up to three levels below the aim, and
+the southwest quadrant, whose loads spread over the whole quadrant,
+is reached 0.12 to 0.15 ns after the two arms. Both aims are missed
+and stand in the pending list.
+
+Clock power
+~~~~~~~~~~~
+
+The sign-off power run of release 1.0 gives the clock network 36.3 of
+88.4 mW. Its instances split it as below. The register clock pins are
+part of the switching power of the nets that the buffers drive: the
+3,926 registers without a gate and the 3,093 gates load the tree with
+26.9 pF of clock pins, which is 4.9 mW at 1.2 V and 127.5 MHz, and the
+wire and buffer inputs make up the rest of the 12.4 mW of switching.
+
+.. list-table:: Clock network power, workload run, typical corner, mW
+   :header-rows: 1
+
+   * - part
+     - release 1.0 (sign-off, 95544a8)
+     - release 1.1 aim
+   * - sample clock buffers above the gates (internal)
+     - 11.3 (1,355 buffers)
+     - 8.5
+   * - switching of their nets: register and gate clock pins
+     - 4.9
+     - 4.2
+   * - switching of their nets: wire and buffer inputs
+     - 7.5
+     - 6.5
+   * - buffers behind the gates
+     - 4.1 (3,171)
+     - 3.5
+   * - clock gates
+     - 7.4 (3,093)
+     - 5.5
+   * - fabric clock
+     - 1.1
+     - 1.0
+   * - total
+     - 36.3
+     - 29.2
+
+The gates are the largest item that the clock structure alone does not
+set. Each ``sg13g2_slgcp_1`` draws about 2.4 uW from its clock pin in
+every cycle, whether it opens or not, so allowing eight registers to a
+gate instead of six takes 780 gates and about 1.9 mW away at no cost in
+the registers, which stay gated. The buffers above the gates are held
+to ``sg13g2_buf_8`` and smaller, since a ``sg13g2_buf_16`` takes twice
+the internal power of a ``sg13g2_buf_8`` and the release 1.0 tree had
+146 of them. The check run of the layout gave 33.2 mW of clock power
+and 85.3 mW in total (``runs/clock-tree.rst``).
+
