@@ -221,7 +221,7 @@ that it cannot read.
 Results
 -------
 
-.. list-table:: Record run of commit 95544a8, layout of that commit (``make signoff``)
+.. list-table:: Record run of commit 670477b, layout of that commit (``make signoff``)
    :header-rows: 1
 
    * - check
@@ -247,10 +247,10 @@ Results
        inside the L below TopMetal2, no router violation
    * - timing views and hand-off constraints
      - pass: 2,298 port slacks within tolerance, largest difference
-       0.083 ns against 0.105 ns allowed (``func`` fast hold of
-       ``smp_data[31]``)
+       0.062 ns against 0.097 ns allowed (``func`` fast hold of
+       ``smp_data[29]``)
 
-.. list-table:: Clock trees, extracted wires, ns (record run of commit 95544a8)
+.. list-table:: Clock trees, extracted wires, ns (record run of commit 670477b)
    :header-rows: 1
 
    * - clock
@@ -264,35 +264,35 @@ Results
    * - ``smp_clk``
      - slow
      - 21724
-     - 3093
-     - 1.794
-     - 1.906
-     - 2.122
-     - 0.328
+     - 2315
+     - 1.656
+     - 1.818
+     - 1.972
+     - 0.315
    * - ``smp_clk``
      - fast
      - 21724
-     - 3093
-     - 0.772
-     - 0.837
-     - 0.960
-     - 0.188
+     - 2315
+     - 0.691
+     - 0.779
+     - 0.885
+     - 0.194
    * - ``fab_clk``
      - slow
      - 1230
-     - 211
-     - 0.821
-     - 0.852
-     - 0.885
-     - 0.064
+     - 154
+     - 1.089
+     - 1.155
+     - 1.216
+     - 0.128
    * - ``fab_clk``
      - fast
      - 1230
-     - 211
-     - 0.351
-     - 0.369
-     - 0.385
-     - 0.034
+     - 154
+     - 0.493
+     - 0.522
+     - 0.557
+     - 0.064
 
 At the slow corner the SRAM clock pins arrive between 157 ps before and
 55 ps after the mean register arrival, where the layout of commit

@@ -84,10 +84,13 @@ fabric reset, SAMPLE_RESET reads 1 and sample-domain reads end with
 ERROR for at least two fabric cycles (see :doc:`interface`).
 
 The clock ports are taken as driven by ``sg13g2_buf_8``. With the
-block's own pin load that gives a transition at the pin of 0.092,
-0.053 and 0.029 ns on ``smp_clk`` and 0.077, 0.046 and 0.027 ns on
-``fab_clk`` at the slow, typical and fast corners. The timing views
-take the top's real transition instead.
+block's own pin load that gives a transition at the pin of 0.058,
+0.038 and 0.026 ns on ``smp_clk`` and 0.160, 0.076 and 0.033 ns on
+``fab_clk`` at the slow, typical and fast corners (sign-off timing of
+the record run of commit 670477b). The timing views take the top's real
+transition instead. ``smp_clk`` drives the three trunk buffers of the
+sample clock, which stand beside the pin (plan, section Clock
+distribution).
 
 The insertion delay from each clock port to the register clock pins,
 without derates, on the parasitics that sign-off extracted, is given
@@ -96,7 +99,7 @@ the registers. The port registers are those that a budgeted input
 reaches or that reach a budgeted output, and the top balances its own
 registers that talk to the block against their mean.
 
-.. list-table:: Insertion delay, ns (release run of commit 11562f2, release 1.0; the record run of commit 95544a8 gave the same)
+.. list-table:: Insertion delay, ns (record run of commit 670477b, release 1.1)
    :header-rows: 1
 
    * - clock
@@ -105,28 +108,28 @@ registers that talk to the block against their mean.
      - port registers, min / mean / max
    * - ``smp_clk``
      - slow
-     - 1.794 / 1.906 / 2.122
-     - 1.848 / 1.890 / 1.950
+     - 1.656 / 1.818 / 1.972
+     - 1.711 / 1.876 / 1.932
    * - ``smp_clk``
      - typ
-     - 1.154 / 1.224 / 1.388
-     - 1.186 / 1.219 / 1.253
+     - 1.041 / 1.154 / 1.278
+     - 1.089 / 1.180 / 1.209
    * - ``smp_clk``
      - fast
-     - 0.772 / 0.837 / 0.960
-     - 0.808 / 0.834 / 0.856
+     - 0.691 / 0.779 / 0.885
+     - 0.739 / 0.786 / 0.814
    * - ``fab_clk``
      - slow
-     - 0.821 / 0.852 / 0.885
-     - 0.821 / 0.852 / 0.885
+     - 1.089 / 1.155 / 1.216
+     - 1.097 / 1.155 / 1.216
    * - ``fab_clk``
      - typ
-     - 0.520 / 0.543 / 0.566
-     - 0.520 / 0.543 / 0.566
+     - 0.715 / 0.751 / 0.797
+     - 0.715 / 0.751 / 0.797
    * - ``fab_clk``
      - fast
-     - 0.351 / 0.369 / 0.385
-     - 0.351 / 0.369 / 0.385
+     - 0.493 / 0.522 / 0.557
+     - 0.493 / 0.522 / 0.557
 
 The sample clock reaches 171 port registers. Almost every fabric
 register lies behind the AHB address and write decode, so 1,174 of the

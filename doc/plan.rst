@@ -467,7 +467,7 @@ The typical and fast corners scale it by about 0.65 and 0.45. The skew
 comes from the different extent of the three parts and from gates
 against branch buffers, and is aimed at 0.25 ns.
 
-.. list-table:: Sample clock tree, slow corner, ns (clock report on the routed layout of commit 670477b)
+.. list-table:: Sample clock tree, slow corner, ns (clock report on sign-off's parasitics, record runs of commits 95544a8 and 670477b)
    :header-rows: 1
 
    * - figure
@@ -481,11 +481,11 @@ against branch buffers, and is aimed at 0.25 ns.
    * - earliest, mean and latest arrival
      - 1.64 mean, latest 1.70
      - 1.794, 1.906, 2.122
-     - 1.554, 1.724, 1.881
+     - 1.656, 1.818, 1.972
    * - skew
      - 0.25
      - 0.328
-     - 0.327
+     - 0.315
 
 The builder adds levels where it balances its branches against the
 deeper ones, so registers lie up to three levels below the aim, and

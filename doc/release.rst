@@ -1,15 +1,106 @@
+Releases
+========
+
+Each release of ``chert_svo`` is named by the commit that its release
+run built. No view is committed: ``make`` rebuilds everything from the
+repository. The contents of the hand-off set and the ways to rebuild it
+are the same in both releases and are given under release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit that adds these notes after the record run
+of commit 670477b. It keeps the RTL, bench and constraints of release 1.0 and changes the layout's clock distribution:
+
+- The clock tree stage builds a trunk of three ``sg13g2_buf_16`` from
+  ``smp_clk`` to the centre of the loads of each part of the L, on
+  Metal4 and Metal5 at twice the width and spacing, finding the port,
+  gates, registers and macros by query. Each clock gate drives one
+  buffer at the centre of its registers, and the builder adds the
+  branches in between (plan, section Clock distribution).
+- Synthesis puts at most eight registers behind a clock gate, which
+  leaves 2,469 gates where release 1.0 had 3,304.
+- Timing repair keeps a setup margin of 0.6 ns, the release's aim plus
+  what routing took on release 1.0. The size-1 repair cells on the
+  tracker's loop filter and the leak and add path are gone (clock tree
+  record in ``runs/``).
+
+Figures
+~~~~~~~
+
+All figures come from the record run of sign-off at commit 670477b (the
+run record "Record run of sign-off on the layout of commit 670477b" in
+``runs/``), whose flow built the routed DEF with sha256 21bcf96e, and
+the release run of the release commit is recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - ``smp_clk`` setup at the slow corner
+     - +0.227 ns (tracker loop filter)
+     - +0.533 ns (512x16 read)
+   * - ``fab_clk`` setup at the slow corner
+     - +3.006 ns
+     - +3.526 ns
+   * - hold at the fast corner, ``func`` / ``shift``
+     - +0.065 / +0.045 ns
+     - +0.017 / +0.017 ns
+   * - power in the workload run, clock network
+     - 88.4 mW, 36.3 mW
+     - 85.3 mW, 33.2 mW
+   * - ``smp_clk`` insertion at the slow corner, min / mean / max
+     - 1.794 / 1.906 / 2.122 ns
+     - 1.656 / 1.818 / 1.972 ns
+   * - ``fab_clk`` insertion at the slow corner, min / mean / max
+     - 0.821 / 0.852 / 0.885 ns
+     - 1.089 / 1.155 / 1.216 ns
+   * - cells (sign-off ``size``)
+     - 120,959 (3,304 clock gates)
+     - 120,185 (2,469 clock gates)
+   * - static IR drop at the assumed chip straps
+     - 0.069%
+     - 0.072%
+   * - latencies, sample to accumulated correlation and to phase update
+     - 10 and 22 cycles
+     - 10 and 22 cycles
+   * - DRC, LVS, antennas, router markers
+     - none
+     - none (main and extra DRC rules in the record run; metal density not checked)
+
+Release aims missed
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 aimed at 30.0 mW of clock power, 83.0 mW in total, a skew
+of 0.25 ns and a latest arrival of 1.70 ns on ``smp_clk`` at the slow
+corner, and mean insertion delays within 0.1 ns on the netlists of
+e0e0a54 and 66967d8. It reaches 33.2 mW, 85.3 mW, 0.315 ns,
+1.972 ns and 0.127 ns. The first two are sign-off goals and the
+others are taken from the project's clock report, and all five stand
+in ``signoff/pending``. The record run therefore ended SIGNOFF OPEN, and the release run, under which nothing may be open, cannot end SIGNOFF PASS while the power goals are missed. Release 1.0 remains the signed-off release.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.0 below stand, but for the deeper tree of its
+layout, which the planned distribution replaces, and the size, now
+120,185 cells.
+
 Release 1.0
-===========
+-----------
+
 
 Release 1.0 of ``chert_svo`` is the first hand-off of the block to chip
 integration: the four-channel servo demodulator at three correlators a
 channel, rebanked onto the 512x16 two-port and 256x64 single-port
 SRAMs, laid out flat in the L outline and signed off at 127.5 MHz at
-the slow corner. The release is tagged ``v1.0``. Everything in it is
+the slow corner. The release is commit 11562f2. Everything in it is
 rebuilt from the repository by ``make``; no view is committed.
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes the hand-off set into ``build/handoff/``. The
 integration notes describe each file and what it leaves out.
@@ -39,12 +130,12 @@ integration notes describe each file and what it leaves out.
      - size and sha256 of every file, and the commit that built them
 
 Figures
--------
+~~~~~~~
 
 All figures come from the record run of sign-off at commit 95544a8,
 whose flow built the routed DEF with sha256 761b1487 (the run record
 "Record run of sign-off on the layout of commit 95544a8" in ``runs/``),
-unless a row names another run. The release run of the tagged commit
+unless a row names another run. The release run of commit
 11562f2 (the run record "Release run of release 1.0" in ``runs/``),
 ``make signoff`` from a clean checkout with the release bars, ended
 with SIGNOFF PASS, built the same routed DEF, matched every recorded
@@ -89,7 +180,7 @@ figure and passed every project check.
      - pass; 2,298 port slacks within tolerance
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The chip top has not been routed against the abstract. Its routing
   check joins 16 of the 237 signal pins and the nets that pass the
@@ -116,7 +207,7 @@ Known limits
   check, ran them and passed.
 
 Rebuilding the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -122,10 +122,16 @@ latest 1.809 ns, clock report on the routed layout). It was not taken.
      - 1.299, 1.570, 1.809
      - 0.509
      - 4,137
+   * - three trunks, commit 670477b, sign-off SPEF of its record run
+     - 1.656, 1.818, 1.972
+     - 0.315
+     - 4,041
 
 By part of the L on the layout of commit 670477b the northwest arm's
 registers are reached after 1.650 ns on average, the southeast arm's
-after 1.686 ns and the southwest quadrant's after 1.801 ns. The skew
+after 1.686 ns and the southwest quadrant's after 1.801 ns. On
+sign-off's parasitics the whole tree comes 0.09 ns later (record run,
+:doc:`signoff-6`). The skew
 aim of 0.25 ns and the latest arrival aim of 1.70 ns are therefore
 missed by the southwest quadrant, whose loads spread over the whole
 quadrant, and by the levels that the builder adds to balance its

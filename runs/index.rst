@@ -151,3 +151,21 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 
      - 2,298 port slacks within tolerance
+   * - :doc:`clock-tree`
+     - 670477b (attempts A to H, and the four-trunk layout, before it)
+     - clock tree stage; two layouts routed
+     - +0.508 (flow, routed)
+     - 0.000
+     - +0.036 (flow, fast)
+     - 0
+     - 0 router markers
+     - 120,185 cells; ``smp_clk`` tree 1.554 to 1.881 ns (flow), 4,041 buffers
+   * - :doc:`signoff-6`
+     - 670477b
+     - full sign-off with record (SIGNOFF OPEN, power goals pending)
+     - +0.533
+     - 
+     - +0.017 (both modes, fast)
+     - 
+     - 0 (drc pass)
+     - 120,185 cells, 2,667,375 um2

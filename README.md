@@ -14,22 +14,19 @@ the burst histories.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of the record run at commit 95544a8 (routed DEF with
-sha256 761b1487, drawn by `make layout-picture`): the notch in the northeast, the macro groups of channels 1 and 0
-in the northwest arm and of channels 3 and 2 in the southeast arm.
+The routed layout of commit 670477b (routed DEF with sha256 21bcf96e,
+built again byte for byte by the record run `runs/signoff-6.rst`, drawn
+by `make layout-picture`): the notch in the northeast, the macro groups
+of channels 1 and 0 in the northwest arm and of channels 3 and 2 in the
+southeast arm.
 
-**Sign-off: SIGNOFF PASS.** Release 1.0 (commit 11562f2, tag `v1.0`)
-passed the release bars from a clean checkout (`runs/release-1.0.rst`).
-Before it, `make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a
-clean checkout of commit 95544a8 rebuilt the design from its sources to GDS and the
-hand-off set, ran the full sign-off command with the outline goal
-(SIGNOFF PASS, 29 checks passed; `frozen`, `rebuilt`, `levels` and
-`faults` have nothing to judge here, and `record` nothing in a run that
-writes the record) and every project check, and renewed
-`runs/signoff.csv` (`runs/signoff-5.rst`). `signoff/pending` is empty.
-Earlier passing runs are recorded in `runs/signoff-2.rst` and
-`runs/signoff-3.rst`, and three runs without a verdict in
-`runs/signoff-4.rst`.
+**Sign-off of release 1.1: SIGNOFF OPEN, not signed off.** The record run of commit 670477b (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a clean checkout, `runs/signoff-6.rst`) passed 28 checks and every project check, and failed only the two release 1.1 power goals, which `signoff/pending` lists with their figures. The release run of the release commit follows it.
+
+**Release 1.0** (commit 11562f2) is signed off: SIGNOFF PASS with the
+release bars from a clean checkout (`runs/release-1.0.rst`). It stays
+buildable: `git checkout 11562f2`, then `make signoff` (or `make final`
+for the layout alone) in a checkout with an empty `build/`. No tag
+marks either release in this repository; each is named by its commit.
 
 **RTL freeze** is at commit 66967d8, the last commit that changed
 `rtl/`: it made the fabric's copy of the sample reset start in reset,
@@ -37,63 +34,79 @@ a fault that the reset synchronizer delay check found (review case
 V-1). The RTL was frozen at e0e0a54 before it. The bench passes on
 the RTL and on both netlists (sign-off `bench` and `gatesim`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 11562f2, tagged `v1.0`. Its release run, `make
-signoff` from a clean checkout of that commit with an empty `build/`
-(the sign-off command with `--release`, under which nothing may be
-open, then every project check), ended with **SIGNOFF PASS** (30
-checks passed; `frozen`, `rebuilt`, `levels` and `faults` have nothing
-to judge), every figure matched the record of the record run, every
-project check passed, and make ended with status 0 in 43 minutes
-(`runs/release-1.0.rst`). It built the same routed DEF (sha256
-761b1487) as the record run. The release bars leave out the kit's
-extra DRC rules on a design of this size; the record run ran them and
-passed. Later commits add documents, run records and one report
-(`make clock-tree-levels`), and change neither the design, the
-constraints nor the flow.
+Release 1.1 designs the sample clock distribution from the floorplan
+(`doc/plan.rst`, section Clock distribution): a trunk of three buffers
+from the port at the notch corner to the centre of each part of the L,
+built by query in the clock tree stage, one buffer behind every clock
+gate, and the builder's branches in between. Synthesis puts at most
+eight registers behind one clock gate (2,469 gates where 3,304 stood),
+and timing repair keeps a setup margin of 0.6 ns, which removes the
+cause of the size-1 repair cells that cost release 1.0 its margin
+(`runs/clock-tree.rst`). The RTL, the bench and the constraints are
+those of release 1.0.
 
-The release holds the RTL, bench, reference model, constraints and
-flow from which `make` rebuilds the hand-off set: the routed database
-and DEF, the netlist, the merged GDS, the abstract (LEF) with full
-obstructions over the L and antenna figures on every signal pin,
-Liberty and SPEF views of both modes (`func`, `shift`) at the slow,
-typical and fast corners, each written in a run of its own, the
-constraints of both modes with every budget as a plain number, and the
-scan order. `doc/release.rst` gives the contents, figures, known limits
-and how to rebuild each view, and `doc/integration.rst` what the chip
-top needs.
+The release commit follows the record run, which renewed `runs/signoff.csv`, and its release run (`make signoff` with the release bars from a clean checkout) follows the release commit. Under the release bars nothing may be open, so the two missed power goals keep release 1.1 from SIGNOFF PASS.
+
+| figure | release 1.0 (11562f2) | release 1.1 aim | release 1.1 (record run of 670477b) |
+|---|---|---|---|
+| `smp_clk` setup slack, slow corner | +0.227 ns | >= +0.45 ns | +0.533 ns |
+| hold slack, fast corner, `func` / `shift` | +0.065 / +0.045 ns | >= 0 | +0.017 / +0.017 ns |
+| clock network power, workload run | 36.31 mW | <= 30.0 mW | 33.18 mW (missed) |
+| total power, workload run | 88.39 mW | <= 83.0 mW | 85.27 mW (missed) |
+| `smp_clk` arrival, slow corner, earliest / mean / latest | 1.794 / 1.906 / 2.122 ns | latest <= 1.70 ns | 1.656 / 1.818 / 1.972 ns (missed) |
+| `smp_clk` skew, slow corner, registers and macros | 0.328 ns | <= 0.25 ns | 0.315 ns (missed) |
+| mean insertion delay, netlists of e0e0a54 and 66967d8 | 0.30 ns apart (sign-off) | <= 0.1 ns apart | 0.127 ns apart at the clock tree stage (missed) |
+| depth range, the same two netlists | 7 to 9 and 9 to 13 | within one level | 5 to 11 on both |
+| clock buffers, `smp_clk` | 4,526 | | 4,041 |
+| cells (sign-off `size`) | 120,959 | | 120,185 |
+
+The figures of release 1.0 come from its record run (`runs/signoff-5.rst`)
+and those of release 1.1 from the record run of commit 670477b
+(`runs/signoff-6.rst`) and the clock report on its sign-off parasitics,
+unless a row says otherwise. The two-netlist rows come from `make
+clock-tree-levels` and `make clock-report` on the clock tree stage
+(`runs/clock-tree.rst`). Four aims are missed after the attempts that
+`runs/clock-tree.rst` records, and stand in `signoff/pending` with their
+best figures and causes.
+
+Release 1.1 holds, like release 1.0, the RTL, bench, reference model,
+constraints and flow from which `make` rebuilds the hand-off set: the
+routed database and DEF, the netlist, the merged GDS, the abstract
+(LEF), Liberty and SPEF views of both modes at three corners, each
+written in a run of its own, the constraints of both modes with every
+budget as a plain number, and the scan order. `doc/release.rst` gives
+the contents, figures and known limits of both releases, and
+`doc/integration.rst` what the chip top needs.
 
 ## Targets and results
 
 Figures come from the record run of `make signoff` in a clean checkout
-of commit 95544a8 (`runs/signoff-5.rst`), whose routed DEF is the one
-shown above, unless a row says otherwise. The release run of commit
-11562f2 (`runs/release-1.0.rst`) built the same DEF and matched every
-recorded figure; its clock report gave the same insertion delays. Run records are in `runs/`.
+of commit 670477b (`runs/signoff-6.rst`), whose routed DEF is the one
+shown above, unless a row says otherwise. Run records are in `runs/`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| sample clock, setup at the slow corner with 5% OCV | 7.843 ns, slack >= 0 | +0.227 ns (`func`; `fab_clk` +3.006 ns) | sign-off, slack |
-| hold, both modes, fast corner | slack >= 0 | +0.045 ns (`shift`), +0.065 ns (`func`) | sign-off, slack (42 of 42 items pass) |
-| power, workload run | | 88.4 mW (clock network 36.3 mW) | sign-off, power |
+| sample clock, setup at the slow corner with 5% OCV | 7.843 ns, slack >= 0 | +0.533 ns (`func`, 512x16 read; `fab_clk` +3.526 ns) | sign-off, slack |
+| hold, both modes, fast corner | slack >= 0 | +0.017 ns (`shift`), +0.017 ns (`func`) | sign-off, slack |
+| power, workload run | | 85.27 mW (clock network 33.18 mW) | sign-off, power |
 | sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | bench, workload and speeds runs |
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | bench, workload and speeds runs |
 | records per burst, lowest channel | >= 1.0 | 1.000 | bench, workload run |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.069% (0.83 mV) at 532 assumed TopMetal2 crossings a net; 0.39% with chip straps 900 um apart (`runs/ir-bound.rst`, layout of commit 3825674) | sign-off, ir |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.072% (0.86 mV) at 532 assumed TopMetal2 crossings a net; 0.39% with chip straps 900 um apart (`runs/ir-bound.rst`, layout of commit 3825674) | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
-| utilization of the L core | 62% at start | 60.0% at floorplan, 62.1% placed | floorplan log, `make check-floorplan` |
-| cells | about 110,000 planned, ceiling 220,000 | 120,959 at CORRELATORS = 3 | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
-| clock gating | throughout | 3,304 gates over 18,927 of 22,954 register bits, both domains | synthesis log |
+| cells | about 110,000 planned, ceiling 220,000 | 120,185 at CORRELATORS = 3 | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
+| clock gating | throughout | 2,469 gates, at most eight registers each, both domains | synthesis log |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
 | DRC and LVS, PDK decks | no marker | pass (main and extra rules; density not checked); LVS pass | sign-off, drc and lvs |
 | equivalence, routed netlist to RTL | proved | proved | `make equiv` |
 | scan chains | 16, no domain crossed | 16 flushed: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
-| clock insertion and skew, slow corner | | `smp_clk` 1.794 to 2.122 ns (skew 0.328 ns), `fab_clk` 0.821 to 0.885 ns (0.064 ns) | `make clock-report` |
+| clock insertion and skew, slow corner | see Release 1.1 | `smp_clk` 1.656 / 1.818 / 1.972 ns (skew 0.315 ns), `fab_clk` 1.089 to 1.216 (0.128) ns | `make clock-report` |
 | abstract in a chip routing context | no top wire inside the L below TopMetal2, no violation | none, none; 16 pins on four edges and 8 passing nets routed | `make check-abstract` |
-| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 | `make check-views` |
+| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.062 ns against 0.097 ns allowed) | `make check-views` |
 | coverage of lines and branches | >= 90% | 98.96% / 98.02% | sign-off, coverage |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off, mutants |
 
@@ -102,27 +115,30 @@ recorded figure; its clock report gave the same insertion delays. Run records ar
 Closed:
 
 - Specification (`doc/interface.rst`), plan, review table with both review rounds and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
-- Synthesis with clock gating in both domains, L floorplan within the outline goal, scan swap and stitching of 16 chains, clock trees, routing, fill and GDS in a few minutes (`make final`).
-- Full sign-off with the outline goal (die area at most 8,080,200 um2): SIGNOFF PASS from a clean checkout of commit 95544a8, record renewed (`runs/signoff-5.rst`).
-- Release 1.0 (commit 11562f2, tag `v1.0`): SIGNOFF PASS with the release bars from a clean checkout, record matched, every project check passed (`runs/release-1.0.rst`); release notes in `doc/release.rst`.
-- Worst paths and margins of the layout on record (`runs/closure.rst`): the sample clock is bounded by the tracker's loop filter, then the 512x16 read.
+- Synthesis with clock gating in both domains, L floorplan within the outline goal, scan swap and stitching of 16 chains, the planned clock distribution, routing, fill and GDS in a few minutes (`make final`).
+- Clock distribution derived in the plan and built by query (`flow/cts.tcl`); every attempt recorded with its figures (`runs/clock-tree.rst`).
+- The size-1 repair cells traced to their cause (the placement stage's electrical repair, left at size 1 by a setup repair that aimed at 0 ns) and removed by the setup margin: the worst sample clock slack rose from +0.227 to +0.533 ns.
+- Release 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout (`runs/release-1.0.rst`).
 - IR drop: the block's share of the 3% limit is 0.5%, held with chip TopMetal2 straps up to 900 um apart a net (`runs/ir-bound.rst`, `doc/plan.rst`, `doc/integration.rst`).
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
-- Hand-off views (`make handoff`): abstract with full obstructions and antenna figures, checked by routing it in a chip context (`make check-abstract`, `runs/abstract-check.rst`); Liberty and SPEF for both modes at three corners, and hand-off constraints that read back without the sign-off helper, checked against sign-off's port slacks (`make check-views`, `runs/views.rst`); routed database and DEF with a manifest.
-- The project's own checks: equivalence, four-state reset, scan flush, clock report, floorplan, route, withdrawn macro, synchronizer delay, abstract and views (`doc/checks.rst`). `make signoff` runs all of them after the sign-off command.
-- CI: `.ci/run` on a clean checkout of commit 940d23b with an empty HOME ended with status 0.
+- Hand-off views (`make handoff`) and their checks (`make check-abstract`, `make check-views`).
+- The project's own checks (`doc/checks.rst`); `make signoff` runs all of them after the sign-off command.
+- CI: `.ci/run` on a clean checkout of commit 0786743 with an empty HOME ended with status 0.
 
 Open or limited, each with its reason:
 
-- The sample clock tree of this layout is deeper than that of the layout of commit 3825674 (path depth 9 to 13 against 7 to 9, from a netlist that differs by 172 cells), and the worst sample clock slack fell from +0.550 to +0.227 ns. `make clock-tree-levels` traces it to the top of the tree, where the builder now puts a root buffer and buffers every H-tree level, so the clock gates sit two to three levels deeper; why the builder chose so was not found, and a trunk built by the flow was not tried (`runs/closure.rst`).
+- Release 1.1 aims missed, each in `signoff/pending` with its best figure: clock network power 33.18 mW (aim 30.0), total power 85.27 mW (aim 83.0), `smp_clk` latest arrival 1.972 ns (aim 1.70) and skew 0.315 ns (aim 0.25), and the mean insertion delay on the two netlists 0.127 ns apart (aim 0.1). The southwest quadrant is reached 0.12 to 0.15 ns after the two arms, and the builder adds branch levels where it balances; the main tree's buffers, which switch every cycle, take most of the clock power (`runs/clock-tree.rst`).
+- Release 1.1 is not signed off: the release bars allow nothing open, and the two power goals are Release 1.0 (commit 11562f2) remains the signed-off release.
+- Useful skew on the 512x16 macros is left out: the skew aim counts the macros (`doc/plan.rst`).
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net, bounded at 900 um). It must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
-- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record run (plain full check) ran them and passed (`runs/signoff-5.rst`).
+- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record run (plain full check) ran them (`runs/signoff-6.rst`).
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
-- Size: 120,959 cells (sign-off `size`; the synthesis log counts 120,971) against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
+- Size: 120,185 cells against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
 - Three mutants survive in the draw, each with a written reason why no port or register shows it (`doc/verification.rst`).
 - The synchronizer delay models make no glitch and may delay a change that came long before the clock edge (`doc/checks.rst`).
+- The clock power estimates at the clock tree stage (`make tree-power`) read the activity of an earlier netlist by pin name; only sign-off's figures count.
 
 The four team tools and the step each runs are listed in `tools/README.rst`.
 
@@ -158,6 +174,8 @@ as signed off.
 | `make handoff` | the hand-off set in `build/handoff/` |
 | `make signoff` | `make final`, the hand-off set, the sign-off command with the release bars (nothing may be open), and every project check (about 90 minutes) |
 | `make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` | the plain full check, extra DRC rules included, which renews `runs/signoff.csv` |
+| `make clock-report`, `make clock-tree-levels` | insertion delay and skew at three corners; the clock tree depth by depth |
+| `make tree-power` | clock power of the clock tree stage's database with a sign-off run's workload activity (`POWER_ACTIVITY`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Every result goes to `build/`, and nothing in it is committed.
