@@ -99,7 +99,7 @@ the registers. The port registers are those that a budgeted input
 reaches or that reach a budgeted output, and the top balances its own
 registers that talk to the block against their mean.
 
-.. list-table:: Insertion delay, ns (record run of commit 670477b, release 1.1)
+.. list-table:: Insertion delay, ns (record run of commit 670477b; the release run of commit c49a8d0 gave the same)
    :header-rows: 1
 
    * - clock

@@ -9,8 +9,8 @@ are the same in both releases and are given under release 1.0.
 Release 1.1
 -----------
 
-Release 1.1 is the commit that adds these notes after the record run
-of commit 670477b. It keeps the RTL, bench and constraints of release 1.0 and changes the layout's clock distribution:
+Release 1.1 is commit c49a8d0, which adds these notes after the record
+run of commit 670477b. It keeps the RTL, bench and constraints of release 1.0 and changes the layout's clock distribution:
 
 - The clock tree stage builds a trunk of three ``sg13g2_buf_16`` from
   ``smp_clk`` to the centre of the loads of each part of the L, on
@@ -31,7 +31,8 @@ Figures
 All figures come from the record run of sign-off at commit 670477b (the
 run record "Record run of sign-off on the layout of commit 670477b" in
 ``runs/``), whose flow built the routed DEF with sha256 21bcf96e, and
-the release run of the release commit is recorded in ``runs/``.
+the release run of commit c49a8d0 (the run record "Release run of
+release 1.1" in ``runs/``) ended with SIGNOFF FAIL on the two power goals only (29 checks passed, record matched, every project check passed).
 
 .. list-table::
    :header-rows: 1

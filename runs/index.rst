@@ -98,7 +98,7 @@ sample clock at the slow corner, hold at the fast corner.
      - 0 (drc pass, extra rules too)
      - 120,959 cells, 88.4 mW
    * - :doc:`release-1.0`
-     - 11562f2 (``v1.0``)
+     - 11562f2
      - clean checkout to full sign-off with the release bars, SIGNOFF PASS, record matched
      - +0.227
      - 0.000
@@ -169,3 +169,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 120,185 cells, 2,667,375 um2
+   * - :doc:`release-1.1`
+     - c49a8d0
+     - release run, ``make signoff`` (SIGNOFF FAIL on the two power goals, record matched)
+     - +0.533
+     - 
+     - +0.017 (both modes, fast)
+     - 
+     - 0 (drc pass)
+     - 120,185 cells

@@ -1,8 +1,8 @@
 Release run of release 1.0
 ==========================
 
-``make signoff`` in a fresh clone of commit 11562f2, the commit tagged
-``v1.0``, with an empty ``build/``: synthesis, layout, the hand-off
+``make signoff`` in a fresh clone of commit 11562f2, the commit of
+release 1.0, with an empty ``build/``: synthesis, layout, the hand-off
 set, the sign-off command with the release bars (``--release``, under
 which nothing may be open, and the figures are compared with
 ``runs/signoff.csv``), and every project check. It took 43 minutes and

@@ -20,7 +20,7 @@ by `make layout-picture`): the notch in the northeast, the macro groups
 of channels 1 and 0 in the northwest arm and of channels 3 and 2 in the
 southeast arm.
 
-**Sign-off of release 1.1: SIGNOFF OPEN, not signed off.** The record run of commit 670477b (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a clean checkout, `runs/signoff-6.rst`) passed 28 checks and every project check, and failed only the two release 1.1 power goals, which `signoff/pending` lists with their figures. The release run of the release commit follows it.
+**Sign-off of release 1.1: not signed off (record run SIGNOFF OPEN, release run SIGNOFF FAIL, both on the two power goals alone).** The record run of commit 670477b (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a clean checkout, `runs/signoff-6.rst`) passed 28 checks and every project check, and failed only the two release 1.1 power goals, which `signoff/pending` lists with their figures. Release 1.1 is commit c49a8d0; its release run from a clean checkout ended with SIGNOFF FAIL on the two power goals only (29 checks passed, record matched, every project check passed) (`runs/release-1.1.rst`).
 
 **Release 1.0** (commit 11562f2) is signed off: SIGNOFF PASS with the
 release bars from a clean checkout (`runs/release-1.0.rst`). It stays
@@ -47,7 +47,7 @@ cause of the size-1 repair cells that cost release 1.0 its margin
 (`runs/clock-tree.rst`). The RTL, the bench and the constraints are
 those of release 1.0.
 
-The release commit follows the record run, which renewed `runs/signoff.csv`, and its release run (`make signoff` with the release bars from a clean checkout) follows the release commit. Under the release bars nothing may be open, so the two missed power goals keep release 1.1 from SIGNOFF PASS.
+Release 1.1 is commit c49a8d0, which follows the record run that renewed `runs/signoff.csv`. Its release run (`make signoff` with the release bars from a clean checkout) ended with SIGNOFF FAIL on the two power goals only (29 checks passed, record matched, every project check passed) (`runs/release-1.1.rst`). Under the release bars nothing may be open, so the two missed power goals keep release 1.1 from SIGNOFF PASS.
 
 | figure | release 1.0 (11562f2) | release 1.1 aim | release 1.1 (record run of 670477b) |
 |---|---|---|---|
