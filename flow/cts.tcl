@@ -6,6 +6,11 @@ read_db $results_dir/6_stitch.odb
 set_mode func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+# Estimates follow the extraction rules, so the builder balances the
+# delays that the routed wires will have: with the platform's wire values
+# alone a clock wire was priced at 2.5 ohm/um where Metal4 and Metal5 have
+# 0.6 to 0.7, and the skew grew from 0.23 to 0.35 ns once routed.
+set_extraction_rules_file $extraction_rules
 set_dont_use $dont_use_cells
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -113,8 +118,9 @@ estimate_parasitics -placement
 # branches
 # trees behind the gates come first, so that the branches above them
 # allow for their delay
-set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
-clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options -no_inverters -buf_list $gated_tree_cells
+set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -load_ratio $cts_load_ratio]
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options -no_inverters -buf_list $gated_tree_cells \
+  -sink_clustering_buffer $gated_tree_leaf_cell
 set other_clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -124,6 +130,129 @@ foreach clock [all_clocks] {
   }
 }
 clock_tree_synthesis -clk_nets [concat $tap_nets $other_clock_nets] {*}$tree_options -buf_list $tree_cells
+
+# macro read clocks
+# The 512x16 read answers 6.7 ns after its clock at the slow corner and
+# is the sample clock's longest path, so the read clock must reach the
+# macro, late, no later than it reaches its capture registers, early.
+# The builder balances nominal arrivals and hangs the macro at the end
+# of its own branch, which leaves the derates against the read. The
+# buffer that drives the macro pin stays beside it, so the pin keeps a
+# sharp edge; its input moves up the branch to the first net from which
+# the macro is reached in time and that has room under the fanout limit.
+# Buffers left without loads are removed.
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+# the rising clock's early or late arrival at the slow corner, derates included
+proc clock_arrival {iterm edge} {
+  set pin [get_pins [$iterm getName /]]
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $early]
+      || ![string is double -strict $late]} {
+    error "macro clocks: no clock arrival at [$iterm getName /]"
+  }
+  return [set $edge]
+}
+proc branch_buffer {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "NULL"
+  }
+  set buffer [$driver getInst]
+  if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] || [string match clock_trunk* [$buffer getName]]} {
+    return "NULL"
+  }
+  return $buffer
+}
+estimate_parasitics -placement
+set read_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $read_macro_master} {
+    lappend read_macros $inst
+  }
+}
+set moved_macros 0
+foreach inst $read_macros {
+  set clock_pin [$inst findITerm $read_macro_clock_pin]
+  set capture ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || ![[$register getMaster] isSequential]} {
+        continue
+      }
+      foreach register_pin [$register getITerms] {
+        if {[[$register_pin getMTerm] getSigType] eq "CLOCK"} {
+          set arrival [clock_arrival $register_pin early]
+          if {$capture eq "" || $arrival < $capture} {
+            set capture $arrival
+          }
+        }
+      }
+    }
+  }
+  set own [clock_arrival $clock_pin late]
+  if {$capture eq "" || $own <= $capture} {
+    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers from %s ns)" [$inst getName] $own $capture]
+    continue
+  }
+  # a buffer of its own at the pin
+  if {[clock_loads [$clock_pin getNet]] > 1 || [branch_buffer [$clock_pin getNet]] eq "NULL"} {
+    lassign [centre [$clock_pin getBBox]] x y
+    insert_buffer -buffer_cell $gate_buffer_cell -load_pins [get_pins [$clock_pin getName /]] -location [list $x $y] \
+      -buffer_name macro_clock -net_name macro_clock
+    estimate_parasitics -placement
+  }
+  set own_buffer [branch_buffer [$clock_pin getNet]]
+  set own_input [$own_buffer findITerm A]
+  set delay [expr {[clock_arrival $clock_pin late] - [clock_arrival $own_input late]}]
+  # up the branch
+  set from [$own_input getNet]
+  set single [expr {[clock_loads $from] == 1}]
+  set net $from
+  set target "NULL"
+  while {[set buffer [branch_buffer $net]] ne "NULL"} {
+    set load_pin [$buffer findITerm A]
+    set arrival [expr {[clock_arrival $load_pin late] + $delay}]
+    set net [$load_pin getNet]
+    if {$arrival <= $capture && [clock_loads $net] + 1 - $single <= $max_fanout} {
+      set target $net
+      break
+    }
+    set single [expr {$single && [clock_loads $net] == 1}]
+  }
+  if {$target eq "NULL"} {
+    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers from %.3f ns), no net above is early enough with room" \
+      [$inst getName] $own $capture]
+    continue
+  }
+  $own_input disconnect
+  $own_input connect $target
+  incr moved_macros
+  puts [format "macro clocks: %s %s: %s takes %s in place of %s, %.3f ns in place of %.3f, capture registers from %.3f ns" \
+    [$inst getName] $read_macro_clock_pin [$own_buffer getName] [$target getName] [$from getName] $arrival $own $capture]
+  set net $from
+  while {$net ne "NULL" && [clock_loads $net] == 0} {
+    set buffer [[$net getFirstOutput] getInst]
+    set next [[$buffer findITerm A] getNet]
+    puts "macro clocks: removed [$buffer getName], its net has no loads"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+puts "macro clocks: $moved_macros read clock branches moved up"
+detailed_placement
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

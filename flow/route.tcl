@@ -22,8 +22,12 @@ estimate_parasitics -global_routing
 report_slack_by_clock global_route
 
 # repair on global routes
+# slew and load keep a margin, since the global routes' estimates come
+# within some percent of the extracted wires only: with none, an o21ai_1
+# on a 164 um net passed here and reached 2.755 ns of slew at sign-off,
+# against Liberty's 2.507
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -160,15 +160,28 @@ set ocv_derate 0.05
 # clock gate cannot drive its registers within the clock pin slew limit, so
 # each gets one buffer at the centre of its registers, and the builder
 # makes the tree behind a gate whose registers lie further apart.
+# Below the trunk the builder takes cells up to sg13g2_buf_4 only, and its
+# slew aim is eased from 84 to 125 ps (a load ratio of 0.9 scales it by
+# 1.5), against sign-off's limit of 150 ps at the typical corner: the tree's
+# buffers switch every cycle, and a sg13g2_buf_8 takes twice the internal
+# energy of a sg13g2_buf_4. Trees behind gates end in sg13g2_buf_4 too,
+# where the builder would pick sg13g2_buf_16.
 set cts_cluster_size 8
 set cts_max_skew 0.2
+set cts_load_ratio 0.9
 set trunk_cell sg13g2_buf_16
 set trunk_segments 2
 set trunk_layers Metal4-Metal5
 set gate_buffer_cell sg13g2_buf_4
 set gate_tree_span 200.0
-set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 set gated_tree_cells {sg13g2_buf_2 sg13g2_buf_4}
+set gated_tree_leaf_cell sg13g2_buf_4
+# the 512x16 read port's clock, whose branch moves up until the macro is
+# clocked no later than its capture registers
+set read_macro_master RM_IHPSG13_2P_512x16_c2_bm_bist
+set read_macro_clock_pin A_CLK
+set max_fanout 8
 
 # timing repair
 # repair gives back for area what it does not need for the margin, so the
@@ -176,6 +189,9 @@ set gated_tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 # extraction took from the clock tree stage on the layout of release 1.0
 # (0.392 ns in the flow, 0.227 ns at sign-off)
 set setup_margin 0.6
+# percent of the slew and capacitance limits that repair on global routes keeps in hand
+set repair_slew_margin 10
+set repair_cap_margin 10
 set hold_margin 0.03
 # hold uncertainty at the SRAM clock pins, so that repair leaves 0.1 ns on
 # their inputs beyond the 0.05 ns of the constraints

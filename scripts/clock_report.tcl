@@ -63,8 +63,10 @@ if {$spef_slow ne "" || $spef_typ ne "" || $spef_fast ne ""} {
   extract_parasitics -for_timing
   set parasitics "extracted from the routed wires"
 } else {
+  # as the clock tree stage does, estimates follow the extraction rules
+  set_extraction_rules_file $extraction_rules
   estimate_parasitics -placement
-  set parasitics "estimated from the placement, no routing in the design"
+  set parasitics "estimated from the placement with the extraction rules, no routing in the design"
 }
 
 # tree structure

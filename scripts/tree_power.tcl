@@ -15,6 +15,7 @@ read_db $design_file
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+set_extraction_rules_file $extraction_rules
 estimate_parasitics -placement
 
 # switching activity of the workload run, by pin name; new clock buffers
