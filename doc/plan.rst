@@ -432,25 +432,46 @@ Branches and gates
 ~~~~~~~~~~~~~~~~~~
 
 The builder adds the branches below each tap, with a fanout of at most
-8 (the Liberty limit) and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` only.
+8 (the Liberty limit) and ``sg13g2_buf_2`` and ``sg13g2_buf_4`` only.
 About 2,100 loads a tap need four levels of branches (8^3 = 512 is too
-few, 8^4 = 4,096 enough). A clock gate cannot drive its registers within
+few, 8^4 = 4,096 enough). These branches switch every cycle, and by the
+typical Liberty a ``sg13g2_buf_8`` takes 0.036 pJ a transition inside
+the cell against 0.018 pJ for a ``sg13g2_buf_4``: about 4.7 uW more a
+buffer at 127.5 MHz, before its larger input load. The builder's slew
+aim at the registers is eased from 84 to 125 ps, against sign-off's
+limit of 150 ps at the typical corner, so that a buffer drives more
+wire. Its estimates follow the kit's extraction rules, so that it
+balances the delays of the routed wires: the platform's wire values
+price a clock wire at 2.5 ohm/um, where Metal4 and Metal5 have 0.6 to
+0.7. A clock gate cannot drive its registers within
 the clock pin slew limit, since ``sg13g2_slgcp_1`` reached 0.18 to 0.26
 ns at the typical corner when it did. Each gate therefore drives one
 ``sg13g2_buf_4`` placed at the centre of its registers. Where the
 registers of one gate lie 200 um or more apart (223 gates), the builder
 makes a small tree behind the gate with ``sg13g2_buf_2`` and
-``sg13g2_buf_4``, and those trees are built first, so that the branches
+``sg13g2_buf_4``, whose leaves are ``sg13g2_buf_4`` too (unasked, the
+builder makes them ``sg13g2_buf_16``), and those trees are built first, so that the branches
 above allow for their delay. Gates and the registers without a gate
 thus sit at the same depth, the registers one buffer below the gates.
 
 The 512x16 and 256x64 macros are loads of the branches like any
-register. Clocking the 512x16 macros ahead of their capture registers
-(the useful skew that the closure record of release 1.0 proposed, about
-0.5 ns paid from the 4.49 ns of setup slack at the macro inputs) is left
-out. The release aims at a skew of 0.25 ns over all registers and
-macros, which an offset of 0.5 ns would break, and with the macros at
-the depth of their capture registers the read keeps 0.53 ns.
+register, with one exception. The 512x16 read answers 6.7 ns after its
+clock at the slow corner and is the sample clock's longest path, so the
+read clock must reach the macro, late, no later than it reaches the
+capture registers, early. The builder balances nominal arrivals and
+hangs each macro at the end of a branch of its own, where the 5% derates
+of both sides count on every buffer after the two branches part: on the
+first layout with the smaller branch cells the read of channel 0 lost
+0.21 ns to the clock and kept +0.441 ns. After the builder, the flow
+therefore moves the input of the buffer beside each read clock pin up
+the branch, to the first net from which the macro is reached late no
+later than the earliest capture register early, and that has room under
+the fanout limit (a macro that shares its net first gets a buffer of its
+own). The macro is then clocked a little ahead of its capture registers,
+which the 4.49 ns of setup slack at its inputs pays for. The larger
+useful skew that the closure record of release 1.0 proposed (about 0.5
+ns) is left out, since the release aims at a skew of 0.25 ns over all
+registers and macros.
 
 The fabric clock has no trunk, since its 1,230 registers lie in the
 southwest quadrant beside its port. Its gates get the same buffer as
@@ -509,35 +530,50 @@ wire and buffer inputs make up the rest of the 12.4 mW of switching.
    * - part
      - release 1.0 (sign-off, 95544a8)
      - release 1.1 aim
+     - release 1.1 (sign-off check run, 2c05035)
    * - sample clock buffers above the gates (internal)
      - 11.3 (1,355 buffers)
      - 8.5
+     - 4.7 (1,387 buffers)
    * - switching of their nets: register and gate clock pins
      - 4.9
+     - 4.2
      - 4.2
    * - switching of their nets: wire and buffer inputs
      - 7.5
      - 6.5
+     - 5.2
    * - buffers behind the gates
      - 4.1 (3,171)
      - 3.5
+     - 4.7 (2,641)
    * - clock gates
      - 7.4 (3,093)
      - 5.5
+     - 5.9 (2,469)
    * - fabric clock
      - 1.1
      - 1.0
+     - 0.3
    * - total
      - 36.3
      - 29.2
+     - 25.1
 
 The gates are the largest item that the clock structure alone does not
 set. Each ``sg13g2_slgcp_1`` draws about 2.4 uW from its clock pin in
 every cycle, whether it opens or not, so allowing eight registers to a
 gate instead of six takes 780 gates and about 1.9 mW away at no cost in
 the registers, which stay gated. The buffers above the gates are held
-to ``sg13g2_buf_8`` and smaller, since a ``sg13g2_buf_16`` takes twice
-the internal power of a ``sg13g2_buf_8`` and the release 1.0 tree had
-146 of them. The check run of the layout gave 33.2 mW of clock power
-and 85.3 mW in total (``runs/clock-tree.rst``).
+to ``sg13g2_buf_4`` and smaller, since each size up doubles the
+internal power, and the release 1.0 tree had 146 ``sg13g2_buf_16``. A
+first layout with branches up to ``sg13g2_buf_8`` gave 33.2 mW of clock
+power and 85.3 mW in total; with branches up to ``sg13g2_buf_4``, the
+eased slew aim and ``sg13g2_buf_4`` leaves behind the gates the check
+run of the layout of commit 2c05035 gave 25.1 and 77.0 mW
+(``runs/clock-tree.rst``). The internal power of the branches fell to
+less than half, while the switching of their nets, which the loads and
+the wire set, fell by a quarter. The branch figures count the trunk and
+the macros' own buffers, and the fabric clock's gates are counted with
+the sample clock's.
 
