@@ -80,9 +80,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # insertion delay
-# the budgets count from the mean clock arrival at the block's registers. The
-# view gives only the earliest and latest register, so the top takes the
-# midpoint of its min and max clock tree paths at the slew that reaches the pin.
+# the budgets count from the mean clock arrival at the block's registers,
+# which the view does not hold: it gives only the earliest and latest clock
+# pin. The top takes the midpoint of the view's min and max clock tree paths
+# at the slew that reaches the pin, but for smp_clk, whose earliest pins are
+# the 512x16 read clocks, ahead of the registers by design, so that the
+# midpoint lies about 0.1 ns below the mean at the slow corner. For smp_clk
+# the integration notes give the mean of each corner, as the run that wrote
+# the view measured it, and the top counts from that.
+set mean_reference_clocks {smp_clk}
 proc table_value {table slew} {
   lassign $table indices values
   set count [llength $indices]
@@ -115,15 +121,31 @@ proc clock_tree_paths {file clock} {
   return $paths
 }
 
+set view_log $view_dir/work/timing_${mode}_$corner.log
+if {![file readable $view_log]} {
+  error "view trial: no log of the run that wrote the view ($view_log)"
+}
+set view_log_text [read [set channel [open $view_log]]]
+close $channel
 set insertion {}
 foreach clock {smp_clk fab_clk} {
+  if {![regexp "timing view: $clock mean arrival (\\S+) ns" $view_log_text -> mean] || ![string is double -strict $mean]} {
+    error "view trial: $view_log gives no mean arrival of $clock"
+  }
   set paths [clock_tree_paths $view_file $clock]
   set slew [get_property [get_pins u_block/$clock] slew_max_rise]
   set early [table_value [dict get $paths min] $slew]
   set late [table_value [dict get $paths max] $slew]
-  dict set insertion $clock [expr {($early + $late) / 2}]
-  puts [format "view trial: %s insertion %.4f ns (clock tree paths %.4f to %.4f ns at a slew of %.4f ns)" \
-    $clock [dict get $insertion $clock] $early $late $slew]
+  set midpoint [expr {($early + $late) / 2}]
+  if {$clock in $mean_reference_clocks} {
+    dict set insertion $clock $mean
+    set reference "the mean arrival"
+  } else {
+    dict set insertion $clock $midpoint
+    set reference "the midpoint"
+  }
+  puts [format "view trial: %s insertion %.4f ns, %s (clock tree paths %.4f to %.4f ns at a slew of %.4f ns, midpoint %.4f, mean arrival %.4f)" \
+    $clock [dict get $insertion $clock] $reference $early $late $slew $midpoint $mean]
 }
 
 # port budgets of the specification
