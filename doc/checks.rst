@@ -221,7 +221,7 @@ that it cannot read.
 Results
 -------
 
-.. list-table:: Record run of commit 670477b, layout of that commit (``make signoff``)
+.. list-table:: Record run of commit 6a4d5a6, layout of that commit (``make signoff``)
    :header-rows: 1
 
    * - check
@@ -235,7 +235,7 @@ Results
      - pass: chains 0 to 14 on ``smp_clk``, 1448 or 1449 flip-flops;
        chain 15 on ``fab_clk``, 1230
    * - floorplan
-     - pass, 62.1% of the L core
+     - pass, 61.7% of the L core
    * - route
      - pass: no router or antenna marker, no negative slack
    * - withdrawn macro
@@ -246,11 +246,14 @@ Results
      - pass: 16 pins on four edges and 8 passing nets routed, no shape
        inside the L below TopMetal2, no router violation
    * - timing views and hand-off constraints
-     - pass: 2,298 port slacks within tolerance, largest difference
-       0.062 ns against 0.097 ns allowed (``func`` fast hold of
-       ``smp_data[29]``)
+     - failed in the run: 402 of 2,298 port slacks beyond tolerance,
+       with budgets counted from the midpoint of the view's clock tree
+       paths; with the ``smp_clk`` budgets counted from the mean
+       (commit 8440f1a), run again on that build: pass, largest
+       difference 0.137 ns against 0.213 ns allowed (``shift`` slow
+       setup of ``rec_data[40]``)
 
-.. list-table:: Clock trees, extracted wires, ns (record run of commit 670477b)
+.. list-table:: Clock trees, extracted wires, ns (record run of commit 6a4d5a6)
    :header-rows: 1
 
    * - clock
@@ -265,37 +268,40 @@ Results
      - slow
      - 21724
      - 2315
-     - 1.656
-     - 1.818
-     - 1.972
-     - 0.315
+     - 1.854
+     - 1.991
+     - 2.161
+     - 0.307
    * - ``smp_clk``
      - fast
      - 21724
      - 2315
-     - 0.691
-     - 0.779
-     - 0.885
-     - 0.194
+     - 0.758
+     - 0.832
+     - 0.933
+     - 0.175
    * - ``fab_clk``
      - slow
      - 1230
      - 154
-     - 1.089
-     - 1.155
-     - 1.216
-     - 0.128
+     - 0.982
+     - 1.083
+     - 1.192
+     - 0.210
    * - ``fab_clk``
      - fast
      - 1230
      - 154
-     - 0.493
-     - 0.522
-     - 0.557
-     - 0.064
+     - 0.415
+     - 0.463
+     - 0.518
+     - 0.103
 
-At the slow corner the SRAM clock pins arrive between 157 ps before and
-55 ps after the mean register arrival, where the layout of commit
+On the layout of commit 6a4d5a6 the 512x16 read clock pins arrive 0.17
+to 0.46 ns before the mean register arrival at the slow corner, by
+design, and the other SRAM clock pins within 0.13 ns of it. On the
+layout of commit 670477b the SRAM clock pins arrived between 157 ps
+before and 55 ps after the mean register arrival, where the layout of commit
 1a0d084 had them all 52 to 163 ps early. The sample clock's skew grew
 from 0.235 ns on that layout to 0.328 ns with the deeper tree of this
 one (see the closure record in ``runs/``), and setup and hold still

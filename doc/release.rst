@@ -9,30 +9,38 @@ are the same in both releases and are given under release 1.0.
 Release 1.1
 -----------
 
-Release 1.1 is commit c49a8d0, which adds these notes after the record
-run of commit 670477b. It keeps the RTL, bench and constraints of release 1.0 and changes the layout's clock distribution:
+Release 1.1 is the commit that adds these notes after the record run of
+commit 6a4d5a6; its release run is recorded in ``runs/`` once made. A
+first release commit, c49a8d0, failed its release run on the two power
+goals (run record "Release run of release 1.1"), and the clock tree was
+redone for power. Release 1.1 keeps the RTL, bench and constraints of
+release 1.0 and changes the layout's clock distribution:
 
 - The clock tree stage builds a trunk of three ``sg13g2_buf_16`` from
   ``smp_clk`` to the centre of the loads of each part of the L, on
   Metal4 and Metal5 at twice the width and spacing, finding the port,
   gates, registers and macros by query. Each clock gate drives one
   buffer at the centre of its registers, and the builder adds the
-  branches in between (plan, section Clock distribution).
+  branches in between, with ``sg13g2_buf_2`` and ``sg13g2_buf_4`` only
+  and a slew aim of 125 ps, on estimates by the extraction rules (plan,
+  section Clock distribution).
+- The 512x16 read clocks move up their branches until each macro is
+  clocked, late, no later than its capture registers, early.
 - Synthesis puts at most eight registers behind a clock gate, which
   leaves 2,469 gates where release 1.0 had 3,304.
-- Timing repair keeps a setup margin of 0.6 ns, the release's aim plus
-  what routing took on release 1.0. The size-1 repair cells on the
-  tracker's loop filter and the leak and add path are gone (clock tree
-  record in ``runs/``).
+- Timing repair keeps a setup margin of 0.6 ns, and repair on the global
+  routes keeps 10% of the slew and load limits in hand.
+- A chip top counts the ``smp_clk`` budgets from the mean insertion
+  delay that the integration notes give, not from the midpoint of the
+  view's clock tree paths.
 
 Figures
 ~~~~~~~
 
-All figures come from the record run of sign-off at commit 670477b (the
-run record "Record run of sign-off on the layout of commit 670477b" in
-``runs/``), whose flow built the routed DEF with sha256 21bcf96e, and
-the release run of commit c49a8d0 (the run record "Release run of
-release 1.1" in ``runs/``) ended with SIGNOFF FAIL on the two power goals only (29 checks passed, record matched, every project check passed).
+All figures come from the record run of sign-off at commit 6a4d5a6 (the
+run record "Record run of sign-off on the layout of commit 6a4d5a6" in
+``runs/``), which ended SIGNOFF PASS and whose flow built the routed DEF
+with sha256 dee60a5e.
 
 .. list-table::
    :header-rows: 1
@@ -42,28 +50,28 @@ release 1.1" in ``runs/``) ended with SIGNOFF FAIL on the two power goals only (
      - release 1.1
    * - ``smp_clk`` setup at the slow corner
      - +0.227 ns (tracker loop filter)
-     - +0.533 ns (512x16 read)
+     - +0.599 ns (512x16 read)
    * - ``fab_clk`` setup at the slow corner
      - +3.006 ns
-     - +3.526 ns
+     - +3.388 ns
    * - hold at the fast corner, ``func`` / ``shift``
      - +0.065 / +0.045 ns
-     - +0.017 / +0.017 ns
+     - +0.044 / +0.044 ns
    * - power in the workload run, clock network
      - 88.4 mW, 36.3 mW
-     - 85.3 mW, 33.2 mW
+     - 77.0 mW, 25.1 mW
    * - ``smp_clk`` insertion at the slow corner, min / mean / max
      - 1.794 / 1.906 / 2.122 ns
-     - 1.656 / 1.818 / 1.972 ns
+     - 1.854 / 1.991 / 2.161 ns (read clocks from 1.534 ns)
    * - ``fab_clk`` insertion at the slow corner, min / mean / max
      - 0.821 / 0.852 / 0.885 ns
-     - 1.089 / 1.155 / 1.216 ns
-   * - cells (sign-off ``size``)
+     - 0.982 / 1.083 / 1.192 ns
+   * - cells (sign-off ``synth_cells``)
      - 120,959 (3,304 clock gates)
      - 120,185 (2,469 clock gates)
    * - static IR drop at the assumed chip straps
      - 0.069%
-     - 0.072%
+     - 0.108%
    * - latencies, sample to accumulated correlation and to phase update
      - 10 and 22 cycles
      - 10 and 22 cycles
@@ -74,20 +82,23 @@ release 1.1" in ``runs/``) ended with SIGNOFF FAIL on the two power goals only (
 Release aims missed
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 aimed at 30.0 mW of clock power, 83.0 mW in total, a skew
-of 0.25 ns and a latest arrival of 1.70 ns on ``smp_clk`` at the slow
-corner, and mean insertion delays within 0.1 ns on the netlists of
-e0e0a54 and 66967d8. It reaches 33.2 mW, 85.3 mW, 0.315 ns,
-1.972 ns and 0.127 ns. The first two are sign-off goals and the
-others are taken from the project's clock report, and all five stand
-in ``signoff/pending``. The record run therefore ended SIGNOFF OPEN, and the release run, under which nothing may be open, cannot end SIGNOFF PASS while the power goals are missed. Release 1.0 remains the signed-off release.
+Release 1.1 met its aims on power (30.0 and 83.0 mW), setup slack
+(+0.45 ns), hold, and the shape of the tree across the netlists of
+e0e0a54 and 66967d8 (mean insertion delays 0.025 ns apart). It missed
+the latest arrival of 1.70 ns (2.161 ns) and the skew of 0.25 ns over
+registers and macros (0.307 ns over the registers, 0.627 ns with the
+read clocks). Both come from the project's clock report, not from
+sign-off goals, and stand in ``signoff/pending``.
 
 Known limits
 ~~~~~~~~~~~~
 
 Those of release 1.0 below stand, but for the deeper tree of its
 layout, which the planned distribution replaces, and the size, now
-120,185 cells.
+120,185 cells. In the record run of commit 6a4d5a6 the view check
+failed with the midpoint reference and passed, on the same build, with
+the mean reference that the integration notes now prescribe for
+``smp_clk``.
 
 Release 1.0
 -----------

@@ -178,3 +178,21 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 120,185 cells
+   * - :doc:`clock-tree` (second round)
+     - 2c05035 (attempts I to V before it)
+     - clock tree stage; eight layouts routed
+     - +0.611 (flow, routed)
+     - 0.000
+     - +0.078 (flow, fast)
+     - 0
+     - 0 router markers
+     - 3,829 ``smp_clk`` buffers; check run 76.98 mW, clock 25.09 mW
+   * - :doc:`signoff-7`
+     - 6a4d5a6
+     - full sign-off with record (SIGNOFF PASS; view check failed, mended in 8440f1a)
+     - +0.599
+     - 
+     - +0.044 (both modes, fast)
+     - 
+     - 0 (drc pass)
+     - 120,185 cells, 2,624,557 um2

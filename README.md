@@ -14,13 +14,13 @@ the burst histories.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of commit 670477b (routed DEF with sha256 21bcf96e,
-built again byte for byte by the record run `runs/signoff-6.rst`, drawn
-by `make layout-picture`): the notch in the northeast, the macro groups
-of channels 1 and 0 in the northwest arm and of channels 3 and 2 in the
-southeast arm.
+The routed layout of commit 6a4d5a6 (flow of commit 2c05035; routed DEF
+with sha256 dee60a5e, built by the record run `runs/signoff-7.rst`,
+drawn by `make layout-picture`): the notch in the northeast, the macro
+groups of channels 1 and 0 in the northwest arm and of channels 3 and 2
+in the southeast arm.
 
-**Sign-off of release 1.1: not signed off (record run SIGNOFF OPEN, release run SIGNOFF FAIL, both on the two power goals alone).** The record run of commit 670477b (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a clean checkout, `runs/signoff-6.rst`) passed 28 checks and every project check, and failed only the two release 1.1 power goals, which `signoff/pending` lists with their figures. Release 1.1 is commit c49a8d0; its release run from a clean checkout ended with SIGNOFF FAIL on the two power goals only (29 checks passed, record matched, every project check passed) (`runs/release-1.1.rst`).
+**Sign-off of release 1.1: record run SIGNOFF PASS; release run not yet made.** The record run of commit 6a4d5a6 (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a clean checkout, `runs/signoff-7.rst`) ended SIGNOFF PASS with 29 checks passed, the release 1.1 goals on power and setup slack met. One project check failed in that run, the view check, whose top counted the sample clock budgets from the midpoint of the view's clock tree paths; commit 8440f1a counts them from the mean insertion delay, and the view check on that run's build then passed. The release run of the 1.1 release commit (`make signoff` with the release bars from a clean checkout) has not been made yet; until it ends SIGNOFF PASS with every project check, release 1.1 is not signed off. The first 1.1 release commit, c49a8d0, failed its release run on the two power goals (`runs/release-1.1.rst`).
 
 **Release 1.0** (commit 11562f2) is signed off: SIGNOFF PASS with the
 release bars from a clean checkout (`runs/release-1.0.rst`). It stays
@@ -40,36 +40,41 @@ Release 1.1 designs the sample clock distribution from the floorplan
 (`doc/plan.rst`, section Clock distribution): a trunk of three buffers
 from the port at the notch corner to the centre of each part of the L,
 built by query in the clock tree stage, one buffer behind every clock
-gate, and the builder's branches in between. Synthesis puts at most
-eight registers behind one clock gate (2,469 gates where 3,304 stood),
-and timing repair keeps a setup margin of 0.6 ns, which removes the
-cause of the size-1 repair cells that cost release 1.0 its margin
+gate, and the builder's branches in between, held to `sg13g2_buf_2`
+and `sg13g2_buf_4` with a slew aim of 125 ps, which took the clock power
+from 33.18 to 25.09 mW. The 512x16 read clocks move up their branches
+until each macro is clocked, late, no later than its capture registers,
+early. The clock tree stage prices wires by the extraction rules, so
+the tree keeps its skew once routed. Synthesis puts at most eight
+registers behind one clock gate (2,469 gates where 3,304 stood), and
+timing repair keeps a setup margin of 0.6 ns, which removes the cause
+of the size-1 repair cells that cost release 1.0 its margin
 (`runs/clock-tree.rst`). The RTL, the bench and the constraints are
 those of release 1.0.
 
-Release 1.1 is commit c49a8d0, which follows the record run that renewed `runs/signoff.csv`. Its release run (`make signoff` with the release bars from a clean checkout) ended with SIGNOFF FAIL on the two power goals only (29 checks passed, record matched, every project check passed) (`runs/release-1.1.rst`). Under the release bars nothing may be open, so the two missed power goals keep release 1.1 from SIGNOFF PASS.
-
-| figure | release 1.0 (11562f2) | release 1.1 aim | release 1.1 (record run of 670477b) |
+| figure | release 1.0 (11562f2) | release 1.1 aim | release 1.1 (record run of 6a4d5a6) |
 |---|---|---|---|
-| `smp_clk` setup slack, slow corner | +0.227 ns | >= +0.45 ns | +0.533 ns |
-| hold slack, fast corner, `func` / `shift` | +0.065 / +0.045 ns | >= 0 | +0.017 / +0.017 ns |
-| clock network power, workload run | 36.31 mW | <= 30.0 mW | 33.18 mW (missed) |
-| total power, workload run | 88.39 mW | <= 83.0 mW | 85.27 mW (missed) |
-| `smp_clk` arrival, slow corner, earliest / mean / latest | 1.794 / 1.906 / 2.122 ns | latest <= 1.70 ns | 1.656 / 1.818 / 1.972 ns (missed) |
-| `smp_clk` skew, slow corner, registers and macros | 0.328 ns | <= 0.25 ns | 0.315 ns (missed) |
-| mean insertion delay, netlists of e0e0a54 and 66967d8 | 0.30 ns apart (sign-off) | <= 0.1 ns apart | 0.127 ns apart at the clock tree stage (missed) |
-| depth range, the same two netlists | 7 to 9 and 9 to 13 | within one level | 5 to 11 on both |
-| clock buffers, `smp_clk` | 4,526 | | 4,041 |
-| cells (sign-off `size`) | 120,959 | | 120,185 |
+| `smp_clk` setup slack, slow corner | +0.227 ns | >= +0.45 ns | +0.599 ns |
+| hold slack, fast corner, `func` / `shift` | +0.065 / +0.045 ns | >= 0 | +0.044 / +0.044 ns |
+| clock network power, workload run | 36.31 mW | <= 30.0 mW | 25.09 mW |
+| total power, workload run | 88.39 mW | <= 83.0 mW | 76.98 mW |
+| `smp_clk` arrival, slow corner, earliest / mean / latest | 1.794 / 1.906 / 2.122 ns | latest <= 1.70 ns | 1.854 / 1.991 / 2.161 ns (missed) |
+| `smp_clk` skew, slow corner | 0.328 ns | <= 0.25 ns, registers and macros | 0.307 ns over the registers, 0.627 ns with the read clocks (missed) |
+| mean insertion delay, netlists of e0e0a54 and 66967d8 | 0.30 ns apart (sign-off) | <= 0.1 ns apart | 0.025 ns apart at the clock tree stage |
+| buffer depth, the same two netlists | 7 to 9 and 9 to 13 | within one level | 7 to 11 and 7 to 10 |
+| clock buffers, `smp_clk` | 4,526 | | 3,829 |
+| cells (sign-off `synth_cells`) | 120,959 | | 120,185 |
 
 The figures of release 1.0 come from its record run (`runs/signoff-5.rst`)
-and those of release 1.1 from the record run of commit 670477b
-(`runs/signoff-6.rst`) and the clock report on its sign-off parasitics,
+and those of release 1.1 from the record run of commit 6a4d5a6
+(`runs/signoff-7.rst`) and the clock report on its sign-off parasitics,
 unless a row says otherwise. The two-netlist rows come from `make
 clock-tree-levels` and `make clock-report` on the clock tree stage
-(`runs/clock-tree.rst`). Four aims are missed after the attempts that
+(`runs/clock-tree.rst`). Two aims are missed after the attempts that
 `runs/clock-tree.rst` records, and stand in `signoff/pending` with their
-best figures and causes.
+best figures and causes: the smaller branch cells that met the power
+aims are slower, and the read clocks are ahead of the registers on
+purpose.
 
 Release 1.1 holds, like release 1.0, the RTL, bench, reference model,
 constraints and flow from which `make` rebuilds the hand-off set: the
@@ -83,30 +88,30 @@ the contents, figures and known limits of both releases, and
 ## Targets and results
 
 Figures come from the record run of `make signoff` in a clean checkout
-of commit 670477b (`runs/signoff-6.rst`), whose routed DEF is the one
+of commit 6a4d5a6 (`runs/signoff-7.rst`), whose routed DEF is the one
 shown above, unless a row says otherwise. Run records are in `runs/`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| sample clock, setup at the slow corner with 5% OCV | 7.843 ns, slack >= 0 | +0.533 ns (`func`, 512x16 read; `fab_clk` +3.526 ns) | sign-off, slack |
-| hold, both modes, fast corner | slack >= 0 | +0.017 ns (`shift`), +0.017 ns (`func`) | sign-off, slack |
-| power, workload run | | 85.27 mW (clock network 33.18 mW) | sign-off, power |
+| sample clock, setup at the slow corner with 5% OCV | 7.843 ns, slack >= 0 | +0.599 ns (`func`, 512x16 read of channel 3; `fab_clk` +3.388 ns) | sign-off, slack |
+| hold, both modes, fast corner | slack >= 0 | +0.044 ns (`shift`), +0.044 ns (`func`) | sign-off, slack |
+| power, workload run | | 76.98 mW (clock network 25.09 mW) | sign-off, power |
 | sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | bench, workload and speeds runs |
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | bench, workload and speeds runs |
 | records per burst, lowest channel | >= 1.0 | 1.000 | bench, workload run |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.072% (0.86 mV) at 532 assumed TopMetal2 crossings a net; 0.39% with chip straps 900 um apart (`runs/ir-bound.rst`, layout of commit 3825674) | sign-off, ir |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.108% (1.29 mV) at 532 assumed TopMetal2 crossings a net; 0.39% with chip straps 900 um apart (`runs/ir-bound.rst`, layout of commit 3825674) | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
-| cells | about 110,000 planned, ceiling 220,000 | 120,185 at CORRELATORS = 3 | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
+| cells | about 110,000 planned, ceiling 220,000 | 120,185 at CORRELATORS = 3 (synthesis; 116,240 logic cells) | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
 | clock gating | throughout | 2,469 gates, at most eight registers each, both domains | synthesis log |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
 | DRC and LVS, PDK decks | no marker | pass (main and extra rules; density not checked); LVS pass | sign-off, drc and lvs |
 | equivalence, routed netlist to RTL | proved | proved | `make equiv` |
 | scan chains | 16, no domain crossed | 16 flushed: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
-| clock insertion and skew, slow corner | see Release 1.1 | `smp_clk` 1.656 / 1.818 / 1.972 ns (skew 0.315 ns), `fab_clk` 1.089 to 1.216 (0.128) ns | `make clock-report` |
+| clock insertion and skew, slow corner | see Release 1.1 | `smp_clk` 1.854 / 1.991 / 2.161 ns (skew 0.307 ns over the registers, read clocks from 1.534 ns), `fab_clk` 0.982 to 1.192 (0.210) ns | `make clock-report` |
 | abstract in a chip routing context | no top wire inside the L below TopMetal2, no violation | none, none; 16 pins on four edges and 8 passing nets routed | `make check-abstract` |
-| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.062 ns against 0.097 ns allowed) | `make check-views` |
+| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.137 ns against 0.213 ns allowed), on the record run's build after commit 8440f1a; 402 failed in the record run itself | `make check-views` |
 | coverage of lines and branches | >= 90% | 98.96% / 98.02% | sign-off, coverage |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off, mutants |
 
@@ -116,29 +121,35 @@ Closed:
 
 - Specification (`doc/interface.rst`), plan, review table with both review rounds and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
 - Synthesis with clock gating in both domains, L floorplan within the outline goal, scan swap and stitching of 16 chains, the planned clock distribution, routing, fill and GDS in a few minutes (`make final`).
-- Clock distribution derived in the plan and built by query (`flow/cts.tcl`); every attempt recorded with its figures (`runs/clock-tree.rst`).
-- The size-1 repair cells traced to their cause (the placement stage's electrical repair, left at size 1 by a setup repair that aimed at 0 ns) and removed by the setup margin: the worst sample clock slack rose from +0.227 to +0.533 ns.
+- Clock distribution derived in the plan and built by query (`flow/cts.tcl`); every attempt of both rounds recorded with its figures (`runs/clock-tree.rst`).
+- Release 1.1 power aims: clock network 25.09 mW (aim 30.0) and 76.98 mW in total (aim 83.0), from branch cells held to `sg13g2_buf_4`, a slew aim of 125 ps and `sg13g2_buf_4` leaves behind gates.
+- The 512x16 read clock: moved up its branch until the macro is clocked no later than its capture registers with the derates counted; the read keeps +0.599 ns (aim +0.45).
+- The tree holds its shape across the netlists of e0e0a54 and 66967d8: mean insertion delays 0.025 ns apart, buffer depth 7 to 11 and 7 to 10.
+- The size-1 repair cells traced to their cause (the placement stage's electrical repair, left at size 1 by a setup repair that aimed at 0 ns) and removed by the setup margin.
+- Record run of commit 6a4d5a6: SIGNOFF PASS, 29 checks passed, extra DRC rules included (`runs/signoff-7.rst`).
 - Release 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout (`runs/release-1.0.rst`).
-- IR drop: the block's share of the 3% limit is 0.5%, held with chip TopMetal2 straps up to 900 um apart a net (`runs/ir-bound.rst`, `doc/plan.rst`, `doc/integration.rst`).
+- IR drop: the block's share of the 3% limit is 0.5%, held with chip TopMetal2 straps up to 900 um apart a net (`runs/ir-bound.rst`, layout of commit 3825674; not taken again on the 1.1 layout).
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
 - Hand-off views (`make handoff`) and their checks (`make check-abstract`, `make check-views`).
 - The project's own checks (`doc/checks.rst`); `make signoff` runs all of them after the sign-off command.
-- CI: `.ci/run` on a clean checkout of commit 0786743 with an empty HOME ended with status 0.
+- CI: `.ci/run` on a clean checkout of commit 7730fdb with an empty HOME ran to its end with no make error in 12.6 minutes; its exit status was not captured. The last run with a captured status 0 was on commit 0786743.
 
 Open or limited, each with its reason:
 
-- Release 1.1 aims missed, each in `signoff/pending` with its best figure: clock network power 33.18 mW (aim 30.0), total power 85.27 mW (aim 83.0), `smp_clk` latest arrival 1.972 ns (aim 1.70) and skew 0.315 ns (aim 0.25), and the mean insertion delay on the two netlists 0.127 ns apart (aim 0.1). The southwest quadrant is reached 0.12 to 0.15 ns after the two arms, and the builder adds branch levels where it balances; the main tree's buffers, which switch every cycle, take most of the clock power (`runs/clock-tree.rst`).
-- Release 1.1 is not signed off: the release bars allow nothing open, and the two power goals are Release 1.0 (commit 11562f2) remains the signed-off release.
-- Useful skew on the 512x16 macros is left out: the skew aim counts the macros (`doc/plan.rst`).
+- Release 1.1 is not signed off yet: its release run (`make signoff` with the release bars, clean checkout of the release commit) has not been made. The first 1.1 release commit, c49a8d0, failed its release run on the power goals (`runs/release-1.1.rst`). Release 1.0 (commit 11562f2) remains the signed-off release.
+- Release 1.1 aims missed, each in `signoff/pending` with its best figure: `smp_clk` latest arrival 2.161 ns (aim 1.70; 1.972 ns on the first 1.1 layout, whose branches used `sg13g2_buf_8` at 33.18 mW) and skew 0.307 ns over the registers, 0.627 ns with the 512x16 read clocks (aim 0.25 over both). The smaller branch cells that meet the power aims are slower, the builder's branches within one part of the L spread by about 0.2 ns, and the read clocks are ahead of their capture registers by design.
+- The view check failed in the record run (402 of 2,298 port slacks, counted from the midpoint of the view's clock tree paths); with the `smp_clk` budgets counted from the mean insertion delay that the integration notes give, it passed on that run's build. A chip top must use the notes' mean for `smp_clk`.
+- Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`).
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net, bounded at 900 um). It must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
-- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record run (plain full check) ran them (`runs/signoff-6.rst`).
+- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record run (plain full check) ran them (`runs/signoff-7.rst`).
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
 - Size: 120,185 cells against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
 - Three mutants survive in the draw, each with a written reason why no port or register shows it (`doc/verification.rst`).
 - The synchronizer delay models make no glitch and may delay a change that came long before the clock edge (`doc/checks.rst`).
-- The clock power estimates at the clock tree stage (`make tree-power`) read the activity of an earlier netlist by pin name; only sign-off's figures count.
+- The clock power estimates at the clock tree stage (`make tree-power`) are estimates on the placement's wires; only sign-off's figures count.
+- The clock port transitions in the integration notes come from the record run of commit 670477b and were not read again on the 1.1 layout.
 
 The four team tools and the step each runs are listed in `tools/README.rst`.
 
