@@ -9,8 +9,11 @@ are the same in both releases and are given under release 1.0.
 Release 1.1
 -----------
 
-Release 1.1 is the commit that adds these notes after the record run of
-commit 6a4d5a6; its release run is recorded in ``runs/`` once made. A
+Release 1.1 is commit c2203c8, which adds these notes after the record
+run of commit 6a4d5a6. Its release run from a clean checkout ended
+SIGNOFF PASS with the release bars, the record matched and every project
+check passed (run record "Release run of release 1.1 at commit c2203c8"
+in ``runs/``). A
 first release commit, c49a8d0, failed its release run on the two power
 goals (run record "Release run of release 1.1"), and the clock tree was
 redone for power. Release 1.1 keeps the RTL, bench and constraints of

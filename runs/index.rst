@@ -196,3 +196,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 120,185 cells, 2,624,557 um2
+   * - :doc:`release-1.1-c2203c8`
+     - c2203c8
+     - release run, ``make signoff`` (SIGNOFF PASS, 30 passed, record matched, every project check passed)
+     - +0.599
+     - 
+     - +0.044 (both modes, fast)
+     - 
+     - 0 (drc pass)
+     - 120,185 cells, 76.98 mW

@@ -20,7 +20,7 @@ drawn by `make layout-picture`): the notch in the northeast, the macro
 groups of channels 1 and 0 in the northwest arm and of channels 3 and 2
 in the southeast arm.
 
-**Sign-off of release 1.1: record run SIGNOFF PASS; release run not yet made.** The record run of commit 6a4d5a6 (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` in a clean checkout, `runs/signoff-7.rst`) ended SIGNOFF PASS with 29 checks passed, the release 1.1 goals on power and setup slack met. One project check failed in that run, the view check, whose top counted the sample clock budgets from the midpoint of the view's clock tree paths; commit 8440f1a counts them from the mean insertion delay, and the view check on that run's build then passed. The release run of the 1.1 release commit (`make signoff` with the release bars from a clean checkout) has not been made yet; until it ends SIGNOFF PASS with every project check, release 1.1 is not signed off. The first 1.1 release commit, c49a8d0, failed its release run on the two power goals (`runs/release-1.1.rst`).
+**Release 1.1 is signed off: commit c2203c8, SIGNOFF PASS with the release bars from a clean checkout, every project check passed (`runs/release-1.1-c2203c8.rst`).** Its record run at commit 6a4d5a6 (`runs/signoff-7.rst`) ended SIGNOFF PASS with 29 checks; in that run the view check, whose top counted the sample clock budgets from the midpoint of the view's clock tree paths, failed, and commit 8440f1a counts them from the mean insertion delay. The first 1.1 release commit, c49a8d0, failed its release run on the two power goals (`runs/release-1.1.rst`).
 
 **Release 1.0** (commit 11562f2) is signed off: SIGNOFF PASS with the
 release bars from a clean checkout (`runs/release-1.0.rst`). It stays
@@ -111,7 +111,7 @@ shown above, unless a row says otherwise. Run records are in `runs/`.
 | scan chains | 16, no domain crossed | 16 flushed: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
 | clock insertion and skew, slow corner | see Release 1.1 | `smp_clk` 1.854 / 1.991 / 2.161 ns (skew 0.307 ns over the registers, read clocks from 1.534 ns), `fab_clk` 0.982 to 1.192 (0.210) ns | `make clock-report` |
 | abstract in a chip routing context | no top wire inside the L below TopMetal2, no violation | none, none; 16 pins on four edges and 8 passing nets routed | `make check-abstract` |
-| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.137 ns against 0.213 ns allowed), on the record run's build after commit 8440f1a; 402 failed in the record run itself | `make check-views` |
+| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.137 ns against 0.213 ns allowed), release run of c2203c8; 402 failed in the record run, counted from the midpoint | `make check-views` |
 | coverage of lines and branches | >= 90% | 98.96% / 98.02% | sign-off, coverage |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off, mutants |
 
@@ -126,17 +126,16 @@ Closed:
 - The 512x16 read clock: moved up its branch until the macro is clocked no later than its capture registers with the derates counted; the read keeps +0.599 ns (aim +0.45).
 - The tree holds its shape across the netlists of e0e0a54 and 66967d8: mean insertion delays 0.025 ns apart, buffer depth 7 to 11 and 7 to 10.
 - The size-1 repair cells traced to their cause (the placement stage's electrical repair, left at size 1 by a setup repair that aimed at 0 ns) and removed by the setup margin.
-- Record run of commit 6a4d5a6: SIGNOFF PASS, 29 checks passed, extra DRC rules included (`runs/signoff-7.rst`).
-- Release 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout (`runs/release-1.0.rst`).
+- Release 1.1 (commit c2203c8): SIGNOFF PASS with the release bars from a clean checkout, record matched, every project check passed (`runs/release-1.1-c2203c8.rst`); its record run at commit 6a4d5a6 passed with the extra DRC rules (`runs/signoff-7.rst`).
+- Release 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout (`runs/release-1.0.rst`); it stays buildable from that commit.
 - IR drop: the block's share of the 3% limit is 0.5%, held with chip TopMetal2 straps up to 900 um apart a net (`runs/ir-bound.rst`, layout of commit 3825674; not taken again on the 1.1 layout).
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
 - Hand-off views (`make handoff`) and their checks (`make check-abstract`, `make check-views`).
 - The project's own checks (`doc/checks.rst`); `make signoff` runs all of them after the sign-off command.
-- CI: `.ci/run` on a clean checkout of commit 7730fdb with an empty HOME ran to its end with no make error in 12.6 minutes; its exit status was not captured. The last run with a captured status 0 was on commit 0786743.
+- CI: `.ci/run` on a clean checkout of commit c2203c8 with an empty HOME ended with status 0 (17.7 minutes).
 
 Open or limited, each with its reason:
 
-- Release 1.1 is not signed off yet: its release run (`make signoff` with the release bars, clean checkout of the release commit) has not been made. The first 1.1 release commit, c49a8d0, failed its release run on the power goals (`runs/release-1.1.rst`). Release 1.0 (commit 11562f2) remains the signed-off release.
 - Release 1.1 aims missed, each in `signoff/pending` with its best figure: `smp_clk` latest arrival 2.161 ns (aim 1.70; 1.972 ns on the first 1.1 layout, whose branches used `sg13g2_buf_8` at 33.18 mW) and skew 0.307 ns over the registers, 0.627 ns with the 512x16 read clocks (aim 0.25 over both). The smaller branch cells that meet the power aims are slower, the builder's branches within one part of the L spread by about 0.2 ns, and the read clocks are ahead of their capture registers by design.
 - The view check failed in the record run (402 of 2,298 port slacks, counted from the midpoint of the view's clock tree paths); with the `smp_clk` budgets counted from the mean insertion delay that the integration notes give, it passed on that run's build. A chip top must use the notes' mean for `smp_clk`.
 - Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`).
