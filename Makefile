@@ -90,6 +90,7 @@ HANDOFF_CORNERS = slow fast typ
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chert_svo_$(corner).spef)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/chert_svo.gds $(HANDOFF_DIR)/chert_svo.v $(HANDOFF_DIR)/chert_svo.lef $(HANDOFF_SPEF) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chert_svo_$(mode)_$(corner).lib)) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chert_svo_$(mode)_$(corner)_insertion.tsv)) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/chert_svo_$(mode).sdc) \
 	$(HANDOFF_DIR)/chert_svo.odb $(HANDOFF_DIR)/chert_svo.def $(HANDOFF_DIR)/chert_svo_scan_chains.txt
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
@@ -149,16 +150,20 @@ $(HANDOFF_WORK)/views_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# one run for each mode and corner, with only that corner's libraries loaded
+# one run for each mode and corner, with only that corner's libraries loaded, writes the
+# view and its insertion delay file
 VIEW_INPUTS = $(PNR_DIR)/final.odb flow/timing_view.tcl flow/views.tcl $(PNR_SCRIPTS)
 timing_view = $(PNR_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF_WORK)/views_$(1).sdc VIEW_DIR=$(HANDOFF_DIR) \
 	$(PNR_RUN) -threads 2 flow/timing_view.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
-	|| { rm -f $@; tail -n 20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
+	|| { rm -f $(HANDOFF_DIR)/chert_svo_$(1)_$(2).lib $(HANDOFF_DIR)/chert_svo_$(1)_$(2)_insertion.tsv; \
+		tail -n 20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
 
-$(HANDOFF_DIR)/chert_svo_func_%.lib: $(HANDOFF_DIR)/chert_svo_%.spef $(HANDOFF_WORK)/views_func.sdc $(VIEW_INPUTS)
+$(HANDOFF_DIR)/chert_svo_func_%.lib $(HANDOFF_DIR)/chert_svo_func_%_insertion.tsv: $(HANDOFF_DIR)/chert_svo_%.spef \
+		$(HANDOFF_WORK)/views_func.sdc $(VIEW_INPUTS)
 	$(call timing_view,func,$*)
 
-$(HANDOFF_DIR)/chert_svo_shift_%.lib: $(HANDOFF_DIR)/chert_svo_%.spef $(HANDOFF_WORK)/views_shift.sdc $(VIEW_INPUTS)
+$(HANDOFF_DIR)/chert_svo_shift_%.lib $(HANDOFF_DIR)/chert_svo_shift_%_insertion.tsv: $(HANDOFF_DIR)/chert_svo_%.spef \
+		$(HANDOFF_WORK)/views_shift.sdc $(VIEW_INPUTS)
 	$(call timing_view,shift,$*)
 
 .PHONY: handoff
@@ -182,10 +187,12 @@ $(CHECK_VIEWS_DIR)/flat_%.log: constraints/%.sdc $(HANDOFF_SPEF) flow/flat_slack
 $(CHECK_VIEWS_DIR)/readback_%.log: $(HANDOFF_DIR)/chert_svo_%.sdc $(HANDOFF_SPEF) flow/flat_slack.tcl flow/views.tcl $(PNR_SCRIPTS)
 	$(flat_slack)
 
-$(CHECK_VIEWS_DIR)/view_func_%.log: $(HANDOFF_DIR)/chert_svo_func_%.lib flow/view_trial.tcl flow/views.tcl $(PNR_SCRIPTS)
+$(CHECK_VIEWS_DIR)/view_func_%.log: $(HANDOFF_DIR)/chert_svo_func_%.lib $(HANDOFF_DIR)/chert_svo_func_%_insertion.tsv \
+		flow/view_trial.tcl flow/views.tcl $(PNR_SCRIPTS)
 	$(call view_trial,func,$*)
 
-$(CHECK_VIEWS_DIR)/view_shift_%.log: $(HANDOFF_DIR)/chert_svo_shift_%.lib flow/view_trial.tcl flow/views.tcl $(PNR_SCRIPTS)
+$(CHECK_VIEWS_DIR)/view_shift_%.log: $(HANDOFF_DIR)/chert_svo_shift_%.lib $(HANDOFF_DIR)/chert_svo_shift_%_insertion.tsv \
+		flow/view_trial.tcl flow/views.tcl $(PNR_SCRIPTS)
 	$(call view_trial,shift,$*)
 
 .PHONY: check-views

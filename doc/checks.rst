@@ -196,8 +196,12 @@ routed block with the project's constraints, within 10% of the clock's
 insertion delay plus 20 ps. It also reads the hand-off constraints on
 the routed block without the sign-off helper and requires the port
 slacks of the project's constraints and no warning. It failed on a
-read-back slack moved by 5 ps and on a top that did not derate the
-block.
+read-back slack moved by 5 ps, on a top that did not derate the block,
+and on an insertion delay file whose ``smp_clk`` mean of ``func`` at
+the slow corner was raised by 0.3 ns (102 port slacks beyond
+tolerance). The trial stops with an error when the insertion delay file
+is missing, has no line for a clock or holds a value that is not a
+number.
 
 Floorplan, routing and withdrawn macro
 --------------------------------------

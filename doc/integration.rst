@@ -254,6 +254,9 @@ view is committed.
        ``chert_svo_shift_typ.lib``, ``chert_svo_shift_fast.lib``
      - the timing view of each mode and corner
      - ``flow/timing_view.tcl``, one run for each view
+   * - ``chert_svo_MODE_CORNER_insertion.tsv``, one for each timing view
+     - the mean, earliest and latest insertion delay of both clocks
+     - ``flow/timing_view.tcl``, in the run that writes the view
    * - ``chert_svo_slow.spef``, ``chert_svo_typ.spef``, ``chert_svo_fast.spef``
      - the routed wires of each corner, for both modes
      - ``flow/view_spef.tcl``, one extraction scaled to each corner
@@ -321,15 +324,17 @@ The views leave out:
   derates. A top must derate the block's instance as it derates any
   cell, which makes the clock-to-output arcs pessimistic by about the
   derate on the insertion delay and leaves setup and hold at nominal.
-- The mean insertion delay, from which the budgets count. The table
-  below gives it as the run that wrote each view measured it (the
-  ``timing view: CLOCK mean arrival`` line of its log), for the layout
-  of the record run of commit 6a4d5a6. For ``fab_clk`` the midpoint of
-  the two clock tree paths at the slew that reaches the pin stands in
-  for it within 70 ps. For ``smp_clk`` it does not: the earliest clock
-  pins are the 512x16 read clocks, ahead of the registers by design, so
-  the midpoint lies 0.11 ns below the mean at the slow corner. A top
-  counts the ``smp_clk`` budgets from this table's mean.
+- The mean insertion delay, from which the budgets count. The run that
+  writes each view measures it and writes it into the view's insertion
+  delay file (see Insertion delay files). The table below gives it for
+  the layout of the record run of commit 6a4d5a6. For ``fab_clk`` the
+  midpoint of the two clock tree paths at the slew that reaches the pin
+  stands in for it within 70 ps. For ``smp_clk`` it does not: the
+  earliest clock pins are the 512x16 read clocks, ahead of the
+  registers by design, so the midpoint lies 0.11 ns below the mean at
+  the slow corner. A top
+  counts the ``smp_clk`` budgets from the mean of the insertion delay
+  file of its mode and corner.
 - Path exceptions with ``-to`` or ``-through``. These are the delay
   bounds and hold exceptions between the two clocks, inside the block.
 - The 7.843 ns bound on the wire of ``smp_rst_n`` in ``func``, which the
@@ -359,8 +364,9 @@ files scale every capacitance by 1.12 and 0.88
 
 ``make check-views`` times a top that holds the block as one cell of
 its view, with the budgets of the table in Timing budgets at the top's
-ports, each counted from the mean of the table above for ``smp_clk``
-and from the midpoint of the view's clock tree paths for ``fab_clk``.
+ports, each counted from ``mean_ns`` of the view's insertion delay file
+for ``smp_clk`` and from the midpoint of the view's clock tree paths
+for ``fab_clk``.
 Counted from the midpoint for both clocks, as before, the record run of
 commit 6a4d5a6 failed 402 of the 2,298 port slacks (all on ``smp_clk``
 ports, up to 0.245 ns apart against 0.202 ns allowed); counted from the
@@ -370,6 +376,39 @@ project's constraints. They must agree within 10% of the clock's
 insertion delay plus 20 ps, which covers the nominal arcs, the
 reference register and the table lookup. The figures are in the timing
 views record in ``runs/``.
+
+Insertion delay files
+~~~~~~~~~~~~~~~~~~~~~
+
+Each timing view comes with ``chert_svo_MODE_CORNER_insertion.tsv``
+(``chert_svo_func_slow_insertion.tsv`` beside
+``chert_svo_func_slow.lib``), written by the same run. The file is
+tab-separated. Its first line holds the column names, and each
+following line holds one clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``clock``
+     - ``smp_clk`` or ``fab_clk``
+   * - ``corner``
+     - ``slow``, ``typ`` or ``fast``, as in the file name
+   * - ``mean_ns``
+     - the mean insertion delay, from which the port budgets count
+   * - ``earliest_ns``
+     - the insertion delay of the earliest clock pin
+   * - ``latest_ns``
+     - the insertion delay of the latest clock pin
+
+The delays are in ns from the clock port, on the corner's SPEF. Each
+clock pin counts midway between its early and late arrival under the
+derates of the constraints. All three columns cover the register and
+SRAM clock pins that the sign-off helper counts in its mean, each on
+the clock's rising edge. The earliest ``smp_clk`` pin is therefore a
+512x16 read clock. The clock trees are the same in both modes, so the
+two files of a corner hold the same figures.
 
 Constraints
 ~~~~~~~~~~~

@@ -27,10 +27,43 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-# reports
+# insertion delay
+# the top counts its port budgets from the mean, which the view cannot hold,
+# so it goes into a file beside the view. Earliest and latest cover the same
+# clock pins as the helper's mean, SRAM clocks included.
+set insertion_file $view_dir/${design}_${mode}_${corner}_insertion.tsv
+set rows [list [join {clock corner mean_ns earliest_ns latest_ns} \t]]
 foreach clock {smp_clk fab_clk} {
-  puts [format "timing view: %s mean arrival %.4f ns" $clock [mean_clock_arrival $clock]]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      error "timing view: no arrival of $clock at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  if {![llength $arrivals]} {
+    error "timing view: $clock reaches no register"
+  }
+  set mean [mean_clock_arrival $clock]
+  set own_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # same pins as the helper
+  if {abs($own_mean - $mean) > 0.00001} {
+    error [format "timing view: %s mean of %d clock pins is %.6f ns, the helper's %.6f ns" \
+      $clock [llength $arrivals] $own_mean $mean]
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  lappend rows [format "%s\t%s\t%.4f\t%.4f\t%.4f" $clock $corner $mean $earliest $latest]
+  puts [format "timing view: %s insertion %.4f / %.4f / %.4f ns (earliest / mean / latest, %d clock pins)" \
+    $clock $earliest $mean $latest [llength $arrivals]]
 }
+set channel [open $insertion_file w]
+puts $channel [join $rows \n]
+close $channel
+
+# reports
 report_clock_latency
 report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1

@@ -86,8 +86,8 @@ set_timing_derate -late 1.05 -net_delay
 # at the slew that reaches the pin, but for smp_clk, whose earliest pins are
 # the 512x16 read clocks, ahead of the registers by design, so that the
 # midpoint lies about 0.1 ns below the mean at the slow corner. For smp_clk
-# the integration notes give the mean of each corner, as the run that wrote
-# the view measured it, and the top counts from that.
+# the top counts from the mean of the insertion delay table that the run which
+# wrote the view hands off with it.
 set mean_reference_clocks {smp_clk}
 proc table_value {table slew} {
   lassign $table indices values
@@ -121,17 +121,31 @@ proc clock_tree_paths {file clock} {
   return $paths
 }
 
-set view_log $view_dir/work/timing_${mode}_$corner.log
-if {![file readable $view_log]} {
-  error "view trial: no log of the run that wrote the view ($view_log)"
+set insertion_file $view_dir/${design}_${mode}_${corner}_insertion.tsv
+if {![file readable $insertion_file]} {
+  error "view trial: no insertion delay table $insertion_file"
 }
-set view_log_text [read [set channel [open $view_log]]]
+set lines [split [string trimright [read [set channel [open $insertion_file]]]] \n]
 close $channel
+if {[lindex $lines 0] ne [join {clock corner mean_ns earliest_ns latest_ns} \t]} {
+  error "view trial: $insertion_file does not start with the line of column names"
+}
+set means {}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line \t]
+  set numbers [lmap value [lrange $fields 2 end] {string is double -strict $value}]
+  if {[llength $fields] != 5 || [lindex $fields 1] ne $corner || 0 in $numbers} {
+    error "view trial: $insertion_file: cannot read \"$line\" for the $corner corner"
+  }
+  dict set means [lindex $fields 0] [lindex $fields 2]
+}
+
 set insertion {}
 foreach clock {smp_clk fab_clk} {
-  if {![regexp "timing view: $clock mean arrival (\\S+) ns" $view_log_text -> mean] || ![string is double -strict $mean]} {
-    error "view trial: $view_log gives no mean arrival of $clock"
+  if {![dict exists $means $clock]} {
+    error "view trial: $insertion_file gives no mean insertion delay of $clock"
   }
+  set mean [dict get $means $clock]
   set paths [clock_tree_paths $view_file $clock]
   set slew [get_property [get_pins u_block/$clock] slew_max_rise]
   set early [table_value [dict get $paths min] $slew]
