@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "smp_clk",
-      "period_ns": 7.843,
-      "target_ns": 7.843
+      "period_ns": 7.142,
+      "target_ns": 7.142
     },
     {
       "port": "fab_clk",
@@ -61,7 +61,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=7.142",
       "+test=speeds",
       "+test=fullscale",
       "+test=window",

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name smp_clk -period 7.843 [get_ports smp_clk]
+create_clock -name smp_clk -period 7.142 [get_ports smp_clk]
 create_clock -name fab_clk -period 13.333 [get_ports fab_clk]
 set_clock_uncertainty -setup 0.24 [get_clocks smp_clk]
 set_clock_uncertainty -setup 0.40 [get_clocks fab_clk]
@@ -51,7 +51,7 @@ set_output_delay {*}$fab_outside -min 0.0 $ahb_outputs
 # sample reset
 # smp_rst_n is asynchronous and reaches only reset synchronizers, so its wire is bounded to
 # the shorter period
-set_max_delay -ignore_clock_latency 7.843 -from [get_ports smp_rst_n]
+set_max_delay -ignore_clock_latency 7.142 -from [get_ports smp_rst_n]
 # no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports smp_rst_n]
 
@@ -60,7 +60,7 @@ set_false_path -hold -from [get_ports smp_rst_n]
 # synchronized toggle, so its wire is bounded to one period of the fabric clock
 set_max_delay -ignore_clock_latency 13.333 -from [get_clocks smp_clk] -to [get_clocks fab_clk]
 # the same bound toward the sample clock, one sample period
-set_max_delay -ignore_clock_latency 7.843 -from [get_clocks fab_clk] -to [get_clocks smp_clk]
+set_max_delay -ignore_clock_latency 7.142 -from [get_clocks fab_clk] -to [get_clocks smp_clk]
 # hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks fab_clk]
 # likewise toward the sample clock

@@ -51,7 +51,7 @@ read_verilog $top_file
 link_design ${design}_top
 
 # clocks
-set period [dict get {func {smp_clk 7.843 fab_clk 13.333} shift {smp_clk 40.0 fab_clk 40.0}} $mode]
+set period [dict get {func {smp_clk 7.142 fab_clk 13.333} shift {smp_clk 40.0 fab_clk 40.0}} $mode]
 foreach clock {smp_clk fab_clk} {
   create_clock -name $clock -period [dict get $period $clock] [get_ports $clock]
 }
