@@ -313,3 +313,17 @@ signoff: final $(POWER_SOURCES) handoff
 	exit $$status
 
 ci: signoff-function final check-route check-floorplan check-withdrawn equiv sync-jitter signoff-early
+
+# the worst path of every sample clock endpoint below a slack bound, on sign-off's parasitics,
+# grouped by register and split into clock to output, logic, repair buffers, wire and skew
+SPLIT_DESIGN ?= $(PNR_DIR)/final.def
+SPLIT_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+SPLIT_DIR ?= $(PNR_DIR)/split
+SPLIT_SLACK ?= 0.2
+.PHONY: endpoint-split
+endpoint-split: $(SPLIT_DESIGN) scripts/endpoint_split.tcl scripts/endpoint_split.py
+	@mkdir -p $(SPLIT_DIR)
+	$(PNR_ENV) SPLIT_DESIGN=$(SPLIT_DESIGN) SPLIT_SPEF=$(SPLIT_SPEF) SPLIT_REPORT=$(SPLIT_DIR)/paths.json SPLIT_SLACK=$(SPLIT_SLACK) \
+		$(PNR_RUN) -threads 4 scripts/endpoint_split.tcl > $(SPLIT_DIR)/split.log 2>&1 \
+		|| { tail -n 20 $(SPLIT_DIR)/split.log; exit 1; }
+	python3 scripts/endpoint_split.py $(SPLIT_DIR)/paths.json --slack $(SPLIT_SLACK) --out $(SPLIT_DIR)/groups.txt
