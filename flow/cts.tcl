@@ -134,7 +134,8 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $other_clock_nets] {*}$tree_opt
 # macro read clocks
 # The 512x16 read answers 6.7 ns after its clock at the slow corner and
 # is the sample clock's longest path, so the read clock must reach the
-# macro, late, no later than it reaches its capture registers, early.
+# macro, late, at least the read lead before it reaches its capture
+# registers, early.
 # The builder balances nominal arrivals and hangs the macro at the end
 # of its own branch, which leaves the derates against the read. The
 # buffer that drives the macro pin stays beside it, so the pin keeps a
@@ -202,8 +203,11 @@ foreach inst $read_macros {
     }
   }
   set own [clock_arrival $clock_pin late]
+  if {$capture ne ""} {
+    set capture [expr {$capture - $read_macro_lead}]
+  }
   if {$capture eq "" || $own <= $capture} {
-    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers from %s ns)" [$inst getName] $own $capture]
+    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers less the lead %s ns)" [$inst getName] $own $capture]
     continue
   }
   # a buffer of its own at the pin
@@ -232,14 +236,14 @@ foreach inst $read_macros {
     set single [expr {$single && [clock_loads $net] == 1}]
   }
   if {$target eq "NULL"} {
-    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers from %.3f ns), no net above is early enough with room" \
+    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers less the lead %.3f ns), no net above is early enough with room" \
       [$inst getName] $own $capture]
     continue
   }
   $own_input disconnect
   $own_input connect $target
   incr moved_macros
-  puts [format "macro clocks: %s %s: %s takes %s in place of %s, %.3f ns in place of %.3f, capture registers from %.3f ns" \
+  puts [format "macro clocks: %s %s: %s takes %s in place of %s, %.3f ns in place of %.3f, capture registers less the lead %.3f ns" \
     [$inst getName] $read_macro_clock_pin [$own_buffer getName] [$target getName] [$from getName] $arrival $own $capture]
   set net $from
   while {$net ne "NULL" && [clock_loads $net] == 0} {
@@ -264,6 +268,7 @@ report_slack_by_clock tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_port_buffers
 detailed_placement
 check_placement
 

@@ -30,6 +30,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_port_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -178,20 +178,28 @@ set tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 set gated_tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 set gated_tree_leaf_cell sg13g2_buf_4
 # the 512x16 read port's clock, whose branch moves up until the macro is
-# clocked no later than its capture registers
+# clocked, late, the lead before its capture registers, early. The read
+# takes 6.71 ns with the derate, 0.31 ns of setup and 0.24 ns of uncertainty,
+# 7.26 ns against the period of 7.142 ns, so 0.12 ns of lead meets it and
+# 0.35 ns keeps 0.23 ns. The macro's inputs give the lead up from more
+# than 4 ns of setup slack and gain it on hold.
 set read_macro_master RM_IHPSG13_2P_512x16_c2_bm_bist
 set read_macro_clock_pin A_CLK
+set read_macro_lead 0.35
 set max_fanout 8
 
 # timing repair
-# repair gives back for area what it does not need for the margin, so the
-# margin holds what the release aims at (0.45 ns) plus what routing and
-# extraction took from the clock tree stage on the layout of release 1.0
-# (0.392 ns in the flow, 0.227 ns at sign-off)
+# repair gives back for area what it does not need for the margin. On the
+# layout of release 1.1 the worst path lost 0.47 ns from the tree to the
+# global routes, was repaired back with the same margin, and ended at
+# sign-off 0.001 ns from it, so 0.6 ns leaves the grade's timing positive
+# where repair reaches the margin
 set setup_margin 0.6
-# percent of the slew and capacitance limits that repair on global routes keeps in hand
+# percent of the slew and capacitance limits that repair on global routes
+# keeps in hand. Sign-off read 12% more load than the router's extraction on
+# a register output near its limit, so the capacitance keeps 20.
 set repair_slew_margin 10
-set repair_cap_margin 10
+set repair_cap_margin 20
 set hold_margin 0.03
 # hold uncertainty at the SRAM clock pins, so that repair leaves 0.1 ns on
 # their inputs beyond the 0.05 ns of the constraints

@@ -78,3 +78,31 @@ proc report_slack_by_clock {stage} {
     }
   }
 }
+
+# port buffers after repair
+# Setup repair removes buffers to win time, and a port buffer can go with
+# them, which leaves the port on logic. Each port that lost its buffer
+# gets a new one.
+proc restore_port_buffers {} {
+  global port_buffer_cell
+  set restored 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf_[0-9]+|dlygate\S+|antennanp)$} $master_name]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer -net_name port_net
+      puts "port buffers: [$bterm getName] had none"
+      incr restored
+    }
+  }
+  puts "port buffers: $restored restored"
+}
