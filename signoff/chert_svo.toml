@@ -69,18 +69,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
 
-# release 1.1 aims, beyond the specification's limits
+# release 1.2 targets, the 140 MHz grade, beyond the specification's limits
 [[goal]]
-figure = "clock_power_mw"
-max = 30.0
-
-[[goal]]
-figure = "power_mw"
-max = 83.0
+figure = "period_ns"
+max = 7.142
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.45
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 86.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 28.0
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
