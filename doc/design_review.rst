@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases was raised later on
-the plan and the requirements. Each row gives the failing case, its
+the plan and the requirements, and the plan of the 140 MHz grade had a
+review of its own. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -174,6 +175,85 @@ Second review
        with ERROR, decided in the sample domain. Other channels are not
        affected.
      - bus (history read of a clearing channel beside a running one)
+
+Review of the 140 MHz grade
+---------------------------
+
+The section "Speed grade of 140 MHz" of the plan was reviewed before
+the grade's changes landed, by a reviewer who had only the requirements
+and the plan. The grade changes no RTL, pipeline, handshake or latency,
+so the cases of the record port, a stripe in flight and a sample reset
+in mid-burst were worked and found unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G-1
+     - With a read clock lead of 0.35 ns the 512x16 reads end near
+       +0.23 ns, below the repair margin of 0.6 ns, on a path that repair
+       cannot change. If repair stops at its worst end, the groups at
+       +0.08 to +0.18 ns go to routing unrepaired.
+     - serious
+     - Not adopted as proposed (a lead of 0.72 ns). Repair did go on
+       past the reads. On the first layout with the lead every other
+       group ended above the reads (+0.295 ns), and on the released
+       layout the loop filter (+0.212 ns) and the read crossing
+       (+0.225 ns) end below the reads (+0.308 ns) but above zero.
+     - ``make endpoint-split`` on the grade layout with sign-off's
+       parasitics, and sign-off's ``slack`` (``runs/grade-140.rst``)
+   * - G-2
+     - The plan's account of the repair margin did not add up: 0.6 ns
+       less the 0.47 ns lost on the global routes is not the 0.1 ns it
+       named, and no register path of release 1.1 ended near 0.1 ns.
+     - minor
+     - The margin is derived from the flow's figures at each stage of
+       release 1.1 (tree +0.645, global routes +0.175, repaired +0.497,
+       routed +0.611, sign-off +0.599 ns).
+     - stage figures of the grade's runs (``runs/grade-140.rst``)
+   * - G-3
+     - The port budget table gave ``rec_ready`` 0.16 ns left, under the
+       0.2 ns census bound, but no drop count endpoint was in the
+       census.
+     - minor
+     - The figure was taken from a timing session whose parasitics did
+       not belong to the layout. Timed again, the drop count keeps
+       +0.257 ns at 7.142 ns, and the table says so.
+     - ``make endpoint-split`` with a bound of 0.6 ns on the release 1.1
+       layout, and sign-off's port budgets at 7.142 ns
+   * - G-4
+     - The read clock lead is useful skew of at least 0.35 ns, so the
+       skew over registers and macros grows well beyond the release 1.1
+       aim of 0.25 ns, which the plan keeps.
+     - minor
+     - The plan names the read clocks as useful skew by design, and the
+       pending list gives the skew over the registers and with the read
+       clocks.
+     - ``make clock-report`` on sign-off's parasitics
+   * - G-5
+     - A write at edge E-1 and a read of the same address at edge E are
+       not forwarded, so the macro must return the written word. The
+       lead and the write clock's lateness shorten that time from about
+       7.8 ns to under 6.8 ns, and no timing arc checks it.
+     - minor
+     - None possible in timing: the kit's Liberty model of the macro has
+       no arc between its ports and no minimum period. The time is read
+       from the clock report, and the gap is listed as a weakness.
+     - ``make clock-report`` (read and write clock pins of each macro)
+   * - G-6
+     - The table of RTL changes in reserve understated their cost: a
+       loop filter register gives 24 cycles for a stripe whose last
+       sample has no strobe, and a split accumulate reaches the bound of
+       12 and needs a fourth write compared in the forwarding.
+     - minor
+     - The table gives both cases and the forwarding change. None of
+       the changes is made.
+     - none, since no RTL changes
 
 Found in verification
 ---------------------

@@ -9,7 +9,8 @@ accumulates the correlation profile over frames, logs each stripe, and
 turns the stripe arrival times into lateral position, tape velocity and
 the data symbols carried by the choice of sequence. The block is one
 level, ``chert_svo``, closed flat on IHP SG13G2 at 127.5 MHz at the slow
-corner (1.08 V, 125 C).
+corner (1.08 V, 125 C), and the same layout signs off at 140 MHz for a
+faster speed grade (section Speed grade of 140 MHz).
 
 What is seen at the ports and registers is specified in
 :doc:`interface`. This document gives the structure behind it: units,
@@ -164,9 +165,10 @@ one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` per channel.
      - 5.15 ns
 
 The twelve macros take 1.081 mm2. The 512 x 16 read leaves about 0.5 ns
-of the 7.843 ns period after derate, uncertainty and setup, so its
-outputs go straight into capture registers at the macro pins and the
-macro clock may arrive early. The macro inputs need hold delay at the
+of the 7.843 ns period after derate, uncertainty and setup, and none
+of the 7.142 ns period of the 140 MHz grade, so its outputs go straight
+into capture registers at the macro pins and the macro's read clock
+arrives early. The macro inputs need hold delay at the
 slow corner (about 0.6 ns on address and control, 0.75 ns on the
 history's data and mask pins, whose hold is 1.05 ns).
 
@@ -194,7 +196,7 @@ Clocks, resets and modes
      - setup / hold uncertainty
    * - sample
      - ``smp_clk``
-     - 7.843 ns
+     - 7.843 ns, signed off at 7.142 ns
      - 0.24 / 0.05 ns
    * - fabric
      - ``fab_clk``
@@ -488,31 +490,47 @@ The typical and fast corners scale it by about 0.65 and 0.45. The skew
 comes from the different extent of the three parts and from gates
 against branch buffers, and is aimed at 0.25 ns.
 
-.. list-table:: Sample clock tree, slow corner, ns (clock report on sign-off's parasitics, record runs of commits 95544a8 and 670477b)
+.. list-table:: Sample clock tree, slow corner, ns (clock report on sign-off's parasitics)
    :header-rows: 1
 
    * - figure
      - aim
-     - release 1.0
-     - release 1.1
+     - release 1.0, commit 95544a8
+     - release 1.1, commit 6a4d5a6
+     - release 1.2, commit 264dbae
    * - buffer depth of the registers
      - 8
      - 10 to 13
-     - 5 to 11 (most 9 to 11)
+     - 7 to 10
+     - 6 to 10
    * - earliest, mean and latest arrival
      - 1.64 mean, latest 1.70
      - 1.794, 1.906, 2.122
-     - 1.656, 1.818, 1.972
-   * - skew
+     - 1.854, 1.991, 2.161
+     - 1.642, 1.899, 2.083
+   * - skew over the registers
      - 0.25
      - 0.328
-     - 0.315
+     - 0.307
+     - 0.441
+   * - earliest 512x16 read clock pin
+     - 
+     - 
+     - 1.534
+     - 1.105
 
 The builder adds levels where it balances its branches against the
 deeper ones, so registers lie up to three levels below the aim, and
 the southwest quadrant, whose loads spread over the whole quadrant,
 is reached 0.12 to 0.15 ns after the two arms. Both aims are missed
-and stand in the pending list.
+and stand in the pending list. In release 1.2 the read clocks lead
+their capture registers by at least 0.35 ns with the derates (section
+Speed grade of 140 MHz), which moves their branch buffers up to nets
+near the taps. The skew over the registers is 0.13 ns larger than in
+release 1.1, between a history read register of channel 2 (earliest)
+and an accumulator capture register of channel 0 (latest). Its cause
+was not traced. The figures of release 1.2 come from the layout that
+its record run built (routed DEF 42e41c0a).
 
 Clock power
 ~~~~~~~~~~~
@@ -577,3 +595,233 @@ the wire set, fell by a quarter. The branch figures count the trunk and
 the macros' own buffers, and the fabric clock's gates are counted with
 the sample clock's.
 
+
+Speed grade of 140 MHz
+----------------------
+
+The same netlist and layout also serve a grade whose sample clock runs
+at 140 MHz (7.142 ns) at the slow corner, with the same 5% OCV and
+0.24 ns of setup uncertainty. The function, outline, macros, pin sides,
+scan and both latencies stay as they are. The layout is signed off at
+7.142 ns, which covers the 127.5 MHz part as well: every
+register-to-register path gains 0.701 ns at the longer period, the port
+budgets are absolute times, and hold does not depend on the period.
+The fabric clock and scan shift are unchanged.
+
+Paths of the release 1.1 layout at 7.142 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of release 1.1 (DEF with sha256 dee60a5e) was timed at
+7.142 ns with the parasitics that sign-off extracted from it
+(``make endpoint-split``). The worst setup slack is -0.102 ns, and 129
+endpoints of ``smp_clk`` keep less than 0.2 ns, in the seven groups
+below. In the split, logic and repair buffers count each cell's delay
+with its load, wire counts the net delays alone, and skew is the
+capture clock's arrival less the launch clock's, with the reconvergence
+credit.
+
+.. list-table:: Sample clock endpoints under 0.2 ns, release 1.1 layout at 7.142 ns, slow corner, ns
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst slack
+     - clock to output
+     - logic (cells)
+     - repair buffers (cells)
+     - wire
+     - setup
+     - skew
+     - planned fix
+   * - 512x16 read, azimuth B (``u_frame_acc.capture_b``)
+     - 45
+     - -0.102
+     - 6.709
+     - 0
+     - 0
+     - 0
+     - 0.313
+     - +0.018
+     - read clock lead, clock tree stage
+   * - 512x16 read, azimuth A (``u_frame_acc.capture_a``)
+     - 59
+     - +0.026
+     - 6.709
+     - 0
+     - 0
+     - 0
+     - 0.307
+     - +0.140
+     - read clock lead, clock tree stage
+   * - loop filter, product of ``loop_ki`` (``u_tracker.upd_step``)
+     - 18
+     - +0.083
+     - 0.419
+     - 5.307 (33)
+     - 0.630 (4)
+     - 0.020
+     - 0.361
+     - -0.083
+     - timing repair at the new period
+   * - DC mean (``u_input.mean``)
+     - 2
+     - +0.129
+     - 0.458
+     - 5.738 (36)
+     - 0
+     - 0.018
+     - 0.336
+     - -0.223
+     - timing repair at the new period
+   * - interval end (``u_tracker.ending_cross``)
+     - 2
+     - +0.154
+     - 0.441
+     - 5.787 (36)
+     - 0
+     - 0.018
+     - 0.343
+     - -0.159
+     - timing repair at the new period
+   * - 256x64 read (``u_history.read_data``)
+     - 2
+     - +0.174
+     - 5.454
+     - 0
+     - 0.522 (1)
+     - 0.106
+     - 0.502
+     - -0.143
+     - timing repair at the new period
+   * - peak search, right neighbour (``u_peak.out_right``)
+     - 1
+     - +0.177
+     - 0.439
+     - 2.305 (14)
+     - 2.824 (11)
+     - 0.212
+     - 0.733
+     - -0.212
+     - timing repair at the new period
+
+Only the 512x16 reads fail. Their path has no cell that repair could
+change: the macro's clock to output, derated, and the capture
+register's setup and uncertainty take 7.26 ns, so only the clock can
+pay. The read clock's buffer therefore moves further up its branch, so
+that the macro is clocked, late, at least 0.35 ns before its capture
+registers, early (setting ``read_macro_lead``). That meets the read
+with about 0.23 ns, and the inputs of the read port pay for it: their
+worst setup slack of 4.49 ns at 7.843 ns becomes about 3.4 ns, and
+their hold gains the lead, about 0.16 ns at the fast corner where the
+tree is faster. The write port's clock stays where the builder puts
+it. The Liberty model gives no arc between the two ports and no
+minimum period, so the time from a write to a read of the same address
+one cycle later (the period less the lead and less the write clock's
+lateness against the read clock) is measured by the clock report but
+is checked against no figure of the macro. The 256x64 history keeps its
+clock, since its read keeps 0.174 ns and its single port also takes the
+writes.
+
+The other groups keep 0.08 to 0.18 ns without any repair aimed at the
+new period, since the flow of release 1.1 repaired to a margin counted
+from 7.843 ns. Their repair buffers and the skew against them, up to
+0.22 ns, are what repair at 7.142 ns works on. The RTL changes that
+would move these bounds are held in reserve and not made, because each
+changes a latency or a handshake:
+
+.. list-table:: RTL changes held in reserve
+   :header-rows: 1
+
+   * - change
+     - gain
+     - cost
+   * - register in the loop filter's multiply by ``loop_ki``
+     - about half of the 5.3 ns of logic behind ``upd_step``
+     - one cycle of the phase latency: 23 cycles for a stripe whose
+       last sample carries a strobe, 24 for one without (bound 28)
+   * - drop count behind ``rec_ready`` taken a cycle later
+     - the 2.69 ns budget behind ``rec_ready`` no longer bounds it
+     - a drop is counted a cycle after the refused transfer
+   * - leak and add saturation split over two stages
+     - the accumulate path
+     - the write moves to edge 11, and to 12 (the bound) for a sample
+       without a strobe, and the read-to-write distance grows from
+       three to four offsets, so the forwarding compares four writes
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are absolute times counted from the mean clock
+arrival, so the time left for logic shrinks by the 0.701 ns that the
+period loses. The figures take 0.31 ns of setup for the capture
+register and count from the mean, so a register that the tree reaches
+before the mean has that much less.
+
+.. list-table:: Time behind each sample clock port budget, slow corner, ns
+   :header-rows: 1
+
+   * - port
+     - budget
+     - left at 7.843 ns
+     - left at 7.142 ns
+     - use on the release 1.1 layout
+   * - ``smp_data``, ``smp_valid`` (input)
+     - 2.75
+     - 4.54
+     - 3.84
+     - wire to the input register at the pins
+   * - ``rec_ready`` (input)
+     - 3.9
+     - 3.39
+     - 2.69
+     - 2.15 of logic, repair buffers and wire into the drop count, and
+       0.24 ns lost to a capture register that the tree reaches before
+       the mean, 0.26 ns left
+   * - ``rec_data``, ``rec_valid`` (output)
+     - 3.9
+     - 3.70
+     - 3.00
+     - clock to output and wire of the output register at the pins
+
+Clock tree at the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay does not count against the port budgets, which
+follow the mean arrival. It costs the derates on the part of the tree
+that a launch and a capture register do not share: 5% late on one side
+and 5% early on the other, so two registers whose paths part at a
+trunk tap (0.55 ns) with arrivals of 1.99 ns lose about 0.14 ns, and
+registers on one branch lose almost nothing. The 0.307 ns of skew over
+the registers of the release 1.1 tree (record run of commit 6a4d5a6)
+is 4.3% of the new period, and the worst register paths above lose
+0.08 to 0.22 ns to it. The read clock lead is useful skew by design,
+so the skew over registers and macros grows by about the lead, and the
+pending list gives both figures.
+
+The tree is not reworked for the grade. The clock power scales with
+the frequency, so the 25.09 mW of release 1.1 becomes about 27.6 mW at
+140 MHz against the grade's limit of 28.0 mW, which leaves no room for
+larger branch cells, the only change that shortened the tree in the
+attempts of release 1.1. Timing repair sees the built tree and works
+on the paths that lose to it. The two clock aims of release 1.1 (skew
+0.25 ns, latest arrival 1.70 ns) therefore stay in the pending list
+with the figures of this layout.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Repair keeps a setup margin of 0.6 ns at the clock tree stage and again
+on the global routes. In the flow of release 1.1 the worst path went
+from +0.645 ns after the tree to +0.175 ns on the global routes, 0.47 ns
+lost to the routes' estimates, and repair there brought it back to
++0.497 ns. Detailed routing and the router's extraction gave +0.611 ns,
+and sign-off +0.599 ns, so sign-off ends within about 0.1 ns of the
+margin where repair reaches it. The grade aims at no negative slack,
+and the margin is kept at 0.6 ns, since a smaller one lets the global
+routes' loss through. Repair goes by the worst end, and the 512x16
+reads end near +0.23 ns with the lead, below the margin, on a path that
+it cannot change, so how far the other groups are repaired past the
+reads is read from the layout (``runs/grade-140.rst``). The global-route repair keeps 20% of the
+capacitance limits in hand, where release 1.1 kept 10%: on the first
+layout at 7.142 ns a register output that the flow's extraction put at
+274 fF read 306 fF at sign-off, 12% more, against its limit of 300 fF.

@@ -205,3 +205,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 120,185 cells, 76.98 mW
+   * - :doc:`grade-140`
+     - 8f2f0ad to f7c624d
+     - GDS and sign-off check runs at 7.142 ns, four layouts
+     - +0.213 (sign-off, layout D)
+     - 0.000
+     - +0.045 (both modes, fast)
+     - 0
+     - 0 router markers
+     - 81.71 mW, clock 26.65 mW at 140 MHz
