@@ -55,3 +55,46 @@ without a crossing (3000 um, first strap at 2000 um: the VDD strap at
 x = 1427.56 um). Only this one pitch and phase were run through
 sign-off, so the margin between 900 um and the estimate's 1000 um was
 not measured.
+
+Release 1.2 layout at 140 MHz
+-----------------------------
+
+The block's current rises with the clock, so the same bound was taken
+again on the layout of release 1.2 (routed DEF 42e41c0a, sign-off power
+81.71 mW in the workload run at 7.142 ns), with the same generator
+command, pitch and phase and the sign-off command's ``ir`` check alone.
+The feed points are the same, since the grid did not change.
+
+.. code-block:: text
+
+   VDD: 37 straps, 73 feed points, longest strap end beyond a feed point 819.6 um
+   VSS: 38 straps, 95 feed points, longest strap end beyond a feed point 878.1 um
+   PASS  ir           2 of 2 items passed, 880 s
+   Worstcase IR drop: 3.27e-03 V   (VDD)
+   Worstcase IR drop: 4.35e-03 V   (VSS)
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - power in the workload run
+     - worst drop, VDD
+     - worst drop, VSS
+     - worst of both
+   * - commit 3825674, 127.5 MHz
+     - 87.9 mW
+     - 3.51 mV
+     - 4.67 mV
+     - 0.39%
+   * - release 1.2 (DEF 42e41c0a), 140 MHz
+     - 81.71 mW
+     - 3.27 mV
+     - 4.35 mV
+     - 0.36%
+
+The worst VSS node lies at (1293, 2775) um, at the top of a northwest
+arm strap, and the worst VDD node at (2717, 1372) um, at the top of the
+southeast arm, where the earlier run found them. The block draws less
+at 140 MHz (81.71 mW) than the layout of commit 3825674 did at
+127.5 MHz (87.9 mW), so the drop at the 900 um bound stays within the
+block's share of 6 mV.
