@@ -214,3 +214,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 0
      - 0 router markers
      - 81.71 mW, clock 26.65 mW at 140 MHz
+   * - :doc:`signoff-8`
+     - 264dbae
+     - full sign-off with record at 7.142 ns (SIGNOFF PASS, every project check passed)
+     - +0.213
+     - 
+     - +0.045 (both modes, fast)
+     - 
+     - 0 (drc pass)
+     - 121,532 cells, 2,638,945 um2, 81.71 mW
