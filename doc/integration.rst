@@ -10,9 +10,11 @@ Outline and placement
 
 The block is an L: a square of side D with its northeast quarter left
 free for the servo front end and its ADCs. D is set by the floorplan
-stage from the synthesized cell area at 62% utilization of the L core
-(2842.56 um at CORRELATORS = 3, see the sizing and clock-gating records
-in ``runs/``).
+stage from the synthesized cell area at 62% utilization of the L core,
+rounded up to a multiple of 60.48 um. It is 2842.56 um at
+CORRELATORS = 3 on the layout of the record run of commit 264dbae
+(``runs/signoff-8.rst``), as on the earlier layouts of the sizing and
+clock-gating records in ``runs/``.
 The free quarter is blocked for placement and on every routing layer
 inside the block's bounding box. The abstract leaves it free on every
 layer, so the top can place its own cells there (see Hand-off views).
@@ -52,29 +54,40 @@ a pitch of 150 um for each net, VDD from 37.5 um and VSS from 112.5 um
 above the block's bottom edge. That gives 532 feed points on each net,
 listed in ``signoff/chert_svo.power.toml``, which
 ``scripts/power_sources.py`` writes from the routed DEF
-(``make power-sources``), and sign-off gives 0.07% (0.87 mV) with them.
+(``make power-sources``). With them the record run of commit 264dbae
+gives a worst drop of 0.10% (1.22 mV, on VDD).
 
 The static IR-drop limit of 3% per rail applies to the whole supply
 path, and the chip's drop and the block's add. The block takes 0.5% of
 it (6 mV), from the TopMetal2 crossings to its cells, and leaves 2.5%
 to the chip's pads and grid. The block stays within its share as long
 as the chip's TopMetal2 straps of each net are at most 900 um apart and
-cross every TopMetal1 strap of the block, wherever they fall: a
-sign-off IR run at a 900 um pitch, placed to leave the longest unfed
-strap ends, gave 0.39% (4.67 mV). The plan derives the share and the
-pitch. ``scripts/power_sources.py`` takes the chip's real pitch and
-first strap (``--pitch``, ``--first``), and stops if a block strap is
-left without a crossing. The figure must be taken again with the chip's
-real grid.
+cross every TopMetal1 strap of the block, wherever they fall. The
+sign-off IR check alone, run on the routed DEF of commit 264dbae with
+feed points at a 900 um pitch (first VDD strap at 600 um, the phase
+that leaves the longest unfed strap ends, as in the IR-drop bound
+record in ``runs/``), gave 0.36% (4.35 mV) on VSS and 3.27 mV on VDD.
+The plan derives the share and the pitch. ``scripts/power_sources.py``
+takes the chip's real pitch and first strap (``--pitch``, ``--first``),
+and stops if a block strap is left without a crossing. The figure must
+be taken again with the chip's real grid.
 
 Clocks and resets
 -----------------
 
-``smp_clk`` (127.5 MHz) and ``fab_clk`` (75 MHz) are asynchronous.
+``smp_clk`` (140 MHz) and ``fab_clk`` (75 MHz) are asynchronous.
 Both run at 25 MHz in scan shift. Every crossing inside the block is
 synchronized, and its data path is bounded by one destination period.
 The top needs no timing exception between the two clocks beyond its
 own.
+
+The constraints set the ``smp_clk`` period to 7.142 ns, and the block
+is signed off there. The same block serves a 127.5 MHz part
+(7.843 ns) without change, because its register paths only gain time
+at the longer period, the port budgets below are absolute times, and
+hold does not depend on the period (plan, section Speed grade of
+140 MHz). The hand-off views and constraints are the same for both
+parts, and a top of the slower part only sets its own clock period.
 
 ``fab_rst_n`` must be asserted asynchronously and released synchronously
 to ``fab_clk``, as for any AHB slave. ``smp_rst_n`` may be released at
@@ -84,15 +97,13 @@ fabric reset, SAMPLE_RESET reads 1 and sample-domain reads end with
 ERROR for at least two fabric cycles (see :doc:`interface`).
 
 The clock ports are taken as driven by ``sg13g2_buf_8``. With the
-block's own pin load that gives a transition at the pin of 0.058,
-0.038 and 0.026 ns on ``smp_clk`` and 0.160, 0.076 and 0.033 ns on
+block's own pin load that gives a transition at the pin of 0.059,
+0.039 and 0.027 ns on ``smp_clk`` and 0.137, 0.077 and 0.039 ns on
 ``fab_clk`` at the slow, typical and fast corners (sign-off timing of
-the record run of commit 670477b; the clock ports' loads are the same
-three trunk buffers and the fabric tree's first cells on the layout of
-commit 6a4d5a6, whose transitions were not read again). The timing views take the top's real
-transition instead. ``smp_clk`` drives the three trunk buffers of the
-sample clock, which stand beside the pin (plan, section Clock
-distribution).
+the record run of commit 264dbae, both modes). The timing views take
+the top's real transition instead. ``smp_clk`` drives the three trunk
+buffers of the sample clock, which stand beside the pin (plan, section
+Clock distribution).
 
 The insertion delay from each clock port to the register clock pins,
 without derates, on the parasitics that sign-off extracted, is given
@@ -101,7 +112,7 @@ the registers. The port registers are those that a budgeted input
 reaches or that reach a budgeted output, and the top balances its own
 registers that talk to the block against their mean.
 
-.. list-table:: Insertion delay, ns (record run of commit 6a4d5a6, sign-off's parasitics)
+.. list-table:: Insertion delay, ns (record run of commit 264dbae, sign-off's parasitics)
    :header-rows: 1
 
    * - clock
@@ -110,34 +121,35 @@ registers that talk to the block against their mean.
      - port registers, min / mean / max
    * - ``smp_clk``
      - slow
-     - 1.854 / 1.991 / 2.161
-     - 1.878 / 1.991 / 2.117
+     - 1.642 / 1.899 / 2.083
+     - 1.660 / 1.958 / 2.058
    * - ``smp_clk``
      - typ
-     - 1.162 / 1.255 / 1.383
-     - 1.167 / 1.249 / 1.325
+     - 1.030 / 1.196 / 1.305
+     - 1.061 / 1.238 / 1.296
    * - ``smp_clk``
      - fast
-     - 0.758 / 0.832 / 0.933
-     - 0.758 / 0.824 / 0.872
+     - 0.677 / 0.792 / 0.888
+     - 0.712 / 0.823 / 0.857
    * - ``fab_clk``
      - slow
-     - 0.982 / 1.083 / 1.192
-     - 0.982 / 1.081 / 1.180
+     - 0.955 / 1.064 / 1.169
+     - 0.955 / 1.066 / 1.169
    * - ``fab_clk``
      - typ
-     - 0.624 / 0.692 / 0.766
-     - 0.624 / 0.691 / 0.750
+     - 0.606 / 0.675 / 0.745
+     - 0.606 / 0.676 / 0.745
    * - ``fab_clk``
      - fast
-     - 0.415 / 0.463 / 0.518
-     - 0.415 / 0.463 / 0.499
+     - 0.405 / 0.448 / 0.493
+     - 0.405 / 0.449 / 0.493
 
 The read clock pins (``A_CLK``) of the eight 512x16 macros are clocked
-ahead of their capture registers by design (plan, section Clock
-distribution): at the slow corner they arrive at 1.534 to 1.822 ns,
-0.17 to 0.46 ns before the registers' mean. The write clock pins and
-the 256x64 macros arrive within 0.13 ns of the mean.
+ahead of their capture registers by design (plan, sections Clock
+distribution and Speed grade of 140 MHz). At the slow corner they
+arrive at 1.105 to 1.456 ns, 0.44 to 0.79 ns before the registers'
+mean. The write clock pins and the 256x64 macros arrive within 0.14 ns
+of the mean.
 
 The sample clock reaches 171 port registers. Almost every fabric
 register lies behind the AHB address and write decode, so 1,174 of the
@@ -195,7 +207,7 @@ views). These are the numbers that they hold, in ns:
 
 In ``func``, ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0
 by case analysis, and ``scan_out`` is then quiet. ``smp_rst_n`` reaches
-only reset synchronizers, so its wire is bounded to 7.843 ns from the
+only reset synchronizers, so its wire is bounded to 7.142 ns from the
 port (``set_max_delay``) and it has no hold check. In ``shift``,
 ``scan_mode`` is held at 1.
 
@@ -327,19 +339,18 @@ The views leave out:
 - The mean insertion delay, from which the budgets count. The run that
   writes each view measures it and writes it into the view's insertion
   delay file (see Insertion delay files). The table below gives it for
-  the layout of the record run of commit 6a4d5a6. For ``fab_clk`` the
+  the layout of the record run of commit 264dbae. For ``fab_clk`` the
   midpoint of the two clock tree paths at the slew that reaches the pin
-  stands in for it within 70 ps. For ``smp_clk`` it does not: the
+  stands in for it within 60 ps. For ``smp_clk`` it does not. The
   earliest clock pins are the 512x16 read clocks, ahead of the
-  registers by design, so the midpoint lies 0.11 ns below the mean at
-  the slow corner. A top
-  counts the ``smp_clk`` budgets from the mean of the insertion delay
-  file of its mode and corner.
+  registers by design, and the midpoint lies 0.27 ns below the mean at
+  the slow corner. A top counts the ``smp_clk`` budgets from the mean
+  of the insertion delay file of its mode and corner.
 - Path exceptions with ``-to`` or ``-through``. These are the delay
   bounds and hold exceptions between the two clocks, inside the block.
-- The 7.843 ns bound on the wire of ``smp_rst_n`` in ``func``, which the
+- The 7.142 ns bound on the wire of ``smp_rst_n`` in ``func``, which the
   view writes as a setup arc against ``smp_clk``. The top must bound
-  that wire itself.
+  that wire itself, to 7.142 ns for either part.
 - Ports held by case analysis (the scan ports in ``func``, ``scan_mode``
   in both modes) and the AHB inputs that no cell reads (``ahb_hburst``,
   ``ahb_hprot``, ``ahb_htrans[0]``). These have no arcs.
@@ -349,33 +360,44 @@ The views leave out:
    :header-rows: 1
 
    * - clock
-     - mean insertion delay, slow / typ / fast (ns)
+     - mean insertion delay, slow / typ / fast (ns, as in the files)
    * - smp_clk
-     - 1.928 / 1.216 / 0.809
+     - 1.8345 / 1.1567 / 0.7687
    * - fab_clk
-     - 0.968 / 0.634 / 0.432
+     - 0.9445 / 0.6141 / 0.4154
 
 The SPEF files are extracted once from ``final.def`` by OpenROAD with
 the platform's extraction rules, as sign-off does, because the router's
 own extraction gave the clock nets 35 to 45% less resistance than
-sign-off's. The kit's rules hold one nominal model, so the slow and fast
-files scale every capacitance by 1.12 and 0.88
-(``scripts/scale_spef.py``), and the typical file keeps it as extracted.
+sign-off's. That comparison was made on the layout of commit 3825674
+(timing views record in ``runs/``) and was not renewed on the release
+1.2 layout, whose record run makes no such comparison. The kit's rules
+hold one nominal model, so the slow and fast files scale every
+capacitance by 1.12 and 0.88 (``scripts/scale_spef.py``), and the
+typical file keeps it as extracted.
 
 ``make check-views`` times a top that holds the block as one cell of
 its view, with the budgets of the table in Timing budgets at the top's
 ports, each counted from ``mean_ns`` of the view's insertion delay file
 for ``smp_clk`` and from the midpoint of the view's clock tree paths
-for ``fab_clk``.
-Counted from the midpoint for both clocks, as before, the record run of
-commit 6a4d5a6 failed 402 of the 2,298 port slacks (all on ``smp_clk``
-ports, up to 0.245 ns apart against 0.202 ns allowed); counted from the
-mean for both, 68 ``fab_clk`` ports failed by up to 11 ps.
-Its port slacks are held to flat timing of the routed block with the
-project's constraints. They must agree within 10% of the clock's
-insertion delay plus 20 ps, which covers the nominal arcs, the
-reference register and the table lookup. The figures are in the timing
-views record in ``runs/``.
+for ``fab_clk``. Its port slacks are held to flat timing of the routed
+block with the project's constraints. They must agree within 10% of the
+clock's insertion delay plus 20 ps, which covers the nominal arcs, the
+reference register and the table lookup. In the record run of commit
+264dbae the check compared 2,298 port slacks with no failure. The
+largest difference was -0.132 ns against 0.203 ns allowed, on the setup
+of ``rec_data[7]`` at the slow corner (``runs/signoff-8.rst``).
+
+The reference of each clock was chosen on the layout of the record run
+of commit 6a4d5a6 (``runs/signoff-7.rst``). Counted from the midpoint
+for both clocks, 402 of the 2,298 port slacks failed there, all on
+``smp_clk`` ports and up to 0.245 ns apart against 0.202 ns allowed.
+Counted from the mean for both, 68 ``fab_clk`` ports failed by up to
+11 ps. These two counts were not renewed on the release 1.2 layout,
+because its record run times each clock from its own reference only.
+On the release 1.2 layout the ``smp_clk`` midpoint lies further below
+the mean than on that of commit 6a4d5a6 (0.27 ns against 0.11 ns at the
+slow corner), so the choice stands.
 
 Insertion delay files
 ~~~~~~~~~~~~~~~~~~~~~
@@ -428,9 +450,11 @@ comment above the budgets names both registers.
 A reference pin is kept, not a number with the insertion delay added,
 because a team that times the block netlist then gets the right
 reference at every corner from one file, and after any change to the
-clock tree. A number would hold one corner's insertion delay only. The
-chosen register lies within 1.5 ps of the mean at every corner.
-Sign-off picks a register for each corner alone.
+clock tree. A number would hold one corner's insertion delay only. On
+the layout of the record run of commit 264dbae the chosen register lies
+within 0.9 ps of the mean on ``smp_clk`` and within 2.3 ps on
+``fab_clk`` at every corner. Sign-off picks a register for each corner
+alone.
 
 Read on the routed block without the helper, the hand-off constraints
 give no warning and the port slacks of the project's constraints.
@@ -440,9 +464,12 @@ Timers differ in which arrival at a reference pin they take. OpenSTA,
 which sign-off runs, takes the late arrival for setup and the early one
 for hold, without reconvergence credit. The router's timer takes the
 early arrival for setup and the late one for hold, with credit, which
-moved the slack of ``rec_valid`` by about 50 ps at the fast corner. A
-team that times with another timer should compare one output port
-against the figures of the timing views record.
+moved the slack of ``rec_valid`` by about 50 ps at the fast corner on
+the layout of commit 3825674 (timing views record in ``runs/``). That
+figure was not renewed on the release 1.2 layout, whose record run
+makes no such comparison. A team that times with
+another timer should compare one output port against the flat slack
+that ``make check-views`` gives on the same layout.
 
 Abstract
 ~~~~~~~~
@@ -480,7 +507,7 @@ abstract is legal on its own. No wire of the top fits into these gaps.
 Each signal pin carries the antenna figures of the block's side of its
 net, summed over the cells that the net reaches inside the block:
 
-.. list-table::
+.. list-table:: Antenna figures (abstract of the record run of commit 264dbae)
    :header-rows: 1
 
    * - keyword
@@ -516,8 +543,9 @@ Open points
 -----------
 
 - The chip top has not been routed against the abstract, and no
-  antenna check of the merged chip layout has used its figures. The
-  routing check joins 16 of the 237 signal pins.
+  antenna check of the merged chip layout has used its figures. In the
+  record run of commit 264dbae the routing check joined 16 of the 237
+  signal pins.
 - IR drop was taken with assumed chip straps (150 um a net) and bounded
   at 900 um. It must be taken again with the chip's real grid.
 - The block carries no metal fill, and density was not checked.
