@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - sample clock, 127.5 MHz
+     - sample clock, 127.5 MHz, or up to 140 MHz in the faster grade
    * - ``smp_rst_n``
      - in
      - 1

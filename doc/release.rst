@@ -4,7 +4,90 @@ Releases
 Each release of ``chert_svo`` is named by the commit that its release
 run built. No view is committed: ``make`` rebuilds everything from the
 repository. The contents of the hand-off set and the ways to rebuild it
-are the same in both releases and are given under release 1.0.
+are the same in every release and are given under release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 140 MHz grade of the same block. Its layout signs
+off with ``smp_clk`` at 7.142 ns at the slow corner, with the 5% OCV and
+0.24 ns of setup uncertainty of the specification, and so serves the
+127.5 MHz part too. The function, RTL, bench, outline, macros, pin
+sides, scan and both latencies are those of release 1.1. The changes
+are in the constraints and the flow:
+
+- ``func.sdc`` sets the sample clock to 7.142 ns, and the bounds on the
+  wire of ``smp_rst_n`` and on the crossings toward the sample clock to
+  the same period. The workload run clocks ``smp_clk`` at 7.142 ns, so
+  power is taken at the signed-off period. The fabric clock, scan shift
+  and every port budget are unchanged.
+- The 512x16 read clock leads its capture registers by at least 0.35 ns
+  with the derates (plan, section Speed grade of 140 MHz). The read
+  clock pins arrive 0.44 to 0.79 ns before the registers' mean.
+- Repair on the global routes keeps 20% of the capacitance limits in
+  hand, and a port whose buffer setup repair removed gets a new one.
+- The hand-off set holds the mean, earliest and latest insertion delay
+  of each clock for each mode and corner, which the chip top counts
+  the ``smp_clk`` budgets from.
+
+Figures
+~~~~~~~
+
+All figures come from the record run of sign-off at commit 264dbae
+(the run record "Record run of sign-off on the layout of commit 264dbae"
+in ``runs/``), whose flow built the routed DEF with sha256 42e41c0a.
+Release 1.1's are those of its record run at 7.843 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - ``smp_clk`` period signed off
+     - 7.843 ns
+     - 7.142 ns
+   * - ``smp_clk`` setup at the slow corner
+     - +0.599 ns (512x16 read)
+     - +0.213 ns (loop filter)
+   * - hold at the fast corner, ``func`` / ``shift``
+     - +0.044 / +0.044 ns
+     - +0.045 / +0.045 ns
+   * - power in the workload run, clock network
+     - 77.0 mW, 25.1 mW (127.5 MHz)
+     - 81.7 mW, 26.7 mW (140 MHz)
+   * - ``smp_clk`` insertion at the slow corner, min / mean / max
+     - 1.854 / 1.991 / 2.161 ns (read clocks from 1.534 ns)
+     - 1.642 / 1.899 / 2.083 ns (read clocks from 1.105 ns)
+   * - cells (sign-off ``synth_cells``)
+     - 120,185
+     - 121,532
+   * - static IR drop at the assumed chip straps, and at the 900 um bound
+     - 0.108%, not taken
+     - 0.101%, 0.36%
+   * - latencies, sample to accumulated correlation and to phase update
+     - 10 and 22 cycles
+     - 10 and 22 cycles (11 and 23 for a sample without its own strobe)
+   * - DRC, LVS, antennas, router markers
+     - none
+     - none (main and extra DRC rules in the record run; metal density not checked)
+
+Targets missed
+~~~~~~~~~~~~~~
+
+The release 1.1 clock aims stay missed and listed in
+``signoff/pending``: the latest arrival of 1.70 ns (2.083 ns) and the
+skew of 0.25 ns over registers and macros (0.441 ns over the registers,
+0.978 ns with the read clocks, which lead by design).
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.1 stand. The loop filter bounds the grade at +0.213
+ns, so a faster grade would need the RTL changes that the plan holds in
+reserve. The time from a write to a read of the same 512x16 address one
+cycle later is 6.405 ns at worst at the slow corner, and the kit's
+model of the macro gives no figure to check it against.
 
 Release 1.1
 -----------

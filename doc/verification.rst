@@ -273,7 +273,9 @@ tables.
      - what it covers
    * - workload
      - four channels at nominal speed, tapes 0.01% to 0.03% off, D0 to
-       D3, 24 frames, SYNC_THRESH of channel 3 on its lowest sync metric
+       D3, 24 frames, SYNC_THRESH of channel 3 on its lowest sync
+       metric, ``smp_clk`` at 7.142 ns (``+period_ns``), where the other
+       runs keep the default of 7.843 ns
      - sustained traffic, records per burst, both latencies on a marker
        at the sample that decides a reference stripe (own strobe), a
        cross stripe exactly at SYNC_THRESH

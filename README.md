@@ -7,111 +7,97 @@ accumulate the correlation profile over frames in two-port SRAM, and
 deliver one 64-bit position and data record per burst over valid/ready.
 Software configures the block and reads its stripe logs over an AHB-Lite
 slave on a second, asynchronous clock. The block is one level,
-`chert_svo`, laid out flat on IHP SG13G2 at 127.5 MHz (slow corner,
+`chert_svo`, laid out flat on IHP SG13G2 for 127.5 MHz (slow corner,
 1.08 V, 125 C) in an L-shaped outline with twelve SRAM macros, eight
 two-port 512x16 for the rebanked frame accumulators and four 256x64 for
-the burst histories.
+the burst histories. Since release 1.2 the same layout signs off with
+the sample clock at 140 MHz (7.142 ns), a faster speed grade that also
+serves the 127.5 MHz part.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of commit 6a4d5a6 (flow of commit 2c05035; routed DEF
-with sha256 dee60a5e, built by the record run `runs/signoff-7.rst`,
+The routed layout of commit 264dbae (flow of commit f7c624d; routed DEF
+with sha256 42e41c0a, built by the record run `runs/signoff-8.rst`,
 drawn by `make layout-picture`): the notch in the northeast, the macro
 groups of channels 1 and 0 in the northwest arm and of channels 3 and 2
 in the southeast arm.
 
-**Release 1.1 is signed off: commit c2203c8, SIGNOFF PASS with the release bars from a clean checkout, every project check passed (`runs/release-1.1-c2203c8.rst`).** Its record run at commit 6a4d5a6 (`runs/signoff-7.rst`) ended SIGNOFF PASS with 29 checks; in that run the view check, whose top counted the sample clock budgets from the midpoint of the view's clock tree paths, failed, and commit 8440f1a counts them from the mean insertion delay. The first 1.1 release commit, c49a8d0, failed its release run on the two power goals (`runs/release-1.1.rst`).
+**Release 1.2, the 140 MHz grade:** the record run of commit 264dbae ended SIGNOFF PASS with the extra DRC rules, every release 1.2 goal met and every project check passed (`runs/signoff-8.rst`). The release run of the release commit with the release bars from a clean checkout is recorded in `runs/` when it has run.
 
-**Release 1.0** (commit 11562f2) is signed off: SIGNOFF PASS with the
-release bars from a clean checkout (`runs/release-1.0.rst`). It stays
-buildable: `git checkout 11562f2`, then `make signoff` (or `make final`
-for the layout alone) in a checkout with an empty `build/`. No tag
-marks either release in this repository; each is named by its commit.
+**Release 1.1** (commit c2203c8) and **release 1.0** (commit 11562f2)
+are signed off at 127.5 MHz with the release bars from a clean checkout
+(`runs/release-1.1-c2203c8.rst`, `runs/release-1.0.rst`). Each stays
+buildable: `git checkout` its commit, then `make signoff` (or `make
+final` for the layout alone) in a checkout with an empty `build/`. No
+tag marks a release in this repository; each is named by its commit.
 
 **RTL freeze** is at commit 66967d8, the last commit that changed
-`rtl/`: it made the fabric's copy of the sample reset start in reset,
-a fault that the reset synchronizer delay check found (review case
-V-1). The RTL was frozen at e0e0a54 before it. The bench passes on
-the RTL and on both netlists (sign-off `bench` and `gatesim`).
+`rtl/`. Release 1.2 changes no RTL. The bench passes on the RTL and on
+both netlists (sign-off `bench` and `gatesim`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 designs the sample clock distribution from the floorplan
-(`doc/plan.rst`, section Clock distribution): a trunk of three buffers
-from the port at the notch corner to the centre of each part of the L,
-built by query in the clock tree stage, one buffer behind every clock
-gate, and the builder's branches in between, held to `sg13g2_buf_2`
-and `sg13g2_buf_4` with a slew aim of 125 ps, which took the clock power
-from 33.18 to 25.09 mW. The 512x16 read clocks move up their branches
-until each macro is clocked, late, no later than its capture registers,
-early. The clock tree stage prices wires by the extraction rules, so
-the tree keeps its skew once routed. Synthesis puts at most eight
-registers behind one clock gate (2,469 gates where 3,304 stood), and
-timing repair keeps a setup margin of 0.6 ns, which removes the cause
-of the size-1 repair cells that cost release 1.0 its margin
-(`runs/clock-tree.rst`). The RTL, the bench and the constraints are
-those of release 1.0.
+Release 1.2 closes the block at a sample clock of 140 MHz (7.142 ns) at
+the slow corner with the specification's 5% OCV and 0.24 ns of setup
+uncertainty, with the function, RTL, bench, outline, macros, pin sides
+and scan of release 1.1 (`doc/plan.rst`, section Speed grade of 140
+MHz, and its review in `doc/design_review.rst`). Timed at 7.142 ns, the
+release 1.1 layout missed by 0.102 ns at the 512x16 reads, whose path
+holds no cell that repair could change. The constraints take the new
+period, the 512x16 read clock now leads its capture registers by at
+least 0.35 ns with the derates, repair on the global routes keeps 20%
+of the capacitance limits in hand, and a port buffer that setup repair
+removes is put back (`runs/grade-140.rst`). The hand-off set gives the
+mean insertion delay of each clock, mode and corner in a file, from
+which the chip top counts the `smp_clk` budgets.
 
-| figure | release 1.0 (11562f2) | release 1.1 aim | release 1.1 (record run of 6a4d5a6) |
-|---|---|---|---|
-| `smp_clk` setup slack, slow corner | +0.227 ns | >= +0.45 ns | +0.599 ns |
-| hold slack, fast corner, `func` / `shift` | +0.065 / +0.045 ns | >= 0 | +0.044 / +0.044 ns |
-| clock network power, workload run | 36.31 mW | <= 30.0 mW | 25.09 mW |
-| total power, workload run | 88.39 mW | <= 83.0 mW | 76.98 mW |
-| `smp_clk` arrival, slow corner, earliest / mean / latest | 1.794 / 1.906 / 2.122 ns | latest <= 1.70 ns | 1.854 / 1.991 / 2.161 ns (missed) |
-| `smp_clk` skew, slow corner | 0.328 ns | <= 0.25 ns, registers and macros | 0.307 ns over the registers, 0.627 ns with the read clocks (missed) |
-| mean insertion delay, netlists of e0e0a54 and 66967d8 | 0.30 ns apart (sign-off) | <= 0.1 ns apart | 0.025 ns apart at the clock tree stage |
-| buffer depth, the same two netlists | 7 to 9 and 9 to 13 | within one level | 7 to 11 and 7 to 10 |
-| clock buffers, `smp_clk` | 4,526 | | 3,829 |
-| cells (sign-off `synth_cells`) | 120,959 | | 120,185 |
+| target of release 1.2 | bound | measured (record run of 264dbae) |
+|---|---|---|
+| `smp_clk` period signed off (sign-off `period_ns`) | <= 7.142 ns | 7.142 ns |
+| `smp_clk` setup, slow corner, at that period | >= 0 | +0.213 ns (loop filter of channel 3) |
+| `fab_clk` and `shift` setup | >= 0 | `fab_clk` +3.320 ns, `shift` +21.342 ns |
+| hold, fast corner, `func` / `shift` | >= 0 | +0.045 / +0.045 ns |
+| power, workload run at 140 MHz | <= 86.0 mW | 81.71 mW |
+| clock network power, same run | <= 28.0 mW | 26.65 mW |
+| latencies measured by the bench | <= 12 and <= 28 cycles | 10 and 22 (11 and 23 for a sample without its own strobe) |
+| records per burst, lowest channel | >= 1.0 | 1.000 |
+| static IR drop, sign-off at the assumed chip straps / at the 900 um bound | block share 0.5% | 0.101% (1.22 mV) / 0.36% (4.35 mV, `runs/ir-bound.rst`) |
+| `smp_clk` latest arrival, slow corner (1.1 aim) | <= 1.70 ns | 2.083 ns (missed, in `signoff/pending`) |
+| `smp_clk` skew, slow corner (1.1 aim) | <= 0.25 ns | 0.441 ns over the registers, 0.978 ns with the read clocks (missed, in `signoff/pending`) |
+| every locked limit, outline goal, every project check | pass | 29 sign-off checks passed, goals 10 of 10; every project check passed |
 
-The figures of release 1.0 come from its record run (`runs/signoff-5.rst`)
-and those of release 1.1 from the record run of commit 6a4d5a6
-(`runs/signoff-7.rst`) and the clock report on its sign-off parasitics,
-unless a row says otherwise. The two-netlist rows come from `make
-clock-tree-levels` and `make clock-report` on the clock tree stage
-(`runs/clock-tree.rst`). Two aims are missed after the attempts that
-`runs/clock-tree.rst` records, and stand in `signoff/pending` with their
-best figures and causes: the smaller branch cells that met the power
-aims are slower, and the read clocks are ahead of the registers on
-purpose.
-
-Release 1.1 holds, like release 1.0, the RTL, bench, reference model,
-constraints and flow from which `make` rebuilds the hand-off set: the
-routed database and DEF, the netlist, the merged GDS, the abstract
-(LEF), Liberty and SPEF views of both modes at three corners, each
-written in a run of its own, the constraints of both modes with every
-budget as a plain number, and the scan order. `doc/release.rst` gives
-the contents, figures and known limits of both releases, and
-`doc/integration.rst` what the chip top needs.
+The release 1.2 layout keeps +0.213 ns at the tracker's loop filter,
+the first group of endpoints that would bound a faster grade
+(`make endpoint-split`). Going further would take the RTL changes that
+the plan holds in reserve, each of which changes a latency.
 
 ## Targets and results
 
 Figures come from the record run of `make signoff` in a clean checkout
-of commit 6a4d5a6 (`runs/signoff-7.rst`), whose routed DEF is the one
+of commit 264dbae (`runs/signoff-8.rst`), whose routed DEF is the one
 shown above, unless a row says otherwise. Run records are in `runs/`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| sample clock, setup at the slow corner with 5% OCV | 7.843 ns, slack >= 0 | +0.599 ns (`func`, 512x16 read of channel 3; `fab_clk` +3.388 ns) | sign-off, slack |
-| hold, both modes, fast corner | slack >= 0 | +0.044 ns (`shift`), +0.044 ns (`func`) | sign-off, slack |
-| power, workload run | | 76.98 mW (clock network 25.09 mW) | sign-off, power |
+| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.213 ns at 7.142 ns (`func`, loop filter of channel 3; `fab_clk` +3.320 ns) | sign-off, slack |
+| hold, both modes, fast corner | slack >= 0 | +0.045 ns (`shift`), +0.045 ns (`func`) | sign-off, slack |
+| power, workload run at 140 MHz | <= 86.0 mW (release 1.2 goal) | 81.71 mW (clock network 26.65 mW) | sign-off, power |
 | sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | bench, workload and speeds runs |
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | bench, workload and speeds runs |
 | records per burst, lowest channel | >= 1.0 | 1.000 | bench, workload run |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.108% (1.29 mV) at 532 assumed TopMetal2 crossings a net; 0.39% with chip straps 900 um apart (`runs/ir-bound.rst`, layout of commit 3825674) | sign-off, ir |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.101% (1.22 mV) at 532 assumed TopMetal2 crossings a net; 0.36% (4.35 mV) with chip straps 900 um apart (`runs/ir-bound.rst`) | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
-| cells | about 110,000 planned, ceiling 220,000 | 120,185 at CORRELATORS = 3 (synthesis; 116,240 logic cells) | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
+| cells | about 110,000 planned, ceiling 220,000 | 121,532 at CORRELATORS = 3 (synthesis; 117,909 logic cells) | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
 | clock gating | throughout | 2,469 gates, at most eight registers each, both domains | synthesis log |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
 | DRC and LVS, PDK decks | no marker | pass (main and extra rules; density not checked); LVS pass | sign-off, drc and lvs |
-| equivalence, routed netlist to RTL | proved | proved | `make equiv` |
-| scan chains | 16, no domain crossed | 16 flushed: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
-| clock insertion and skew, slow corner | see Release 1.1 | `smp_clk` 1.854 / 1.991 / 2.161 ns (skew 0.307 ns over the registers, read clocks from 1.534 ns), `fab_clk` 0.982 to 1.192 (0.210) ns | `make clock-report` |
-| abstract in a chip routing context | no top wire inside the L below TopMetal2, no violation | none, none; 16 pins on four edges and 8 passing nets routed | `make check-abstract` |
-| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.137 ns against 0.213 ns allowed), release run of c2203c8; 402 failed in the record run, counted from the midpoint | `make check-views` |
+| equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) | `make equiv` |
+| scan chains | 16, no domain crossed | 16 flushed over 1,524 cycles: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
+| clock insertion and skew, slow corner | see Release 1.2 | `smp_clk` 1.642 / 1.899 / 2.083 ns (skew 0.441 ns over the registers, read clocks from 1.105 ns), `fab_clk` 0.955 to 1.169 (0.214) ns | `make clock-report` |
+| abstract in a chip routing context | no top wire inside the L below TopMetal2, no violation | none, none; 16 pins and 8 passing nets routed | `make check-abstract` |
+| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.132 ns against 0.203 ns allowed), `smp_clk` counted from the mean of the hand-off insertion files | `make check-views` |
 | coverage of lines and branches | >= 90% | 98.96% / 98.02% | sign-off, coverage |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off, mutants |
 
@@ -119,36 +105,33 @@ shown above, unless a row says otherwise. Run records are in `runs/`.
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan, review table with both review rounds and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
+- Specification (`doc/interface.rst`), plan, review table with both review rounds, the review of the 140 MHz grade and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
 - Synthesis with clock gating in both domains, L floorplan within the outline goal, scan swap and stitching of 16 chains, the planned clock distribution, routing, fill and GDS in a few minutes (`make final`).
-- Clock distribution derived in the plan and built by query (`flow/cts.tcl`); every attempt of both rounds recorded with its figures (`runs/clock-tree.rst`).
-- Release 1.1 power aims: clock network 25.09 mW (aim 30.0) and 76.98 mW in total (aim 83.0), from branch cells held to `sg13g2_buf_4`, a slew aim of 125 ps and `sg13g2_buf_4` leaves behind gates.
-- The 512x16 read clock: moved up its branch until the macro is clocked no later than its capture registers with the derates counted; the read keeps +0.599 ns (aim +0.45).
-- The tree holds its shape across the netlists of e0e0a54 and 66967d8: mean insertion delays 0.025 ns apart, buffer depth 7 to 11 and 7 to 10.
-- The size-1 repair cells traced to their cause (the placement stage's electrical repair, left at size 1 by a setup repair that aimed at 0 ns) and removed by the setup margin.
-- Release 1.1 (commit c2203c8): SIGNOFF PASS with the release bars from a clean checkout, record matched, every project check passed (`runs/release-1.1-c2203c8.rst`); its record run at commit 6a4d5a6 passed with the extra DRC rules (`runs/signoff-7.rst`).
-- Release 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout (`runs/release-1.0.rst`); it stays buildable from that commit.
-- IR drop: the block's share of the 3% limit is 0.5%, held with chip TopMetal2 straps up to 900 um apart a net (`runs/ir-bound.rst`, layout of commit 3825674; not taken again on the 1.1 layout).
+- The 140 MHz grade: the release 1.1 layout timed at the new period and every group under 0.2 ns given a fix in the plan; the read clock lead, the repair margins and the port buffer repair, each from the paths of a layout that failed (`runs/grade-140.rst`); sign-off at 7.142 ns with every release 1.2 goal met (record run of 264dbae).
+- Clock distribution derived in the plan and built by query (`flow/cts.tcl`); every attempt recorded with its figures (`runs/clock-tree.rst`).
+- The hand-off set gives each clock's mean, earliest and latest insertion delay for each mode and corner in a file, which the view check reads and from which a chip top counts the `smp_clk` budgets.
+- IR drop at 140 MHz: 0.101% at the assumed chip straps and 0.36% at the coarsest chip strap pitch of 900 um, within the block's share of 0.5% (`runs/ir-bound.rst`).
+- Releases 1.1 (commit c2203c8) and 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout; each stays buildable from its commit.
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
 - Hand-off views (`make handoff`) and their checks (`make check-abstract`, `make check-views`).
 - The project's own checks (`doc/checks.rst`); `make signoff` runs all of them after the sign-off command.
-- CI: `.ci/run` on a clean checkout of commit c2203c8 with an empty HOME ended with status 0 (17.7 minutes).
+- CI: `.ci/run` on a clean checkout of commit 7ce48ab with an empty HOME ended with status 0 (about 15 minutes).
 
 Open or limited, each with its reason:
 
-- Release 1.1 aims missed, each in `signoff/pending` with its best figure: `smp_clk` latest arrival 2.161 ns (aim 1.70; 1.972 ns on the first 1.1 layout, whose branches used `sg13g2_buf_8` at 33.18 mW) and skew 0.307 ns over the registers, 0.627 ns with the 512x16 read clocks (aim 0.25 over both). The smaller branch cells that meet the power aims are slower, the builder's branches within one part of the L spread by about 0.2 ns, and the read clocks are ahead of their capture registers by design.
-- The view check failed in the record run (402 of 2,298 port slacks, counted from the midpoint of the view's clock tree paths); with the `smp_clk` budgets counted from the mean insertion delay that the integration notes give, it passed on that run's build. A chip top must use the notes' mean for `smp_clk`.
-- Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`).
+- The release 1.1 clock aims stay missed, each in `signoff/pending` with its figure on the release 1.2 layout: `smp_clk` latest arrival 2.083 ns (aim 1.70) and skew 0.441 ns over the registers, 0.978 ns with the 512x16 read clocks (aim 0.25 over both). The read clocks lead their capture registers by design, branches of `sg13g2_buf_2` and `sg13g2_buf_4` are slower than larger cells, and the clock power limit of 28.0 mW at 140 MHz leaves no room for larger ones. The skew over the registers grew by 0.13 ns against release 1.1 for a cause not traced.
+- The loop filter bounds the grade at +0.213 ns. A faster grade needs the RTL changes that the plan holds in reserve, each of which changes a latency.
+- The time from a write of a 512x16 address to a read of it one cycle later is 6.405 ns at worst at the slow corner, where release 1.1 had 7.509 ns. The kit's model of the macro gives no figure to check it against (review case G-5).
+- Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`); not taken again at 7.142 ns.
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net, bounded at 900 um). It must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
-- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record run (plain full check) ran them (`runs/signoff-7.rst`).
+- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record run (plain full check) ran them (`runs/signoff-8.rst`).
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
-- Size: 120,185 cells against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
+- Size: 121,532 cells against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
 - Three mutants survive in the draw, each with a written reason why no port or register shows it (`doc/verification.rst`).
 - The synchronizer delay models make no glitch and may delay a change that came long before the clock edge (`doc/checks.rst`).
 - The clock power estimates at the clock tree stage (`make tree-power`) are estimates on the placement's wires; only sign-off's figures count.
-- The clock port transitions in the integration notes come from the record run of commit 670477b and were not read again on the 1.1 layout.
 
 The four team tools and the step each runs are listed in `tools/README.rst`.
 
@@ -185,6 +168,7 @@ as signed off.
 | `make signoff` | `make final`, the hand-off set, the sign-off command with the release bars (nothing may be open), and every project check (about 90 minutes) |
 | `make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` | the plain full check, extra DRC rules included, which renews `runs/signoff.csv` |
 | `make clock-report`, `make clock-tree-levels` | insertion delay and skew at three corners; the clock tree depth by depth |
+| `make endpoint-split` | every `smp_clk` endpoint under a slack bound on sign-off's parasitics, grouped by register, with the worst path of each group split into clock to output, logic, repair buffers, wire, setup and skew |
 | `make tree-power` | clock power of the clock tree stage's database with a sign-off run's workload activity (`POWER_ACTIVITY`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
