@@ -821,7 +821,14 @@ and the margin is kept at 0.6 ns, since a smaller one lets the global
 routes' loss through. Repair goes by the worst end, and the 512x16
 reads end near +0.23 ns with the lead, below the margin, on a path that
 it cannot change, so how far the other groups are repaired past the
-reads is read from the layout (``runs/grade-140.rst``). The global-route repair keeps 20% of the
-capacitance limits in hand, where release 1.1 kept 10%: on the first
-layout at 7.142 ns a register output that the flow's extraction put at
-274 fF read 306 fF at sign-off, 12% more, against its limit of 300 fF.
+reads is read from the layout (``runs/grade-140.rst``). The
+global-route repair keeps 20% of the capacitance limits in hand, where
+release 1.1 kept 10%: on the first layout with the read clock lead a
+register output that the flow's extraction put at 274 fF read 306 fF
+at sign-off, 12% more, against its limit of 300 fF. Setup repair can
+remove a port's buffer to win time, so the flow puts a buffer back on
+every port left without one.
+
+The layout built this way signs off at 7.142 ns with +0.213 ns, at the
+tracker's loop filter, and +0.308 ns at the 512x16 reads
+(``runs/signoff-8.rst``).
