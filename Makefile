@@ -327,3 +327,15 @@ endpoint-split: $(SPLIT_DESIGN) scripts/endpoint_split.tcl scripts/endpoint_spli
 		$(PNR_RUN) -threads 4 scripts/endpoint_split.tcl > $(SPLIT_DIR)/split.log 2>&1 \
 		|| { tail -n 20 $(SPLIT_DIR)/split.log; exit 1; }
 	python3 scripts/endpoint_split.py $(SPLIT_DIR)/paths.json --slack $(SPLIT_SLACK) --out $(SPLIT_DIR)/groups.txt
+
+# the 512x16 read ports with their lead: worst setup and hold from the macro outputs to the
+# capture registers and from the registers to the read port's inputs, one corner a run
+READ_CORNER ?= slow
+READ_SPEF ?= build/signoff/full/parasitics/$(if $(filter fast,$(READ_CORNER)),fast_1p32V_m40C,slow_1p08V_125C).spef
+.PHONY: read-port-paths
+read-port-paths: $(PNR_DIR)/final.def scripts/read_port_paths.tcl
+	$(PNR_ENV) READ_DESIGN=$(PNR_DIR)/final.def READ_SPEF=$(READ_SPEF) READ_CORNER=$(READ_CORNER) \
+		READ_REPORT=$(PNR_DIR)/read_port_paths_$(READ_CORNER).txt \
+		$(PNR_RUN) -threads 2 scripts/read_port_paths.tcl > $(PNR_DIR)/read_port_paths_$(READ_CORNER).log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/read_port_paths_$(READ_CORNER).log; exit 1; }
+	@cat $(PNR_DIR)/read_port_paths_$(READ_CORNER).txt

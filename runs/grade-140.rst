@@ -231,6 +231,37 @@ macro is therefore the period less 0.46 to 0.74 ns: 6.405 ns at worst
 (channel 3, macro A), where release 1.1 had 7.509 ns at 7.843 ns. The
 kit's Liberty model of the macro gives no figure to hold this against.
 
+Both sides of the lead were timed at both corners on the same
+parasitics (``make read-port-paths``, one corner a run). The read side
+runs from the macro's outputs to its capture registers, and the launch
+side from the registers to the read port's address, enable and
+select pins.
+
+.. list-table:: 512x16 read ports of layout D, worst slack over the eight macros, ns
+   :header-rows: 1
+
+   * - corner
+     - read, setup
+     - read, hold
+     - inputs, setup
+     - inputs, hold
+   * - slow
+     - +0.308 (channel 2, macro A)
+     - +5.196
+     - +3.070
+     - +0.544
+   * - fast
+     - +4.466
+     - +1.863
+     - +5.465
+     - +0.200
+
+The inputs keep more than 3 ns of setup after giving up the lead, and
+their hold at the fast corner is smallest on channel 2 (+0.200 ns,
+against the 0.15 ns of uncertainty that the flow's hold repair keeps at
+macro clock pins). The read data reach their capture registers at
+least 1.86 ns after the hold window.
+
 Not run
 -------
 
