@@ -9,8 +9,11 @@ are the same in every release and are given under release 1.0.
 Release 1.2
 -----------
 
-Release 1.2 is the 140 MHz grade of the same block. Its layout signs
-off with ``smp_clk`` at 7.142 ns at the slow corner, with the 5% OCV and
+Release 1.2 is commit 70de808, the 140 MHz grade of the same block.
+Its release run from a clean checkout ended SIGNOFF PASS with the
+release bars, the record matched and every project check passed (run
+record "Release run of release 1.2 at commit 70de808" in ``runs/``).
+Its layout signs off with ``smp_clk`` at 7.142 ns at the slow corner, with the 5% OCV and
 0.24 ns of setup uncertainty of the specification, and so serves the
 127.5 MHz part too. The function, RTL, bench, outline, macros, pin
 sides, scan and both latencies are those of release 1.1. The changes

@@ -257,9 +257,8 @@ select pins.
      - +0.200
 
 The inputs keep more than 3 ns of setup after giving up the lead, and
-their hold at the fast corner is smallest on channel 2 (+0.200 ns,
-against the 0.15 ns of uncertainty that the flow's hold repair keeps at
-macro clock pins). The read data reach their capture registers at
+their hold at the fast corner is smallest on channel 2 (+0.200 ns).
+The read data reach their capture registers at
 least 1.86 ns after the hold window.
 
 Not run

@@ -223,3 +223,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 121,532 cells, 2,638,945 um2, 81.71 mW
+   * - :doc:`release-1.2-70de808`
+     - 70de808
+     - release run, ``make signoff`` at 7.142 ns (SIGNOFF PASS, 30 passed, record matched, every project check passed)
+     - +0.213
+     - 
+     - +0.045 (both modes, fast)
+     - 
+     - 0 (drc pass)
+     - 121,532 cells, 81.71 mW

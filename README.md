@@ -22,7 +22,7 @@ drawn by `make layout-picture`): the notch in the northeast, the macro
 groups of channels 1 and 0 in the northwest arm and of channels 3 and 2
 in the southeast arm.
 
-**Release 1.2, the 140 MHz grade:** the record run of commit 264dbae ended SIGNOFF PASS with the extra DRC rules, every release 1.2 goal met and every project check passed (`runs/signoff-8.rst`). The release run of the release commit with the release bars from a clean checkout is recorded in `runs/` when it has run.
+**Release 1.2, the 140 MHz grade, is signed off: commit 70de808, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns, every release 1.2 goal met and every project check passed (`runs/release-1.2-70de808.rst`).** Its record run at commit 264dbae passed with the extra DRC rules (`runs/signoff-8.rst`). The same layout serves the 127.5 MHz part.
 
 **Release 1.1** (commit c2203c8) and **release 1.0** (commit 11562f2)
 are signed off at 127.5 MHz with the release bars from a clean checkout
@@ -111,11 +111,12 @@ Closed:
 - Clock distribution derived in the plan and built by query (`flow/cts.tcl`); every attempt recorded with its figures (`runs/clock-tree.rst`).
 - The hand-off set gives each clock's mean, earliest and latest insertion delay for each mode and corner in a file, which the view check reads and from which a chip top counts the `smp_clk` budgets.
 - IR drop at 140 MHz: 0.101% at the assumed chip straps and 0.36% at the coarsest chip strap pitch of 900 um, within the block's share of 0.5% (`runs/ir-bound.rst`).
+- Release 1.2 (commit 70de808): SIGNOFF PASS with the release bars from a clean checkout, record matched, every project check passed (`runs/release-1.2-70de808.rst`); its record run at commit 264dbae passed with the extra DRC rules (`runs/signoff-8.rst`).
 - Releases 1.1 (commit c2203c8) and 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout; each stays buildable from its commit.
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
 - Hand-off views (`make handoff`) and their checks (`make check-abstract`, `make check-views`).
 - The project's own checks (`doc/checks.rst`); `make signoff` runs all of them after the sign-off command.
-- CI: `.ci/run` on a clean checkout of commit 7ce48ab with an empty HOME ended with status 0 (about 15 minutes).
+- CI: `.ci/run` on a clean checkout of commit 70de808 with an empty HOME ended with status 0 (about 13 minutes).
 
 Open or limited, each with its reason:
 
