@@ -171,6 +171,7 @@ as signed off.
 | `make clock-report`, `make clock-tree-levels` | insertion delay and skew at three corners; the clock tree depth by depth |
 | `make endpoint-split` | every `smp_clk` endpoint under a slack bound on sign-off's parasitics, grouped by register, with the worst path of each group split into clock to output, logic, repair buffers, wire, setup and skew |
 | `make tree-power` | clock power of the clock tree stage's database with a sign-off run's workload activity (`POWER_ACTIVITY`) |
+| `make read-port-paths READ_CORNER=slow` (or `fast`) | worst setup and hold of the 512x16 read ports on sign-off's parasitics, read side and input side |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Every result goes to `build/`, and nothing in it is committed.
