@@ -100,7 +100,7 @@ Ports
 
 The top-level parameter ``CORRELATORS`` (3 to 8, default 6) sets the
 number of correlators in each channel. It is read back in the ID
-register.
+register, with the revision of the design.
 
 Samples
 -------
@@ -507,8 +507,8 @@ apply after a fabric reset. Bits not listed read 0 and ignore writes.
    * - 0x0000
      - ID
      - R
-     - [31:16] 0x5356, [15:8] 0x01, [7:0] CORRELATORS
-     - 0x535601xx
+     - [31:16] 0x5356, [15:8] REVISION, [7:0] CORRELATORS
+     - 0x5356rrxx
    * - 0x0004
      - CTRL
      - RW
@@ -517,8 +517,14 @@ apply after a fabric reset. Bits not listed read 0 and ignore writes.
    * - 0x0008
      - STATUS
      - R
-     - [3:0] CLEARING, [7:4] RUNNING, [8] SAMPLE_RESET, [9] CONFIG_BUSY
+     - [3:0] CLEARING, [7:4] RUNNING, [8] SAMPLE_RESET, [9] CONFIG_BUSY,
+       [13:10] REC_LOST
      - see text
+
+REVISION is 0x01 in releases 1.0 to 1.2 and in the 1.3 base, and 0x02
+in release 1.3, the first revision made in the metal layers. Revision 1
+reads 0 in STATUS bits 13:10. Every other register and port behaves
+alike in both revisions.
 
 SAMPLE_RESET is 1 while the sample domain is in reset, as seen through
 its synchronizer. After a fabric reset it reads 1 until the synchronizer
@@ -527,6 +533,24 @@ cycles, and a sample-domain read in that time ends with ERROR. CLEARING and RUNN
 the step from clearing to running may show both bits or neither. CONFIG_BUSY is 1 while register writes are still on
 their way to the sample domain. CLEARING and RUNNING are synchronized
 copies of the channel states.
+
+REC_LOST bit c is a sticky record-loss flag of channel c. It is set in
+the sample domain at every clock edge at which REC_DROPS of the channel
+counts a loss (a discarded record or a reference stripe that makes no
+record), also when REC_DROPS stands at 255 and no longer changes. It
+stays set until the channel starts clearing, at the same edge at which
+REC_DROPS returns to 0, or until the sample domain is reset. Turning
+the channel off does not clear it. Losses are counted only while the
+channel runs, so a loss and the start of clearing never meet at one
+edge. Each flag crosses into the fabric domain through its own
+two-stage synchronizer, like CLEARING and RUNNING, so the four bits of
+one read may come from different sample clock edges. A STATUS read
+shows a new loss after at most three fabric clock cycles: the edge that
+sets the flag, plus two fabric clock edges through the synchronizer.
+The flag itself is not cleared by a fabric reset, which clears only the
+synchronizer, so a flag that is still set reads 1 again two fabric
+cycles after the fabric reset ends. After a sample reset the flags read
+0 within three fabric cycles.
 
 Channel c (0 to 3) has its registers at ``0x0100 * (c + 1)``:
 

@@ -832,3 +832,93 @@ every port left without one.
 The layout built this way signs off at 7.142 ns with +0.213 ns, at the
 tracker's loop filter, and +0.308 ns at the 512x16 reads
 (``runs/signoff-8.rst``).
+
+Record-loss flags of release 1.3
+--------------------------------
+
+Release 1.3 adds one read-only flag a channel, REC_LOST in STATUS bits
+13:10, and reads 0x02 in the REVISION field of ID (:doc:`interface`,
+Registers). Software then sees a lost record on any channel in one
+fabric read, where COUNTS takes a sample-domain read of each channel
+through the read crossing. The change is made in the metal layers of
+the 1.3 base (section Spare cells and metal-only revisions), so it is
+kept to a few registers and gates.
+
+Sample side
+~~~~~~~~~~~
+
+Each channel's record queue (``svo_record``) holds the flag. It is set
+by the same condition that makes REC_DROPS count, a record queued over
+a full FIFO with none leaving or a reference stripe that makes no
+record, whether or not the count stands at 255. The channel's
+``clear_start`` pulse clears it at the edge that clears REC_DROPS, and
+the sample reset clears it asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition at a sample clock edge
+     - flag after the edge
+   * - sample reset asserted
+     - 0
+   * - ``clear_start``
+     - 0
+   * - a loss counted (REC_DROPS incremented, or at 255)
+     - 1
+   * - otherwise
+     - unchanged
+
+Both loss inputs of the queue are gated with ``clear``, which is 1 in
+every state but running, and ``clear_start`` comes one edge after the
+channel leaves off, so a loss and ``clear_start`` never meet at one
+edge. If they did, the clear would win, as it does for REC_DROPS.
+
+Crossing
+~~~~~~~~
+
+The four flags go to the fabric domain through ``u_sync_lost``, an
+``svo_sync`` of four bits on ``fab_clk`` and ``fab_rst_n``, each bit a
+two-flip-flop chain of its own. A flag changes at most once per sample
+clock edge and is held for many fabric cycles, so the bit-by-bit
+synchronizer is sufficient. Flags that change at one sample edge may
+reach STATUS in different fabric cycles, as CLEARING and RUNNING do.
+The flag is a register in the sample domain, so no logic sits between
+the launching flip-flop and the first synchronizer stage, and the path
+is bounded by the existing sample-to-fabric bound of one fabric period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - fabric side
+   * - flag set at sample edge t
+     - first stage takes it at the first or second fabric edge after t,
+       the second stage one edge later; STATUS shows it at most three
+       fabric cycles after t
+   * - sample reset
+     - the flags fall at once and STATUS shows 0 within three fabric
+       cycles
+   * - fabric reset
+     - both stages clear, STATUS bits 13:10 read 0, and a flag still
+       set reads 1 again two fabric edges after the release
+   * - STATUS read while a flag crosses
+     - the bit reads its old or its new value, never anything else, as
+       the read data is taken from the second stage in the data phase
+
+Bus side
+~~~~~~~~
+
+The STATUS word takes the second-stage outputs in bits 13:10, and the ID
+word's bits 15:8 read 0x02. Both are fabric registers read without
+wait states, through the same multiplexer as the other STATUS bits, so
+the read data of every other address is unchanged.
+
+Scan and timing
+~~~~~~~~~~~~~~~
+
+The four sample-side flags and the eight synchronizer flip-flops are
+scan flip-flops with reset, in the chains of their clock domain. No
+chain ends on a synchronizer's first stage. The new paths are short:
+the flag's set logic is two gates after the queue's loss condition, and
+the read data passes one more multiplexer before the ``ahb_hrdata``
+port, which has more than 3 ns of slack at the fabric clock.
