@@ -38,7 +38,7 @@ $(PNR_DIR)/4_pins.odb: $(PNR_DIR)/3_macros.odb flow/pins.tcl $(PNR_SCRIPTS)
 $(PNR_DIR)/5_pdn.odb: $(PNR_DIR)/4_pins.odb flow/pdn.tcl $(PNR_SCRIPTS)
 	$(PNR_ENV) $(PNR_RUN) -threads 4 flow/pdn.tcl > $(PNR_DIR)/5_pdn.log 2>&1 || { tail -n 20 $(PNR_DIR)/5_pdn.log; exit 1; }
 
-$(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_pdn.odb flow/place.tcl constraints/func.sdc $(PNR_SCRIPTS)
+$(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_pdn.odb flow/place.tcl flow/spares.tcl constraints/func.sdc $(PNR_SCRIPTS)
 	$(PNR_ENV) $(PNR_RUN) flow/place.tcl > $(PNR_DIR)/6_place.log 2>&1 || { tail -n 20 $(PNR_DIR)/6_place.log; exit 1; }
 
 # scan chains are stitched on the legal placement and written out for the flush simulation
@@ -307,7 +307,7 @@ SIGNOFF_SPEF = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,bu
 signoff: final $(POWER_SOURCES) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) -k -j 4 check-floorplan check-withdrawn check-route equiv xcheck scan-flush sync-jitter check-abstract check-views \
+	$(MAKE) -k -j 4 check-floorplan check-withdrawn check-route equiv xcheck scan-flush sync-jitter check-abstract check-views spare-report \
 		clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) SPEF_FAST=$(word 3,$(SIGNOFF_SPEF)) \
 		|| status=1; \
 	exit $$status
@@ -327,6 +327,15 @@ endpoint-split: $(SPLIT_DESIGN) scripts/endpoint_split.tcl scripts/endpoint_spli
 		$(PNR_RUN) -threads 4 scripts/endpoint_split.tcl > $(SPLIT_DIR)/split.log 2>&1 \
 		|| { tail -n 20 $(SPLIT_DIR)/split.log; exit 1; }
 	python3 scripts/endpoint_split.py $(SPLIT_DIR)/paths.json --slack $(SPLIT_SLACK) --out $(SPLIT_DIR)/groups.txt
+
+# the nearest free spare cell of each cell that the revision needs, within the plan's bound
+SPARE_DEF ?= $(PNR_DIR)/final.def
+SPARE_BOUND ?= 200
+SPARE_NEEDS ?= eco/rev2/needs.tsv
+
+.PHONY: spare-report
+spare-report: $(SPARE_DEF) $(SPARE_NEEDS) scripts/spare_report.py
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --needs $(SPARE_NEEDS) --bound $(SPARE_BOUND) --out $(PNR_DIR)/spare_report.tsv
 
 # the 512x16 read ports with their lead: worst setup and hold from the macro outputs to the
 # capture registers and from the registers to the read port's inputs, one corner a run

@@ -222,6 +222,24 @@ key ``route``.
 the synthesized netlist, the routed netlist or the GDS, and on any file
 that it cannot read.
 
+Spare cells
+-----------
+
+``make spare-report`` reads a routed DEF and the cells that a revision
+needs (``eco/rev2/needs.tsv``: name, kind, clock domain of a flip-flop,
+and the instance or port it joins), and gives each need the nearest
+free spare of its kind and domain in file order, by the distance between
+cell centres. A spare is free while its inputs are on a spare tie net
+and its outputs reach nothing but scan inputs. The domain of a spare
+flip-flop is found from its clock pin back through the tree to a clock
+port. The check fails when a need has no free spare within 200 um, and
+stops with an error on a missing anchor, an unknown kind or a DEF that
+it cannot read to its end. On the routed layout of release 1.2, which
+has no spares, it failed on all 27 needs of the first revision. On the
+first base layout with spares, which had no group at the read data
+drivers, it failed on four of the six read data multiplexers (203 to
+271 um), and the read data group was added.
+
 Results
 -------
 

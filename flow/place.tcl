@@ -47,6 +47,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # the functional SDC holds scan_en at 0 by case analysis, and its net still
 # needs a buffer tree for shift.
 estimate_parasitics -placement

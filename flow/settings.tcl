@@ -116,7 +116,8 @@ set scan_out_gate {sg13g2_and2_1 A B X}
 set scan_band_width 40.0
 set port_buffer_cell sg13g2_buf_4
 # flops of svo_sync and svo_reset_sync, which no chain may end on
-set synchronizer_pattern {(^|\.)u_(reset_)?sync[a-z_]*\.stage\\?\[}
+# spare flip-flops too, since a revision may make one a first stage
+set synchronizer_pattern {(^|\.)u_(reset_)?sync[a-z_]*\.stage\\?\[|^spare_}
 
 # macros
 set macro_channel_height 150.0
@@ -152,6 +153,57 @@ set place_threads 8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 set place_density_margin 0.10
 set ocv_derate 0.05
+
+# spare cells
+# groups of a metal-only revision's cells, placed after global placement.
+# Each group has its own tie cells on the spare inputs. The flip-flops are
+# clocked from the root of their domain, reset with it and stitched into
+# its chains, so a revision adds no clock sink and keeps full scan.
+set spare_tile_count 10
+set spare_general_groups 48
+set spare_general_group {
+  flop 2 sg13g2_sdfrbpq_1
+  inv 2 sg13g2_inv_2
+  nand 2 sg13g2_nand2_2
+  nor 2 sg13g2_nor2_2
+  aoi 1 sg13g2_a21oi_2
+  aoi22 1 sg13g2_a22oi_1
+  mux 1 sg13g2_mux2_2
+}
+# beside each channel's record queue, and beside the bus slave and the
+# status synchronizers
+set spare_record_anchor {g_channel\\?\[%d\\?\]\.u_channel\.u_record\.}
+set spare_bus_anchors {
+  ahb {^u_ahb\.}
+  sync {^u_sync_status\.}
+}
+set spare_bus_group {
+  flop 6 sg13g2_sdfrbpq_1
+  inv 2 sg13g2_inv_2
+  nand 2 sg13g2_nand2_2
+  nor 2 sg13g2_nor2_2
+  aoi 1 sg13g2_a21oi_2
+  aoi22 1 sg13g2_a22oi_1
+  mux 4 sg13g2_mux2_2
+}
+# beside the cells that drive the read data port, whose bits a revision
+# changes with a multiplexer each
+set spare_read_port ahb_hrdata
+set spare_read_group {
+  flop 2 sg13g2_sdfrbpq_1
+  inv 4 sg13g2_inv_2
+  nand 2 sg13g2_nand2_2
+  nor 2 sg13g2_nor2_2
+  aoi 1 sg13g2_a21oi_2
+  aoi22 1 sg13g2_a22oi_1
+  mux 8 sg13g2_mux2_2
+}
+set spare_tie_low {sg13g2_tielo L_LO}
+set spare_tie_high {sg13g2_tiehi L_HI}
+set spare_pattern {^spare_}
+set spare_flop_master sg13g2_sdfrbpq_1
+# a revision's nets stay below Metal5, which the grid shares over the macros
+set eco_layers Metal2-Metal4
 
 # clock tree
 # Liberty limits every pin to a fanout of 8, the tree's leaves too. The
