@@ -202,12 +202,15 @@ foreach inst $read_macros {
       }
     }
   }
-  set own [clock_arrival $clock_pin late]
-  if {$capture ne ""} {
-    set capture [expr {$capture - $read_macro_lead}]
+  # a buffer on the read data would hide the capture registers, and the
+  # macro would keep its late branch without a word
+  if {$capture eq ""} {
+    error "macro clocks: no capture register found on the outputs of [$inst getName]"
   }
-  if {$capture eq "" || $own <= $capture} {
-    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers less the lead %s ns)" [$inst getName] $own $capture]
+  set own [clock_arrival $clock_pin late]
+  set capture [expr {$capture - $read_macro_lead}]
+  if {$own <= $capture} {
+    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers less the lead %.3f ns)" [$inst getName] $own $capture]
     continue
   }
   # a buffer of its own at the pin
