@@ -255,6 +255,117 @@ in mid-burst were worked and found unchanged.
        the changes is made.
      - none, since no RTL changes
 
+Review of the record-loss flags
+-------------------------------
+
+The plan's section "Record-loss flags of release 1.3" and the interface
+text on REVISION and REC_LOST were reviewed before the RTL of release
+1.3 landed, by a reviewer who had only the requirements, the interface
+and the plan. A loss at the edge at which the channel starts clearing,
+a loss during a sample reset, a loss at REC_DROPS = 255, two flags that
+change at one sample edge and a read whose data phase meets a changing
+second stage were worked and found sound: the loss inputs are gated
+while the channel is not running, the flag is set whether or not the
+count moves, and the bits are taken from the synchronizer's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E-1
+     - The first stage meets the fabric edge after the setting edge t in
+       its window and takes the flag one edge later. The first read that
+       returns it is then addressed at the third or fourth fabric edge
+       after t and completes up to 41.4 ns after t, or 53.4 ns with a
+       crossing path of one fabric period, against the stated three
+       fabric cycles (40.0 ns). The same held for the sample reset.
+     - serious
+     - The interface counts the bound in address phases: a read
+       addressed at the fourth fabric edge after t or later returns the
+       flag, and completes at most five fabric cycles (66.7 ns) after t.
+       The plan's table gives the same steps.
+     - bench, crossing-time check of REC_LOST in the backpressure run
+   * - E-2
+     - The reads of STATUS just after a fabric reset were not specified
+       by address phase, and the plan claimed a STATUS value during the
+       reset, when no transfer is accepted.
+     - minor
+     - The interface gives the read addressed at the first edge after
+       the release (bits 13:10 read 0) and at the second edge or later
+       (every set flag reads 1). The claim during the reset is removed.
+     - bench, resets run
+   * - E-3
+     - COUNTS next to REC_LOST after a fabric reset: the Registers
+       section applied reset values after a fabric reset to every
+       register, the sample-domain COUNTS too.
+     - minor
+     - Registers marked sample domain take their reset values after a
+       sample reset, and a fabric reset alone leaves them unchanged.
+     - bench, resets run
+   * - E-4
+     - "A reference stripe that makes no record" also matches the first
+       reference stripe after the channel starts running, which makes no
+       record and is not counted, so a bench written from the text sets
+       the flag after every enable.
+     - serious
+     - The interface names the counted case, a reference stripe that
+       comes while the previous record is still being built, and says
+       that the first reference stripe is not a loss.
+     - bench, every run that enables a channel (flag never set without
+       a loss)
+   * - E-5
+     - A record still being built when the channel leaves running: the
+       record text says that a completed record over a full FIFO is
+       counted, and the new text that losses are counted only while
+       running. What happens to that record was not stated.
+     - minor
+     - The interface states that such a record is dropped without
+       being counted.
+     - none beyond the existing runs. No run turns a channel off with a
+       record in build and a full FIFO.
+   * - E-6
+     - The plan cited a section on spare cells that it did not have, so
+       the twelve spare flip-flops, their places and the chain lengths
+       could not be checked.
+     - minor
+     - The plan's section "Spare cells and metal-only revisions" gives
+       the set, the places and the chains.
+     - nearest-spare report on the 1.3 base layout
+   * - E-7
+     - A loss in the last sample cycle before a sample reset asserts
+       gives a flag shorter than one sample period, which the plan's
+       argument (a flag held for many fabric cycles) does not cover.
+       STATUS may show it for one fabric cycle together with
+       SAMPLE_RESET, or not at all.
+     - minor
+     - The plan covers the short pulse, and the interface states the
+       outcome, so no bench may expect REC_LOST to be 0 whenever
+       SAMPLE_RESET is 1.
+     - none. The case needs a loss in one given sample cycle, which the
+       bench does not aim at.
+   * - E-8
+     - A sample reset clears REC_DROPS, REC_LOST and the record FIFOs,
+       and SAMPLE_RESET is not sticky, so software that polls slowly
+       can miss a reset and the losses before it.
+     - minor
+     - Stated in the interface as a limit of the revision. A sticky
+       fabric-side bit is not added, since the revision is kept to the
+       spare cells of the base.
+     - none
+   * - E-9
+     - The plan named the read data path both "one more multiplexer"
+       and "the same multiplexer".
+     - minor
+     - The plan separates the RTL (the register read multiplexer) from
+       the metal-only revision (one spare multiplexer a bit ahead of
+       the port buffer).
+     - none
+
 Found in verification
 ---------------------
 

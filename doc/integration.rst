@@ -151,6 +151,29 @@ arrive at 1.105 to 1.456 ns, 0.44 to 0.79 ns before the registers'
 mean. The write clock pins and the 256x64 macros arrive within 0.14 ns
 of the mean.
 
+Because of that lead, a 512x16 word read at the edge after the edge that
+wrote it must come out of the macro in less than a full period (6.405 ns
+at the slow corner in release 1.2), and the macro's model gives no
+figure to check this against. The accumulator reads such a word only
+with short windows. A read at edge E meets the write that the macro
+takes at edge E-1, which belongs to the read at edge E-4, and the writes
+of edges E and E+1 are forwarded instead. With WIN_LEN of 5 or more
+(values above 512 act as 512) the case never arises. With WIN_LEN of 4
+it arises when samples are read at five consecutive edges, 12 of every
+16 reads at nominal speed with ``smp_valid`` held at 1. With WIN_LEN of
+3 it arises when the reads at edges E-4 and E have exactly one edge
+without a sample between them, 3 of every 16 reads at nominal speed.
+With WIN_LEN of 0, 1 or 2 (all act as 2) it arises when exactly two of
+the three edges between have no sample, which needs gaps in
+``smp_valid``, a phase correction that removes a strobe, or a tape
+below about 71% of nominal speed. The zero fill never meets a read,
+since a channel accepts samples only after its fill has ended. The
+burst window of the servo format is 512 samples, WIN_LEN's reset value,
+so the case does not arise in normal operation. These cases come from the RTL of the
+accumulator and a cycle model of its offset, forward and write
+registers over every pattern of 10 cycles, not from a simulation of the
+RTL.
+
 The sample clock reaches 171 port registers. Almost every fabric
 register lies behind the AHB address and write decode, so 1,174 of the
 1,230 count as port registers.

@@ -493,8 +493,10 @@ all ones) when the channel starts clearing.
 Registers
 ---------
 
-Registers are 32 bits wide and are accessed as words. Reset values
-apply after a fabric reset. Bits not listed read 0 and ignore writes.
+Registers are 32 bits wide and are accessed as words. Reset values of
+fabric registers apply after a fabric reset. Registers marked sample
+domain take their reset values after a sample reset, and a fabric reset
+alone leaves them unchanged. Bits not listed read 0 and ignore writes.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -536,21 +538,41 @@ copies of the channel states.
 
 REC_LOST bit c is a sticky record-loss flag of channel c. It is set in
 the sample domain at every clock edge at which REC_DROPS of the channel
-counts a loss (a discarded record or a reference stripe that makes no
-record), also when REC_DROPS stands at 255 and no longer changes. It
-stays set until the channel starts clearing, at the same edge at which
-REC_DROPS returns to 0, or until the sample domain is reset. Turning
-the channel off does not clear it. Losses are counted only while the
-channel runs, so a loss and the start of clearing never meet at one
-edge. Each flag crosses into the fabric domain through its own
-two-stage synchronizer, like CLEARING and RUNNING, so the four bits of
-one read may come from different sample clock edges. A STATUS read
-shows a new loss after at most three fabric clock cycles: the edge that
-sets the flag, plus two fabric clock edges through the synchronizer.
-The flag itself is not cleared by a fabric reset, which clears only the
-synchronizer, so a flag that is still set reads 1 again two fabric
-cycles after the fabric reset ends. After a sample reset the flags read
-0 within three fabric cycles.
+counts a loss (a completed record that pushes the oldest queued one out
+of a full FIFO, or a reference stripe that comes while the previous
+record is still being built), also when REC_DROPS stands at 255 and no
+longer changes. The first reference stripe after the channel starts
+running makes no record and is not a loss. The flag stays set until
+the channel starts clearing, at the same edge at which REC_DROPS
+returns to 0, or until the sample domain is reset. Turning the channel
+off does not clear it. Losses are counted only while the channel runs,
+so a loss and the start of clearing never meet at one edge, and a
+record still being built when the channel leaves running is dropped
+without being counted.
+
+Each flag crosses into the fabric domain through its own two-stage
+synchronizer, like CLEARING and RUNNING, so the four bits of one read
+may come from different sample clock edges. Counted in rising edges of
+``fab_clk`` after the sample clock edge that sets the flag, a STATUS
+read whose address phase ends at the fourth edge or later returns the
+flag as 1, so the read completes at most five fabric cycles (66.7 ns)
+after the setting edge. The bound allows for a crossing path of up to
+one fabric period and a first stage that misses the edge it meets.
+Bits 13:10 of one read never show a value between two edges of the
+second stage, since the read data is taken from the synchronizer's
+output in the data phase.
+
+A fabric reset clears the synchronizers but not the flags. A STATUS
+read whose address phase ends at the first ``fab_clk`` edge after
+``fab_rst_n`` is released reads bits 13:10 as 0, and a read addressed
+at the second edge or later returns every flag that is set. A sample
+reset clears the flags at once, and a read addressed at the fourth
+edge after its assertion or later reads them as 0. A loss in the last
+sample cycle before a sample reset asserts can make a flag that lasts
+less than one sample cycle, which the fabric side may show for one
+fabric cycle, together with SAMPLE_RESET, or not at all. A sample reset
+clears REC_DROPS, REC_LOST and the record FIFOs, so losses before it
+are not reported after it. SAMPLE_RESET is not sticky.
 
 Channel c (0 to 3) has its registers at ``0x0100 * (c + 1)``:
 

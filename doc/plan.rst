@@ -833,6 +833,125 @@ The layout built this way signs off at 7.142 ns with +0.213 ns, at the
 tracker's loop filter, and +0.308 ns at the 512x16 reads
 (``runs/signoff-8.rst``).
 
+Spare cells and metal-only revisions
+------------------------------------
+
+Once the block is in a chip, a change is made in the metal masks only.
+Every cell keeps its place, and new logic is built from spare cells
+that the base layers already carry. Release 1.3 is made this way on the
+1.3 base, which is release 1.2 with the spare cells below.
+
+Set
+~~~
+
+The set is sized from the first revision (section Record-loss flags of
+release 1.3) and from a typical later fix, a changed condition of a
+state machine or a counter, which takes one or two flip-flops and about
+ten gates in one place.
+
+.. list-table:: Cells of the first revision
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - loss flag of each channel
+     - 1 sample flip-flop, 2 NOR2
+   * - synchronizers
+     - 8 fabric flip-flops in four pairs
+   * - read data bits 13:8
+     - 6 MUX2, 1 inverter where the port chain inverts, 1 tie-high
+
+The cell types are those that any small function maps onto: inverters,
+NAND2, NOR2, AND-OR-invert (a21oi, a22oi), MUX2, scan flip-flops with
+reset (``sg13g2_sdfrbpq_1``) and tie cells. A MUX2 with a tie cell is
+also an AND2 or OR2 of either polarity.
+
+.. list-table:: Groups
+   :header-rows: 1
+
+   * - group
+     - place
+     - flip-flops
+     - gates
+     - count
+   * - general
+     - over the L, by cells
+     - 2 of the tile's domain
+     - 2 inv, 2 nand2, 2 nor2, a21oi, a22oi, mux2
+     - 48
+   * - record queue
+     - each channel's ``svo_record`` cells
+     - 2 sample
+     - as general
+     - 4
+   * - bus slave, status synchronizers
+     - ``u_ahb`` cells, ``u_sync_status`` cells
+     - 6 fabric
+     - 2 inv, 2 nand2, 2 nor2, a21oi, a22oi, 4 mux2
+     - 2
+   * - read data
+     - cells that drive ``ahb_hrdata``
+     - 2 fabric
+     - 4 inv, 2 nand2, 2 nor2, a21oi, a22oi, 8 mux2
+     - 1
+
+Each group has its own tielo and tiehi cell. The 55 groups hold 738
+cells: 118 flip-flops (18 fabric), 112 inverters, 110 NAND2, 110 NOR2,
+55 a21oi, 55 a22oi, 68 MUX2 and 110 tie cells, 14,254 um2 or 0.54% of
+the cell area, and 0.18 uW of leakage at the typical corner. The first
+revision takes 12 flip-flops, 8 NOR2, 6 MUX2, one inverter and one tie
+cell, so every region keeps most of its spares for later fixes.
+
+Placement
+~~~~~~~~~
+
+The placement stage places the groups after global placement, by query,
+and the legalizer finds their sites. A record queue group goes to the
+placed cell nearest the centre of that channel's ``svo_record`` cells,
+the bus groups to those of ``u_ahb`` and ``u_sync_status``, and the read
+data group to the centre of the cells found from each ``ahb_hrdata``
+port back through its buffers and inverters. For the general groups the
+core is cut into 10 x 10 tiles, and the 48 groups go to the tiles in
+proportion to their cells, by largest remainder. A tile with several
+groups cuts its cells in equal slices by x. A general group's
+flip-flops take the domain that has most flip-flops in its tile, which
+gives two fabric groups in the southwest and 46 sample groups.
+
+A revision cell should lie within 200 um of the logic it joins. Its new
+wires are then at most about 400 um long on Metal2 to Metal4, about
+0.1 ns at the slow corner, so a revision away from the worst paths
+needs no timing repair. ``make spare-report`` gives, for each cell of
+the first revision, the nearest free spare of its kind and domain and
+its distance, and fails beyond the bound.
+
+Connections in the base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied low by its group's tie cell, and its
+output is left open. The tie nets and the gates are kept as they are by
+the repair steps. A revision disconnects the used pins from the tie net
+and routes the new nets, and it can take a tie-high from the group's
+tiehi cell.
+
+The spare flip-flops are clocked and stitched in the base. Each one is
+clocked from the root of its domain (``smp_clk`` or ``fab_clk``) before
+the tree is built, takes the reset net of the nearest flip-flop of its
+domain, has its D input tied low and sits in a scan chain of its domain.
+No chain ends on a spare, since a revision may make it a synchronizer's
+first stage. A revision then only moves D from the tie net to new logic,
+uses Q, which already drives the next scan input, and leaves the clock
+tree and full scan as they are.
+
+The alternative, unclocked spares, saves clock power but makes every
+revision add clock sinks to a built tree and leave its new flip-flops
+off the chains. The cost of clocking is small. The 118 flip-flops are
+0.5% of the block's 22,954, the sample chains grow from 1,448 to 1,455
+flip-flops and the fabric chain from 1,230 to 1,248 (1.5% more shift
+time). A first layout with 116 of them read 27.29 mW of clock power at
+140 MHz in a partial sign-off run, 0.64 mW over release 1.2 and under
+the limit of 28.0 mW, since the tree needs more leaf buffers to reach
+the spread groups.
+
 Record-loss flags of release 1.3
 --------------------------------
 
@@ -885,6 +1004,12 @@ reach STATUS in different fabric cycles, as CLEARING and RUNNING do.
 The flag is a register in the sample domain, so no logic sits between
 the launching flip-flop and the first synchronizer stage, and the path
 is bounded by the existing sample-to-fabric bound of one fabric period.
+The sticky flag is held for many fabric cycles in operation. The one
+exception is a loss in the last sample cycle before a sample reset
+asserts, which gives a pulse shorter than a sample period. The first
+stage may then take it, miss it or go metastable and settle either way,
+so STATUS shows it for one fabric cycle or not at all, and never a
+value other than 0 or 1 after the second stage.
 
 .. list-table::
    :header-rows: 1
@@ -892,15 +1017,18 @@ is bounded by the existing sample-to-fabric bound of one fabric period.
    * - event
      - fabric side
    * - flag set at sample edge t
-     - first stage takes it at the first or second fabric edge after t,
-       the second stage one edge later; STATUS shows it at most three
-       fabric cycles after t
+     - the flag reaches the first stage within one fabric period (the
+       crossing's bound). The first stage takes it at the first edge
+       after that, or at the next one if it meets the edge's window, and
+       the second stage one edge later. A read whose address phase ends
+       at the fourth fabric edge after t or later returns it
    * - sample reset
-     - the flags fall at once and STATUS shows 0 within three fabric
-       cycles
+     - the flags fall at once, and a read addressed at the fourth fabric
+       edge after the assertion or later returns 0
    * - fabric reset
-     - both stages clear, STATUS bits 13:10 read 0, and a flag still
-       set reads 1 again two fabric edges after the release
+     - both stages clear. The read addressed at the first edge after the
+       release returns 0 in bits 13:10, and a read addressed at the
+       second edge or later returns every flag still set
    * - STATUS read while a flag crosses
      - the bit reads its old or its new value, never anything else, as
        the read data is taken from the second stage in the data phase
@@ -910,8 +1038,9 @@ Bus side
 
 The STATUS word takes the second-stage outputs in bits 13:10, and the ID
 word's bits 15:8 read 0x02. Both are fabric registers read without
-wait states, through the same multiplexer as the other STATUS bits, so
-the read data of every other address is unchanged.
+wait states. In the RTL the bits join the register read multiplexer
+that serves the other STATUS bits, and the read data of every other
+address is unchanged.
 
 Scan and timing
 ~~~~~~~~~~~~~~~
@@ -919,6 +1048,8 @@ Scan and timing
 The four sample-side flags and the eight synchronizer flip-flops are
 scan flip-flops with reset, in the chains of their clock domain. No
 chain ends on a synchronizer's first stage. The new paths are short:
-the flag's set logic is two gates after the queue's loss condition, and
-the read data passes one more multiplexer before the ``ahb_hrdata``
-port, which has more than 3 ns of slack at the fabric clock.
+the flag's set logic is two gates after the queue's loss condition. In
+the metal-only revision the new read data joins the existing read data
+of bits 13:8 through one spare multiplexer a bit ahead of the
+``ahb_hrdata`` port buffer, and those outputs have more than 3 ns of
+slack at the fabric clock.
