@@ -947,10 +947,11 @@ revision add clock sinks to a built tree and leave its new flip-flops
 off the chains. The cost of clocking is small. The 118 flip-flops are
 0.5% of the block's 22,954, the sample chains grow from 1,448 to 1,455
 flip-flops and the fabric chain from 1,230 to 1,248 (1.5% more shift
-time). A first layout with 116 of them read 27.29 mW of clock power at
-140 MHz in a partial sign-off run, 0.64 mW over release 1.2 and under
-the limit of 28.0 mW, since the tree needs more leaf buffers to reach
-the spread groups.
+time). The record run of the base read 27.98 mW of clock power at
+140 MHz, 1.33 mW over release 1.2 and 0.02 mW under the goal of
+28.0 mW, since the tree needs more leaf buffers to reach the spread
+groups and came out later on the new placement. A revision adds no
+clock sink, so its clock power stays the base's.
 
 Record-loss flags of release 1.3
 --------------------------------

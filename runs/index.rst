@@ -232,3 +232,21 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 121,532 cells, 81.71 mW
+   * - :doc:`base-1.3`
+     - 35edba2
+     - sign-off check run, layout A with spares (spare report failed)
+     - +0.402
+     - 
+     - +0.071
+     - 
+     - 0 (router)
+     - 716 spare cells, 82.95 mW
+   * - :doc:`signoff-9`
+     - bafbccb
+     - record run, the 1.3 base (SIGNOFF PASS, 29 passed, every project check passed)
+     - +0.245
+     - 
+     - +0.046 (both modes, fast)
+     - 
+     - 0 (drc pass)
+     - 121,532 cells and 738 spares, 83.66 mW

@@ -2,16 +2,16 @@ name,figure,value
 chert_svo,bench_acc_latency_cycles,10
 chert_svo,bench_phase_latency_cycles,22
 chert_svo,bench_records_per_burst,1
-chert_svo,cell_area_um2,2.63895e+06
+chert_svo,cell_area_um2,2.64025e+06
 chert_svo,core_area_um2,7.90779e+06
 chert_svo,die_area_um2,8.08015e+06
-chert_svo,excepted_endpoints,101224
+chert_svo,excepted_endpoints,101696
 chert_svo,exceptions,14
-chert_svo,hold_slack_ns,0.045105
+chert_svo,hold_slack_ns,0.046135
 chert_svo,max_delays_ns,60.475
 chert_svo,period_ns,7.142
-chert_svo,power_mw,81.7082
-chert_svo,setup_slack_ns,0.21261
+chert_svo,power_mw,83.6585
+chert_svo,setup_slack_ns,0.244608
 chert_svo,synth_cells,121532
-chert_svo,timed_endpoints,169290
-chert_svo,wire_length_um,7.57782e+06
+chert_svo,timed_endpoints,169880
+chert_svo,wire_length_um,7.58959e+06

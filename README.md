@@ -12,15 +12,19 @@ slave on a second, asynchronous clock. The block is one level,
 two-port 512x16 for the rebanked frame accumulators and four 256x64 for
 the burst histories. Since release 1.2 the same layout signs off with
 the sample clock at 140 MHz (7.142 ns), a faster speed grade that also
-serves the 127.5 MHz part.
+serves the 127.5 MHz part. From the 1.3 base on, the base layers carry
+738 spare cells, so that later fixes can be made in the metal layers
+alone.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of commit 264dbae (flow of commit f7c624d; routed DEF
-with sha256 42e41c0a, built by the record run `runs/signoff-8.rst`,
-drawn by `make layout-picture`): the notch in the northeast, the macro
-groups of channels 1 and 0 in the northwest arm and of channels 3 and 2
-in the southeast arm.
+The routed layout of the 1.3 base, commit bafbccb (routed DEF with
+sha256 89c659dd, built by the record run `runs/signoff-9.rst`, drawn by
+`make layout-picture`): the notch in the northeast, the macro groups of
+channels 1 and 0 in the northwest arm and of channels 3 and 2 in the
+southeast arm.
+
+**The 1.3 base (release 1.2 with spare cells in the base layers) has passed its record run:** commit bafbccb, SIGNOFF PASS with the extra DRC rules (29 passed, goals 10 of 10, every project check passed, `runs/signoff-9.rst`). Its release run with the release bars from a clean checkout of its release commit is not yet made, and until it passes the 1.3 base is not signed off with the release bars.
 
 **Release 1.2, the 140 MHz grade, is signed off: commit 70de808, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns, every release 1.2 goal met and every project check passed (`runs/release-1.2-70de808.rst`).** Its record run at commit 264dbae passed with the extra DRC rules (`runs/signoff-8.rst`). The same layout serves the 127.5 MHz part.
 
@@ -34,6 +38,40 @@ tag marks a release in this repository; each is named by its commit.
 **RTL freeze** is at commit 66967d8, the last commit that changed
 `rtl/`. Release 1.2 changes no RTL. The bench passes on the RTL and on
 both netlists (sign-off `bench` and `gatesim`).
+
+## Release 1.3 base
+
+The 1.3 base is release 1.2 with a designed set of spare cells in the
+base layers: 55 groups of 738 cells (118 scan flip-flops with reset, of
+which 18 on `fab_clk`, and inverters, NAND2, NOR2, a21oi, a22oi, MUX2
+and tie cells), one group beside each channel's record queue, the bus
+slave, the status synchronizers and the read data drivers, and 48 over
+the L in proportion to its cells (`doc/plan.rst`, section Spare cells
+and metal-only revisions). Gate inputs are tied and outputs open. The
+flip-flops are clocked, reset and stitched into the chains of their
+domain, so a revision adds no clock sink and keeps full scan. RTL,
+bench, constraints and outline are those of release 1.2. `make
+spare-report` gives each cell of the first revision its nearest free
+spare within the plan's 200 um. The review findings on release 1.2 are
+traced in `runs/base-1.3.rst`: the skew over the sample clock registers
+(a southeast arm built one branch level shallower in 1.2; 0.491 ns on
+the base, where the spread moved to the northwest arm), the read
+crossing's path (the channel select travels to the southeast arm and
+back, and a placement region that shortened it broke the history reads)
+and the window lengths at which a 512x16 word is read the cycle after
+its write (4 and below, `doc/integration.rst`).
+
+| figure | release 1.2 (record run of 264dbae) | 1.3 base (record run of bafbccb) |
+|---|---|---|
+| `smp_clk` setup at 7.142 ns, slow corner | +0.213 ns | +0.245 ns |
+| hold, fast corner, `func` / `shift` | +0.045 / +0.045 ns | +0.046 / +0.046 ns |
+| power / clock network, workload at 140 MHz (goals 86.0 / 28.0 mW) | 81.71 / 26.65 mW | 83.66 / 27.98 mW |
+| `smp_clk` skew over registers, mean / latest arrival | 0.441 ns, 1.899 / 2.083 ns | 0.491 ns, 2.021 / 2.289 ns |
+| cells (synthesis), spare cells | 121,532, none | 121,532, 738 (14,254 um2) |
+| scan chains | 15 of 1,448 or 1,449, 1 of 1,230 | 15 of 1,454 or 1,455, 1 of 1,248 |
+| latencies (bench) | 10 and 22 cycles | 10 and 22 cycles |
+| IR drop at the assumed chip straps | 0.101% | 0.055% |
+| routed DEF sha256 | 42e41c0a | 89c659dd |
 
 ## Release 1.2
 
@@ -111,6 +149,8 @@ Closed:
 - Clock distribution derived in the plan and built by query (`flow/cts.tcl`); every attempt recorded with its figures (`runs/clock-tree.rst`).
 - The hand-off set gives each clock's mean, earliest and latest insertion delay for each mode and corner in a file, which the view check reads and from which a chip top counts the `smp_clk` budgets.
 - IR drop at 140 MHz: 0.101% at the assumed chip straps and 0.36% at the coarsest chip strap pitch of 900 um, within the block's share of 0.5% (`runs/ir-bound.rst`).
+- The 1.3 base: spare cells designed in the plan and placed by query, the nearest-spare report (seen failing on the release 1.2 layout and on a first base layout, which then gained the read data group), record run SIGNOFF PASS at commit bafbccb (`runs/signoff-9.rst`, `runs/base-1.3.rst`).
+- The interface and plan of the record-loss flags of release 1.3 with their review (cases E-1 to E-9 in `doc/design_review.rst`).
 - Release 1.2 (commit 70de808): SIGNOFF PASS with the release bars from a clean checkout, record matched, every project check passed (`runs/release-1.2-70de808.rst`); its record run at commit 264dbae passed with the extra DRC rules (`runs/signoff-8.rst`).
 - Releases 1.1 (commit c2203c8) and 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout; each stays buildable from its commit.
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
@@ -120,7 +160,8 @@ Closed:
 
 Open or limited, each with its reason:
 
-- The release 1.1 clock aims stay missed, each in `signoff/pending` with its figure on the release 1.2 layout: `smp_clk` latest arrival 2.083 ns (aim 1.70) and skew 0.441 ns over the registers, 0.978 ns with the 512x16 read clocks (aim 0.25 over both). The read clocks lead their capture registers by design, branches of `sg13g2_buf_2` and `sg13g2_buf_4` are slower than larger cells, and the clock power limit of 28.0 mW at 140 MHz leaves no room for larger ones. The skew over the registers grew by 0.13 ns against release 1.1 for a cause not traced.
+- The release 1.1 clock aims stay missed, each in `signoff/pending` with its figure on the 1.3 base layout: `smp_clk` latest arrival 2.289 ns (aim 1.70; 1.2: 2.083) and skew 0.491 ns over the registers, 0.971 ns with the 512x16 read clocks (aim 0.25 over both; 1.2: 0.441 and 0.978). The read clocks lead their capture registers by design, branches of `sg13g2_buf_2` and `sg13g2_buf_4` are slower than larger cells, and the clock power of the base (27.98 mW) leaves no room under the limit of 28.0 mW at 140 MHz for larger ones. The growth of release 1.2 came from a southeast arm built one branch level shallower, since the tree builder balances each trunk arm on its own; a trunk buffer to even the arms was tried once and failed setup, and was not taken (`runs/base-1.3.rst`).
+- The clock power of the 1.3 base keeps 0.02 mW under its goal of 28.0 mW.
 - The loop filter bounds the grade at +0.213 ns. A faster grade needs the RTL changes that the plan holds in reserve, each of which changes a latency.
 - The time from a write of a 512x16 address to a read of it one cycle later is 6.405 ns at worst at the slow corner, where release 1.1 had 7.509 ns. The kit's model of the macro gives no figure to check it against (review case G-5).
 - Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`); not taken again at 7.142 ns.
@@ -171,6 +212,7 @@ as signed off.
 | `make clock-report`, `make clock-tree-levels` | insertion delay and skew at three corners; the clock tree depth by depth |
 | `make endpoint-split` | every `smp_clk` endpoint under a slack bound on sign-off's parasitics, grouped by register, with the worst path of each group split into clock to output, logic, repair buffers, wire, setup and skew |
 | `make tree-power` | clock power of the clock tree stage's database with a sign-off run's workload activity (`POWER_ACTIVITY`) |
+| `make spare-report` | each cell of the first metal-only revision against its nearest free spare cell of the layout, within 200 um |
 | `make read-port-paths READ_CORNER=slow` (or `fast`) | worst setup and hold of the 512x16 read ports on sign-off's parasitics, read side and input side |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
