@@ -37,6 +37,27 @@ def remove_outputs(text, top, ports):
     return text
 
 
+def rename_registers(text, path):
+    # a revision's flip-flops are spare cells, so in the copy each takes the
+    # name of its register in the RTL, on the instance and on its output net
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        instance, register = line.split("\t")
+        net = re.search(r"\b" + re.escape(instance) + r"\s*\(.*?\.Q\(\s*(\\?[^\s()]+)\s*\)", text, re.S)
+        if net is None:
+            sys.exit(f"equiv_job: no flip-flop {instance} with an output net in the netlist")
+        old_net = net.group(1)
+        text, count = re.subn(r"(?<![\w$\\])" + re.escape(instance) + r"(?=\s*\()", lambda match: f"\\{register}$_DFF_PN0_ ", text)
+        if count != 1:
+            sys.exit(f"equiv_job: instance {instance} found {count} times")
+        pattern = re.escape(old_net) + (r"(?=\s)" if old_net.startswith("\\") else r"(?![\w$\[])")
+        text, count = re.subn(r"(?<![\w$\\])" + pattern, lambda match: f"\\{register} ", text)
+        if count < 2:
+            sys.exit(f"equiv_job: net {old_net} of {instance} found {count} times")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
@@ -50,6 +71,7 @@ def main():
     parser.add_argument("--memory", type=int, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--hints", help="stages folder of synthesis, copied below the job")
+    parser.add_argument("--rename", help="instance and register name of each flip-flop that takes another name")
     arguments = parser.parse_args()
 
     design = json.loads(Path(arguments.design).read_text())
@@ -62,6 +84,8 @@ def main():
     netlist = Path("netlist") / f"{top}.v"
     (out / netlist).parent.mkdir(parents=True, exist_ok=True)
     text = Path(arguments.netlist).read_text()
+    if arguments.rename:
+        text = rename_registers(text, arguments.rename)
     (out / netlist).write_text(remove_outputs(text, top, arguments.remove_port))
 
     holds = []
