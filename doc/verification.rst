@@ -23,6 +23,9 @@ accepted sample to the interpolated sample that it first contributes
 to. The stamps of a latency marker follow from that map and from the
 phase update edges. ``record_port`` runs the four channel FIFOs, the
 round robin and the output register for a given ``rec_ready`` pattern.
+Both also give the REC_LOST flag of a channel, which every counted loss
+sets, also with REC_DROPS at 255, and the model holds the revision that
+ID reads (``REVISION``, 0x02).
 
 The tracker follows the specification after a missed reference stripe.
 When a burst spans ``96 * WIN_LEN`` or more, the step and the phase
@@ -74,7 +77,10 @@ count. It then runs the following at 3, 6 and 8 correlators:
 
 A last check feeds references closer than the record build time
 (WIN_LEN 16) and requires every reference to give either a record or a
-count in REC_DROPS.
+count in REC_DROPS, and REC_LOST to be set. A record port that is never
+ready must count REC_DROPS of its channel up to 255 and set REC_LOST,
+and a port that is always ready must do neither. The ID word and the
+REC_LOST bits of STATUS are checked in both revisions.
 
 Servo traffic
 -------------
@@ -347,12 +353,12 @@ price of the single data correlator (see Limits).
 Directed checks
 ---------------
 
-Three checks of the testbench need no case folder. The one in the
-resets run uses only sample resets and STATUS reads. The ones in the
-bus and fullscale runs drive traffic of their own after the case
-traffic, into channels that are all programmed alike, with SCALE 0,
-LEAK 3, PEAK_THRESH 16, SYNC_THRESH 64, WIN_LEN 512, NOM_STEP 0xFFFF
-and no loop gain. Correlators 0 and 1 are sync A and correlator 2 is
+Six checks of the testbench need no case folder. The first one in the
+resets run uses only sample resets and STATUS reads. The others drive
+traffic of their own after the case traffic, into channels that are all
+programmed alike, with SCALE 0, LEAK 3, PEAK_THRESH 16, SYNC_THRESH 64,
+WIN_LEN 512 (16 where a check says so), NOM_STEP 0xFFFF and no loop
+gain. Correlators 0 and 1 are sync A and correlator 2 is
 sync B, all on the template 0x2AAAAAAA, and any further correlator is
 off. The samples
 repeat with period 8, and the second half of the period is the first
@@ -411,6 +417,68 @@ on this traffic.
        record of that burst must be saturated.
      - the saturated bit covers every update of its burst, whatever
        follows the reference stripe
+   * - backpressure
+     - One channel at a time runs the weak pattern with ``rec_ready``
+       held low until REC_DROPS reaches 2. The port is then released,
+       the channel runs on until it has delivered two more records, and
+       every channel is turned off. Last, each channel is enabled alone
+       in turn.
+     - a record discarded from a full FIFO sets REC_LOST of its own
+       channel, every record made is delivered or counted, and the flag
+       holds while the channel runs on and while it is off and falls
+       when it starts clearing
+   * - window
+     - As in backpressure, at WIN_LEN 16 with ``rec_ready`` held at 1,
+       so that no record can be discarded. Channel 0 then runs until
+       REC_DROPS has stood at 255 for 16 more references.
+     - a reference that makes no record sets REC_LOST, and every
+       reference after the first gives a record or a count; the flag
+       reads 1 with REC_DROPS at 255
+   * - resets
+     - Every channel runs the weak pattern at WIN_LEN 16 until all four
+       flags are set. A sample reset is then asserted at 1/8, 3/8, 5/8
+       or 7/8 of a fabric cycle after a fabric edge, under six STATUS
+       reads back to back, and the channels clear and run again without
+       traffic. Last, a fabric reset with every flag set, with five
+       STATUS reads back to back from the first cycle after the release.
+     - the sample reset clears every flag, no flag returns without a
+       loss, the fabric reset clears only the synchronizers, and both
+       crossing times (below)
+
+Record-loss flags
+~~~~~~~~~~~~~~~~~
+
+Every STATUS read checks REC_LOST against two masks that the testbench
+keeps: the channels that can have lost a record, which is word 27 of
+``meta.hex`` during case traffic and the channel under test in a
+directed check, and the channels whose flag is known to be set. A flag
+outside the first or missing from the second fails the read. Every run
+compares REC_LOST with word 27 after its case traffic.
+
+A flag changes at a sample clock edge and reaches STATUS through two
+fabric flip-flops, and a read shows what the master takes at the end of
+its data phase. The interface bounds the crossing by address phases: a
+read addressed at the fourth fabric edge after the change or later
+shows the new value, which allows for a crossing wire of up to one
+fabric period and a first stage that misses its edge. The testbench
+holds the design to the tighter time that it has in simulation, where
+the crossing's wire has no delay. A read that ends at or before the
+second fabric edge after the change must show the old value, and a read
+that ends at the third edge or later must show the new one. This is checked exactly where the change
+has a known time at the ports, the assertion of the sample reset and
+the release of the fabric reset. The edge that sets a flag on a loss is
+not seen at the ports. There the testbench polls COUNTS and STATUS in
+turn and requires the flag in every read that ends three fabric cycles
+or more after the first COUNTS read that shows the loss, and no flag in
+a read that ends before a COUNTS read that still shows none. This bound
+is looser by the return of the COUNTS read through the crossing. Under
+the synchronizer models (``+sync_jitter``) a change may come one fabric
+edge later, and the reads at that edge are not checked.
+
+When a channel starts clearing, its flag and its CLEARING bit pass
+synchronizers of their own. The flag must keep its value up to the read
+before the first one that shows CLEARING and read 0 from the read after
+it.
 
 Mutants that the ports cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,6 +506,75 @@ specification fixes at the ports or in the registers.
   phase of the read that loaded it. Otherwise it changes only HRDATA in
   the data phase of an IDLE or BUSY transfer or of a transfer to
   another slave, which AHB-Lite leaves undefined.
+
+The sign-off mutant draw of revision 2 is the one of revision 1 (28 of
+30, 19 of 20, the same three survivors) and puts no mutant into the
+record-loss flags, the new synchronizers or the new STATUS and ID bits;
+a second draw with another seed did not reach them either. Four
+deliberate faults of that logic stand in, each a patch in
+``eco/rev2/faults/`` that the revision's sign-off configuration builds
+into the revision's sources as a ``[[fault]]`` and that must make the
+bench fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+   * - the flag is not cleared when the channel starts clearing
+     - backpressure, window
+   * - the flag is cleared while the channel is off
+     - backpressure, window, resets
+   * - one synchronizer stage instead of two
+     - resets
+   * - REVISION reads 0x01
+     - every run
+
+A fault of the same kind comes with the record-loss flags: a loss with
+REC_DROPS at 255 that does not set REC_LOST. The flag and REC_DROPS are
+cleared at the same edges, and the loss that takes REC_DROPS from 0 sets
+the flag, so the flag is already set whenever REC_DROPS stands at 255.
+The window run checks only that it reads 1 there.
+
+Testbench changes of revision 2
+-------------------------------
+
+Revision 2 changes two expectations of the testbench, the REVISION
+field of ID and the STATUS bits that must read 0, and adds the checks of
+REC_LOST. Every other check is as in revision 1. The changes are listed
+in the order of the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``REVISION`` parameter, 0x02
+     - ID bits 15:8 read 0x02 in revision 2
+   * - ``load_case`` requires ``meta.hex`` words up to 28, and word 28
+       equal to ``REVISION``
+     - word 27 gives REC_LOST after traffic, and a case of another
+       revision must not pass
+   * - ``lost_allowed`` and ``lost_held``, checked in ``read_status``
+     - REC_LOST may read 1 only after a loss, and a set flag holds
+   * - ``read_status`` requires 0 in bits 31:14, where it required 0
+       in bits 31:10
+     - bits 13:10 are REC_LOST
+   * - ``run_traffic`` sets ``lost_allowed`` from word 27
+     - the case traffic of backpressure loses records of channel 2
+   * - ``check_lost_flags``, called from ``check_results``
+     - REC_LOST after the case traffic of every run
+   * - ``check_after_reset``, ``back_to_back`` and
+       ``history_hold_checks`` expect ``REVISION`` in ID, where they
+       expected 0x01
+     - the revision change of ID
+   * - ``run_resets`` ends with ``reset_flag_checks``
+     - the flags through both resets and the crossing times
+   * - the tasks from ``LOSS_WINDOW`` to ``reset_flag_checks``
+     - the directed checks of REC_LOST (Directed checks)
+   * - ``run_case`` adds ``fifo_loss_checks`` to backpressure and
+       ``build_loss_checks`` to window
+     - both kinds of loss on every channel, and REC_DROPS at 255
 
 Case files
 ----------
@@ -492,7 +629,12 @@ All files are hexadecimal and are read with ``$readmemh``.
    * - 26
      - run flags: bit 0 holds ``rec_ready`` low during traffic, bit 1
        enables the channels at the lines of ``enable.hex``
-   * - 22 to 25, 27 to 31
+   * - 27
+     - REC_LOST of channels 0 to 3 after traffic, STATUS bits 13:10
+       shifted to bits 3:0
+   * - 28
+     - REVISION of the design that the run is written for
+   * - 22 to 25, 29 to 31
      - 0
 
 The testbench writes LAT_ARM after the list and before traffic. Note
@@ -503,7 +645,9 @@ configuration has arrived. In acquire the channels are fed only from
 crossing and the clear, so the first sample of each channel is known.
 With flag bit 0 the testbench releases ``rec_ready`` after the traffic.
 The records expected are then the first record and the newest four, and
-REC_DROPS is the number of records less five.
+REC_DROPS is the number of records less five. Words 27 and 28 are
+ignored by the testbench of revision 1, which passes on the cases of
+revision 2.
 
 Model results
 -------------

@@ -14,8 +14,11 @@ from model.svo_model import (
     ChannelConfig,
     PeakSearch,
     convolve,
+    id_word,
     parabolic,
+    record_port,
     simulate_channel,
+    status_lost,
     trellis,
 )
 
@@ -82,6 +85,9 @@ def check_registers():
     back = ChannelConfig.from_registers(config.registers(2), 2, len(config.templates))
     expect(back == config, "configuration through the registers")
     expect(back.window == 512 and ChannelConfig(win_len=1).window == 2, "window length limits")
+    expect(id_word(3) == 0x53560203 and id_word(8, revision=1) == 0x53560108, "ID word")
+    expect(status_lost([True, False, False, True]) == 0x2400 and status_lost([True] * 4, revision=1) == 0,
+           "REC_LOST in STATUS")
 
 
 def check_input_stage():
@@ -178,6 +184,7 @@ def check_servo(correlators):
     summary = outcome.summary
     expect(len(config.templates) == correlators, f"{run.name}: {len(config.templates)} correlators programmed")
     expect(outcome.result.build_drops == 0 and outcome.result.loop_skips == 0, f"{run.name}: records lost")
+    expect(not outcome.result.lost(), f"{run.name}: REC_LOST without a loss")
     print(
         f"{run.name}: {gen_cases.LAYOUT.data_bits} bits per burst, {summary['decoded']} of "
         f"{summary['settled_records']} bursts decoded, BIAS {config.bias}, margins {summary['margins']}, "
@@ -236,8 +243,20 @@ def check_record_build():
     expect(len(result.records) + result.build_drops == len(references) - 1, "dense references: records and drops")
     expect(all(b - a >= RECORD_BUILD for a, b in zip(cycles, cycles[1:])), "dense references: records too close")
     expect(result.counts() & 0xFF == min(result.build_drops, 255), "dense references: REC_DROPS")
+    expect(result.lost(), "dense references: REC_LOST")
     print(f"dense references: {len(references)} references, {len(result.records)} records, "
           f"{result.build_drops} dropped while a record was built")
+
+
+def check_record_loss_flags():
+    """REC_LOST follows every discarded record, also past REC_DROPS of 255, and nothing else."""
+    completions = [(10 * index, 1, index) for index in range(300)]
+    lost = [False] * 4
+    delivered, drops, _, _ = record_port(completions, lambda cycle: False, 3000, lost)
+    expect(drops == [0, 255, 0, 0] and lost == [False, True, False, False], "stalled port: REC_DROPS and REC_LOST")
+    lost = [False] * 4
+    delivered, drops, _, _ = record_port(completions, lambda cycle: True, 3000, lost)
+    expect(len(delivered) == 300 and not any(drops) and not any(lost), "ready port: no loss")
 
 
 def main():
@@ -246,6 +265,7 @@ def main():
     check_registers()
     check_input_stage()
     check_record_build()
+    check_record_loss_flags()
     for correlators in (3, 6, 8):
         check_fullscale(correlators)
         check_servo(correlators)

@@ -37,6 +37,22 @@ SETUP, THRESH, WINDOW, STEP, LOOP = 0x00, 0x04, 0x08, 0x0C, 0x10
 TEMPLATE, ROLE = 0x40, 0x80
 
 
+# ID bits 15:8, 0x01 up to the 1.3 base, where STATUS bits 13:10 read 0
+REVISION = 0x02
+REC_LOST_SHIFT = 10
+
+
+def id_word(correlators, revision=REVISION):
+    return 0x5356 << 16 | (revision & 0xFF) << 8 | (correlators & 0xFF)
+
+
+def status_lost(flags, revision=REVISION):
+    """STATUS bits 13:10 from the REC_LOST flags of channels 0 to 3."""
+    if revision < 2:
+        return 0
+    return sum(1 << (REC_LOST_SHIFT + channel) for channel, flag in enumerate(flags) if flag)
+
+
 def clamp(value, low, high):
     return low if value < low else high if value > high else value
 
@@ -216,6 +232,7 @@ class ChannelResult:
     loop_skips: int
     build_drops: int
     close_references: int
+    build_lost: bool = False
 
     def stamps(self, lat_arm):
         """STAMP_CAPTURE, STAMP_ACC and STAMP_PHASE after a marker armed at sample lat_arm."""
@@ -230,6 +247,10 @@ class ChannelResult:
         if interpolated in self.update_edges:
             stamp_phase = sample_count_at(self.accepted_before, self.update_edges[interpolated])
         return lat_arm, stamp_acc, stamp_phase
+
+    def lost(self, fifo_lost=False):
+        """REC_LOST after the traffic, set by every counted loss whatever REC_DROPS stands at."""
+        return self.build_lost or fifo_lost
 
     def counts(self, fifo_drops=0):
         rec_drops = min(fifo_drops + self.build_drops, 255)
@@ -397,6 +418,7 @@ def simulate_channel(config, data, valid, channel=0, trace=None):
     loop_skips = 0
     last_record = None
     build_drops = 0
+    build_lost = False
     close_references = 0
 
     accepted_before = []
@@ -558,6 +580,7 @@ def simulate_channel(config, data, valid, channel=0, trace=None):
                         close_references += 1
                     if since is not None and since < RECORD_BUILD:
                         build_drops += 1
+                        build_lost = True
                     else:
                         last_record = cycle
                         records.append(
@@ -625,6 +648,7 @@ def simulate_channel(config, data, valid, channel=0, trace=None):
         loop_skips=loop_skips,
         build_drops=build_drops,
         close_references=close_references,
+        build_lost=build_lost,
     )
 
 
@@ -633,12 +657,14 @@ def sample_count_at(accepted_before, cycle):
     return accepted_before[min(cycle, len(accepted_before) - 1)]
 
 
-def record_port(completions, ready, cycles):
+def record_port(completions, ready, cycles, lost=None):
     """Round-robin record port over the four channel FIFOs.
 
     completions holds (cycle, channel, word) for every record a channel
     completes. The specification leaves the completion cycle to the design,
     so only results that do not depend on it are compared with the design.
+    A list given as lost gets the REC_LOST flag of each channel, set by every
+    discarded record, also with REC_DROPS at 255.
     """
     pending = sorted(completions)
     fifos = [[] for _ in range(4)]
@@ -670,5 +696,7 @@ def record_port(completions, ready, cycles):
             if len(fifos[channel]) == FIFO_DEPTH:
                 fifos[channel].pop(0)
                 drops[channel] = min(drops[channel] + 1, 255)
+                if lost is not None:
+                    lost[channel] = True
             fifos[channel].append(word)
     return delivered, drops, fifos, output

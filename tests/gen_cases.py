@@ -23,6 +23,7 @@ from model.svo_model import (  # noqa: E402
     CTRL,
     HISTORY_ENTRIES,
     NO_STAMP,
+    REVISION,
     ROLE_OFF,
     ROLE_ONE,
     ROLE_SYNC,
@@ -688,7 +689,9 @@ def write_run(run, outcomes):
         for record in outcome.result.records:
             completions.append((outcome.spec.start + record.cycle + RECORD_LATENCY, channel, record.word))
     release = run.lines + RELEASE_DELAY if run.rec_ready_low else 0
-    delivered, drops, fifos, output = record_port(completions, lambda cycle: cycle >= release, release + 2 * run.lines)
+    fifo_lost = [False] * 4
+    delivered, drops, fifos, output = record_port(completions, lambda cycle: cycle >= release, release + 2 * run.lines,
+                                                  fifo_lost)
     check(not any(fifos) and output is None, f"{run.name}: records left in the port")
     if not run.rec_ready_low:
         check(not any(drops), f"{run.name}: records dropped with a ready controller")
@@ -711,11 +714,15 @@ def write_run(run, outcomes):
         meta[9 + channel] = NO_STAMP if acc == NO_STAMP else acc - capture
         meta[13 + channel] = NO_STAMP if phase == NO_STAMP else phase - capture
         meta[17 + channel] = outcome.result.counts(drops[channel])
+        meta[27] |= int(outcome.result.lost(fifo_lost[channel])) << channel
+        check((meta[27] >> channel & 1) == (meta[17 + channel] & 0xFF != 0),
+              f"{run.name}: channel {channel} REC_LOST disagrees with REC_DROPS")
         if outcome.spec.expect_records:
             frames = outcome.reference_frames
             bursts.append(frames[-1] - frames[0])
     meta[21] = min(bursts) if bursts else 0
     meta[26] = run.flags
+    meta[28] = REVISION
     write_hex(folder / "meta.hex", meta, 8)
 
     if run.flags & 2:
