@@ -6,6 +6,10 @@ SIGNOFF_CONFIG = signoff/chert_svo.toml
 
 .DEFAULT_GOAL := place
 
+# the release that make signoff judges: the metal-only revision rev2 of the
+# 1.3 base, or the base itself with REVISION=
+REVISION ?= rev2
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/sync_jitter.mk
@@ -304,7 +308,10 @@ SIGNOFF_RELEASE ?= --release
 # the clock report takes the parasitics that sign-off extracted
 SIGNOFF_SPEF = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/signoff/full/parasitics/$(corner).spef)
 
-signoff: final $(POWER_SOURCES) handoff
+.PHONY: signoff-base signoff-revision
+signoff: $(if $(REVISION),signoff-revision,signoff-base)
+
+signoff-base: final $(POWER_SOURCES) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k -j 4 check-floorplan check-withdrawn check-route equiv xcheck scan-flush sync-jitter check-abstract check-views spare-report \
@@ -312,7 +319,8 @@ signoff: final $(POWER_SOURCES) handoff
 		|| status=1; \
 	exit $$status
 
-ci: signoff-function final check-route check-floorplan check-withdrawn equiv sync-jitter signoff-early
+ci: signoff-function final check-route check-floorplan check-withdrawn equiv sync-jitter signoff-early \
+	$(if $(REVISION),revision-function check-eco revision-equiv)
 
 # the worst path of every sample clock endpoint below a slack bound, on sign-off's parasitics,
 # grouped by register and split into clock to output, logic, repair buffers, wire and skew
@@ -348,3 +356,89 @@ read-port-paths: $(PNR_DIR)/final.def scripts/read_port_paths.tcl
 		$(PNR_RUN) -threads 2 scripts/read_port_paths.tcl > $(PNR_DIR)/read_port_paths_$(READ_CORNER).log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/read_port_paths_$(READ_CORNER).log; exit 1; }
 	@cat $(PNR_DIR)/read_port_paths_$(READ_CORNER).txt
+
+# release 1.3, the first metal-only revision of the 1.3 base
+# The base is built as above from this checkout's RTL, constraints and flow,
+# must be the routed layout of the base's release, and takes the revision's
+# cells on its spares in a stage of its own. REVISION= signs off the base.
+REV_ECO = eco/$(REVISION)
+REV_DIR = build/$(REVISION)
+REV_SRC = $(REV_DIR)/src
+REV_PNR = $(REV_DIR)/pnr
+REV_SYNTH = $(REV_DIR)/synth
+REV_PATCHES = $(REV_ECO)/rtl.patch $(REV_ECO)/bench.patch
+REV_CONFIG = signoff/chert_svo_$(REVISION).toml
+spare_flop_master = sg13g2_sdfrbpq_1
+BENCH_FILES := $(call design_field,["bench"]["files"])
+
+$(REV_SRC)/design.json: $(REV_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) scripts/eco_source.py
+	python3 scripts/eco_source.py --out $(REV_SRC) $(REV_PATCHES)
+
+# the base's routed DEF against the sha256 of the base's release
+$(REV_DIR)/base.checked: $(PNR_DIR)/final.def $(REV_ECO)/base.sha256
+	@mkdir -p $(@D)
+	@built=$$(sha256sum < $(PNR_DIR)/final.def | cut -c1-64); \
+	released=$$(grep -v '^#' $(REV_ECO)/base.sha256 | cut -c1-64); \
+	if [ "$$built" != "$$released" ]; then \
+		echo "base check: FAIL, $(PNR_DIR)/final.def is $$built, the base's release is $$released"; exit 1; fi; \
+	echo "base check: PASS, $(PNR_DIR)/final.def is the base's release ($$built)"
+	touch $@
+
+$(REV_PNR)/final.def $(REV_PNR)/final.odb $(REV_PNR)/final.v &: $(REV_DIR)/base.checked $(PNR_DIR)/final.odb \
+		flow/eco.tcl $(REV_ECO)/mapping.tsv $(PNR_TIMING) $(PNR_SCRIPTS)
+	@mkdir -p $(REV_PNR)
+	$(PNR_ENV) ECO_DIR=$(REV_PNR) ECO_MAPPING=$(REV_ECO)/mapping.tsv $(PNR_RUN) -threads 4 flow/eco.tcl > $(REV_PNR)/eco.log 2>&1 \
+		|| { tail -n 20 $(REV_PNR)/eco.log; exit 1; }
+
+$(REV_PNR)/final.gds: $(REV_PNR)/final.def scripts/merge_gds.py $(PNR_SCRIPTS)
+	$(PNR_ENV) $${PYTHON_EXE:-python3} scripts/merge_gds.py --def $(REV_PNR)/final.def --out $@ > $(REV_PNR)/gds.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(REV_PNR)/gds.log; exit 1; }
+
+# the chains are the base's, since the spare flip-flops were stitched there
+$(REV_PNR)/scan_chains.txt: $(PNR_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the revision's RTL synthesized as the base's was, for equivalence
+.PHONY: revision revision-synth check-eco
+revision-synth: $(REV_SRC)/design.json
+	$(MAKE) synth DESIGN_JSON=$(REV_SRC)/design.json SYNTH_DIR=$(REV_SYNTH)
+
+revision: $(REV_PNR)/final.def $(REV_PNR)/final.gds $(REV_PNR)/scan_chains.txt revision-synth
+
+# router markers and the stage's own slack after the revision
+check-eco: $(REV_PNR)/final.def
+	python3 scripts/check_route.py $(REV_PNR)/eco.log signoff/pending eco
+
+# the RTL name of each spare flip-flop that the revision uses, for equivalence
+$(REV_DIR)/registers.tsv: $(REV_ECO)/mapping.tsv
+	@mkdir -p $(@D)
+	awk -F '\t' '$$2 == "$(spare_flop_master)" && $$4 == "D" { print $$3 "\t" $$1 }' $< > $@
+	test -s $@
+
+# the project's checks on the revision's layout and RTL, with the built files held as they are
+REV_MAKE = $(MAKE) PNR_DIR=$(REV_PNR) SYNTH_DIR=$(REV_SYNTH) DESIGN_JSON=$(REV_SRC)/design.json \
+	HANDOFF_DIR=$(REV_DIR)/handoff EQUIV_DIR=$(REV_DIR)/equiv EQUIV_RENAME=$(REV_DIR)/registers.tsv XCHECK_DIR=$(REV_DIR)/xcheck \
+	SCAN_FLUSH_DIR=$(REV_DIR)/scan_flush ABSTRACT_CHECK_DIR=$(REV_DIR)/abstract SYNC_JITTER_DIR=$(REV_DIR)/sync_jitter \
+	$(foreach file,final.def final.odb final.v final.gds scan_chains.txt,-o $(REV_PNR)/$(file))
+
+REV_SPEF = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/signoff/$(REVISION)/parasitics/$(corner).spef)
+
+# the revision's sign-off, then the project's checks: the spare report and the
+# floorplan on the base, the rest on the revision
+signoff-revision: final $(POWER_SOURCES) revision $(REV_DIR)/registers.tsv
+	$(REV_MAKE) handoff
+	status=0; \
+	signoff run $(REV_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/$(REVISION) || status=1; \
+	$(MAKE) -k check-floorplan spare-report check-eco || status=1; \
+	$(REV_MAKE) -k -j 4 check-withdrawn equiv xcheck scan-flush sync-jitter check-abstract check-views \
+		clock-report SPEF_SLOW=$(word 1,$(REV_SPEF)) SPEF_TYP=$(word 2,$(REV_SPEF)) SPEF_FAST=$(word 3,$(REV_SPEF)) \
+		|| status=1; \
+	exit $$status
+
+.PHONY: revision-function revision-equiv
+revision-function: $(REV_SRC)/design.json
+	signoff run $(REV_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(REVISION)-function
+
+revision-equiv: revision $(REV_DIR)/registers.tsv
+	$(REV_MAKE) equiv

@@ -240,6 +240,29 @@ first base layout with spares, which had no group at the read data
 drivers, it failed on four of the six read data multiplexers (203 to
 271 um), and the read data group was added.
 
+Metal-only revision
+-------------------
+
+Before the revision is made, the base's routed DEF is held to the sha256
+of the base's release in ``eco/rev2/base.sha256``, so that the revision
+is never applied to another layout. The check was run once on the
+routed DEF of release 1.2 (sha256 42e41c0a) and stopped make with the
+two sums.
+
+``make check-eco`` reads the revision stage's report as
+``make check-route`` reads the router's: it fails on a router or
+antenna marker, on negative slack in the stage's own timing, and on a
+report line that it cannot read. It was seen to fail on the report of
+an earlier stage whose connection lines it could not read.
+
+The project's equivalence check compares the revision's routed netlist
+with its RTL as for the base. The revision's flip-flops are spare cells
+with names of the base, so in the copy of the netlist that the check
+reads, each takes the name of its register in the RTL
+(``build/rev2/registers.tsv``, from the mapping). Without the names,
+eqcheck left 64 compare points of the new synchronizers undecided after
+600 s.
+
 Results
 -------
 

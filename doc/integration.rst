@@ -240,14 +240,42 @@ Inputs are taken as driven by ``sg13g2_buf_2`` (clocks by
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-14 hold the 21,724 sample-clock flip-flops, 1,448 or 1,449 each, and
-chain 15 the 1,230 fabric-clock flip-flops. ``scan_out`` is forced to 0
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. From the
+1.3 base on, chains 0 to 14 hold the 21,824 sample-clock flip-flops,
+1,454 or 1,455 each, and chain 15 the 1,248 fabric-clock flip-flops.
+These counts include the 100 and 18 spare flip-flops, which shift like
+the others and hold 0 in functional use until a revision takes them. ``scan_out`` is forced to 0
 while ``scan_mode`` is 0. The chains are stitched by placement after the
 first global placement, so the order changes with every layout. The
 hand-off set carries the order of its own layout in
 ``chert_svo_scan_chains.txt``: one line per flip-flop with the chain,
 its position counted from ``scan_in``, the instance and its clock.
+
+Revisions in the metal layers
+-----------------------------
+
+From the 1.3 base on, the block carries 738 spare cells in 55 groups
+(plan, section Spare cells and metal-only revisions), so that a later
+fix can be made in the metal masks alone. A revision keeps every cell
+in its place, the clock tree, the pins and the outline, and changes
+wires and vias of Metal1 to Metal4 only. Metal5 and TopMetal1, which
+carry the block's grid and its supply pins, stay as drawn, so the
+chip's own layers above the block are not touched. The abstract of a
+revision has the base's outline, pins and obstructions, and its timing
+views are written anew.
+
+Release 1.3 is revision 2 of the block. It reads 0x02 in the REVISION
+field of ID and gives the four channels' record-loss flags in STATUS
+bits 13:10 (:doc:`interface`, Registers). Software can then watch for
+lost records on all channels with one fabric read of STATUS and read
+COUNTS of a channel only when its flag is set. A flag stays set until
+the channel is enabled again and starts clearing, or until the sample
+domain is reset. Revision 1 (releases 1.0 to 1.2 and the 1.3 base)
+reads 0 in those bits.
+
+``make signoff`` judges release 1.3 and writes its hand-off set into
+``build/rev2/handoff/``. ``make signoff REVISION=`` judges the base and
+writes ``build/handoff/``.
 
 Hand-off views
 --------------

@@ -6,6 +6,8 @@ from pathlib import Path
 # route report and pending list
 log_path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/pnr/8_route.log")
 pending_path = Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
+# the stage's prefix on its report lines, route or eco
+stage = sys.argv[3] if len(sys.argv) > 3 else "route"
 
 if not log_path.is_file():
     print(f"check_route: FAIL, no route report at {log_path}")
@@ -20,15 +22,15 @@ if pending_path.is_file():
 violations = None
 slacks = []
 for line in log_path.read_text().splitlines():
-    match = re.match(r"route: (\d+) router violations, (\d+) antenna violations$", line)
+    match = re.match(stage + r": (\d+) router violations, (\d+) antenna violations$", line)
     if match:
         violations = (int(match.group(1)), int(match.group(2)))
         continue
-    match = re.match(r"route: (\S+) (setup|hold) (\S+) WNS (-?[\d.]+) ns TNS (-?[\d.]+) ns$", line)
+    match = re.match(stage + r": (\S+) (setup|hold) (\S+) WNS (-?[\d.]+) ns TNS (-?[\d.]+) ns$", line)
     if match:
         slacks.append(match.groups())
         continue
-    if line.startswith("route: "):
+    if line.startswith(stage + ": "):
         print(f"check_route: FAIL, unread line: {line}")
         sys.exit(1)
 
@@ -43,7 +45,7 @@ for scene, kind, clock, wns, tns in slacks:
     if float(wns) < 0:
         misses.append(f"{kind} slack {wns} ns on {clock} in {scene}")
 
-listed = [miss for miss in misses if "route" in pending]
+listed = [miss for miss in misses if stage in pending]
 for miss in misses:
     print(f"check_route: {'listed' if listed else 'FAIL'}: {miss}")
 print(f"check_route: {len(slacks)} slack lines read, {violations} violations")

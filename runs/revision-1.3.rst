@@ -1,0 +1,110 @@
+Release 1.3, the metal-only revision
+====================================
+
+Release 1.3 adds the record-loss flags (plan, section Record-loss flags
+of release 1.3) to the routed 1.3 base in the metal layers alone. The
+revision's RTL is the base's RTL with ``eco/rev2/rtl.patch``, and its
+bench the base's with ``eco/rev2/bench.patch``. ``make revision``
+builds the base from this checkout, checks its routed DEF against the
+sha256 of the base's release (``eco/rev2/base.sha256``), and runs
+``flow/eco.tcl`` on the base's routed database. The stage reads
+``eco/rev2/mapping.tsv``, moves the used spare pins from their tie nets
+to the revision's nets, destroys the wires of the nets that lost a pin,
+holds every changed net to Metal2 to Metal4, and routes. It writes the
+database, the DEF and the netlist, and the GDS follows from the DEF.
+
+.. list-table:: The revision on the 1.3 base (DEF 89c659dd)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added, removed, moved
+     - 0, 0, 0 (sign-off ``frozen``)
+   * - spares used
+     - 12 flip-flops (4 sample, 8 fabric), 8 NOR2, 6 MUX2, 1 inverter,
+       1 tiehi
+   * - spares left
+     - 106 flip-flops (96 sample, 10 fabric), 111 inverters, 110 NAND2,
+       102 NOR2, 55 a21oi, 55 a22oi, 62 MUX2, 55 tielo, 54 tiehi
+   * - nets changed
+     - 51, of which 29 routed anew (new nets, and tie and read data nets
+       that lost a pin)
+   * - masks changed
+     - Metal1 to Metal4 and Via1 to Via3; Metal5, TopMetal1, Via4 and
+       TopVia1 as in the base (sign-off ``frozen``, layers)
+   * - router markers
+     - 0, and no antenna violation
+
+Cells
+-----
+
+Each cell of the revision is the nearest free spare of its kind that
+``make spare-report`` gives on the base (largest distance 195 um,
+against the plan's 200 um). The nets of the base that the revision
+reads were found by random simulation of the base's netlist: the
+enable of each channel's REC_DROPS clock gate (a loss or
+``clear_start``), a copy of each channel's ``clear_start``, and the
+decodes of a fabric-register read of STATUS and of ID. A net was taken
+only if its logic cone reads the same registers as the function, it
+had no wire on Metal5 or TopMetal1, and it had room under the fanout
+limit of 8.
+
+Each flag is a spare flip-flop whose D input is
+``NOR2(NOR2(flag, loss or clear_start), clear_start)``, which is
+``(flag or loss) and not clear_start``. The flags go through two spare
+flip-flops each in the fabric domain. Each read data bit 8 to 13 gets a
+MUX2 ahead of the first buffer or inverter between the read logic and
+its port, and its second input follows the inversions from there to the
+port. Bit 10 has an odd count and takes the synchronized flag through a
+spare inverter. Bits 8 and 9 take the tiehi of the read data group, so
+that REVISION reads 0x02.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - base
+     - change
+     - outcome
+   * - 1
+     - layout A of ``runs/base-1.3.rst``
+     - every changed net held to Metal2 to Metal4
+     - 0 markers; Metal5 lost 5 shapes of channel 0's ``clear_start``,
+       whose wire had run on Metal5 and was routed anew within the range
+   * - 2
+     - layout A
+     - only nets routed anew held to the range
+     - 0 markers; 109 shapes added on Metal5 and Via4, where nets that
+       only gained a pin were extended upward
+   * - 3
+     - layout B (the 1.3 base)
+     - every changed net held to the range, only nets with no wire on
+       Metal5 or TopMetal1 taken
+     - 0 markers, Metal5 and TopMetal1 unchanged; sign-off check run:
+       ``electrical`` failed, four pins at a fanout of 9 against 8
+       (the STATUS decode and three ``clear_start`` copies)
+   * - 4
+     - layout B
+     - copies of ``clear_start`` with room, the STATUS select moved to
+       a second net with the same value in 1,024 random vectors
+     - ``equiv`` failed on ``ahb_hrdata[10]`` to ``[13]``: that net also
+       reads configuration-delivery registers, and its agreement was
+       chance. Nets are since taken only where their cone reads the
+       same registers
+   * - 5
+     - layout B
+     - bits 10 and 11 on the STATUS select, bits 12 and 13 on its
+       complement with the data inputs swapped
+     - ``equiv``, ``frozen``, ``electrical`` and ``slack`` passed
+
+The read data could not take the multiplexer at the port buffer: the
+nets from the read logic to the ``ahb_hrdata`` buffers run on Metal5,
+and a new pin at either end would have had them routed anew. The first
+buffer or inverter after the read logic has a local net ahead of it.
+
+The flow's own timing after the stage: sample clock setup +0.255 ns and
+hold +0.089 ns, fabric clock setup +3.187 ns, as on the base except the
+fabric clock, whose worst path gained the read data multiplexer.
