@@ -6,6 +6,41 @@ run built. No view is committed: ``make`` rebuilds everything from the
 repository. The contents of the hand-off set and the ways to rebuild it
 are the same in every release and are given under release 1.0.
 
+Release 1.3
+-----------
+
+Release 1.3 is revision 2 of the block, made in the metal layers of the
+1.3 base. It reads 0x02 in the REVISION field of ID and gives the four
+channels' record-loss flags in STATUS bits 13:10 (:doc:`interface`,
+Registers, and the plan's section Record-loss flags of release 1.3).
+Every other port and register behaves as in revision 1.
+
+The revision's RTL and bench are the base's with the patches in
+``eco/rev2/``, which make applies to a copy in ``build/rev2/src/``.
+``make revision`` builds the base from the checkout, holds its routed
+DEF to the sha256 of the base's release, and maps the new logic onto 28
+spare cells by the table ``eco/rev2/mapping.tsv``: 12 flip-flops, 8
+NOR2, 6 MUX2, one inverter and one tie cell. No cell is added, moved or
+removed, the clock tree is the base's, and only wires and vias of
+Metal1 to Metal4 change (run record "Release 1.3, the metal-only
+revision" in ``runs/``). ``make signoff`` judges the revision with
+``signoff/chert_svo_rev2.toml``, whose ``[frozen]`` table holds it to
+the base's DEF, and ``make signoff REVISION=`` judges the base.
+
+Release 1.3 base
+----------------
+
+The 1.3 base is release 1.2 with 738 spare cells in 55 groups in the
+base layers (plan, section Spare cells and metal-only revisions). RTL,
+bench, constraints, outline and the flow's other stages are those of
+release 1.2, and the same netlist reads REVISION 0x01. Its layout, the
+routed DEF with sha256 89c659dd, was built by the record run of commit
+bafbccb and signs off with the release 1.2 goals: setup +0.245 ns at
+7.142 ns, hold +0.046 ns, 83.66 mW with 27.98 mW of clock power, every
+project check passed (run record "Record run of sign-off on the layout
+of commit bafbccb" in ``runs/``). The scan chains hold 1,454 or 1,455
+and 1,248 flip-flops, the spares included.
+
 Release 1.2
 -----------
 

@@ -250,3 +250,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass)
      - 121,532 cells and 738 spares, 83.66 mW
+   * - :doc:`signoff-10`
+     - 87850ef
+     - record run of release 1.3 without DRC (SIGNOFF PARTIAL, 30 passed; frozen passed; synchronizer delay check failed)
+     - +0.245
+     - 
+     - +0.046 (both modes, fast)
+     - 
+     - not run
+     - 28 spares used, 0 cells added by the stage, 83.66 mW

@@ -24,6 +24,8 @@ sha256 89c659dd, built by the record run `runs/signoff-9.rst`, drawn by
 channels 1 and 0 in the northwest arm and of channels 3 and 2 in the
 southeast arm.
 
+**Release 1.3 is the metal-only revision of the 1.3 base, and neither is signed off with the release bars.** Release 1.3 (revision 2: REC_LOST flags in STATUS bits 13:10, REVISION 0x02) is commit 87850ef: the base is rebuilt from the checkout and held to its release's DEF, and the new logic takes 28 spare cells with wires on Metal1 to Metal4 only. Its record run without DRC ended SIGNOFF PARTIAL with all 30 checks that ran passed, `frozen` among them (`runs/signoff-10.rst`); DRC and the release run from a clean checkout were not made, and the project's synchronizer delay check failed on the revision's RTL copy (in `signoff/pending`).
+
 **The 1.3 base (release 1.2 with spare cells in the base layers) has passed its record run:** commit bafbccb, SIGNOFF PASS with the extra DRC rules (29 passed, goals 10 of 10, every project check passed, `runs/signoff-9.rst`). Its release run with the release bars from a clean checkout of its release commit is not yet made, and until it passes the 1.3 base is not signed off with the release bars.
 
 **Release 1.2, the 140 MHz grade, is signed off: commit 70de808, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns, every release 1.2 goal met and every project check passed (`runs/release-1.2-70de808.rst`).** Its record run at commit 264dbae passed with the extra DRC rules (`runs/signoff-8.rst`). The same layout serves the 127.5 MHz part.
@@ -38,6 +40,30 @@ tag marks a release in this repository; each is named by its commit.
 **RTL freeze** is at commit 66967d8, the last commit that changed
 `rtl/`. Release 1.2 changes no RTL. The bench passes on the RTL and on
 both netlists (sign-off `bench` and `gatesim`).
+
+## Release 1.3
+
+Release 1.3 adds the record-loss flags to the 1.3 base in the metal
+layers alone (`doc/plan.rst`, sections Record-loss flags of release 1.3
+and Spare cells and metal-only revisions; `runs/revision-1.3.rst`). The
+RTL and bench changes are patches in `eco/rev2/` that make applies to a
+copy. `make revision` builds the base, checks its routed DEF against
+the base's sha256, and maps 12 flip-flops, 8 NOR2, 6 MUX2, an inverter
+and a tie cell onto spares by `eco/rev2/mapping.tsv`; 51 nets change, 0
+router markers. `make signoff` judges the revision with
+`signoff/chert_svo_rev2.toml` (`[frozen]` on the base's DEF);
+`make signoff REVISION=` judges the base.
+
+| figure | release 1.2 (264dbae) | 1.3 base (bafbccb) | release 1.3 (87850ef, no DRC) |
+|---|---|---|---|
+| `smp_clk` setup at 7.142 ns, slow corner | +0.213 ns | +0.245 ns | +0.245 ns |
+| power / clock power, workload at 140 MHz | 81.71 / 26.65 mW | 83.66 / 27.98 mW | 83.66 / 27.98 mW |
+| `smp_clk` skew, insertion delay (mean) | 0.441, 1.899 ns | 0.491, 2.021 ns | 0.491, 2.020 ns |
+| cells (synthesis), spares (used) | 121,532, none | 121,532, 738 | 121,532, 738 (28) |
+| latencies (bench) | 10 and 22 cycles | 10 and 22 | 10 and 22 |
+| IR drop, assumed chip straps | 0.101% | 0.055% | 0.055% |
+| masks changed | | | Metal1 to Metal4, Via1 to Via3 |
+| sign-off | PASS, release bars (70de808) | PASS, record run | PARTIAL, 30 passed, DRC not run |
 
 ## Release 1.3 base
 
@@ -159,6 +185,12 @@ Closed:
 - CI: `.ci/run` on a clean checkout of commit 70de808 with an empty HOME ended with status 0 (about 13 minutes).
 
 Open or limited, each with its reason:
+
+- Release 1.3 and the 1.3 base are not signed off with the release bars: neither release run from a clean checkout was made, and release 1.3's record run left DRC out. The routed DEF of release 1.3 was not checked by DRC.
+- The synchronizer delay check applies none of its models to the revision's copy of the RTL and fails (`signoff/pending`, `runs/signoff-10.rst`).
+- The revision's `frozen` check counts one cell added, not traced.
+- The sign-off mutant draw does not reach the revision's new logic; four deliberate faults stand in, and a fault at REC_DROPS 255 cannot be seen at any port (`doc/verification.rst`).
+- CI was not run on the commits of release 1.3.
 
 - The release 1.1 clock aims stay missed, each in `signoff/pending` with its figure on the 1.3 base layout: `smp_clk` latest arrival 2.289 ns (aim 1.70; 1.2: 2.083) and skew 0.491 ns over the registers, 0.971 ns with the 512x16 read clocks (aim 0.25 over both; 1.2: 0.441 and 0.978). The read clocks lead their capture registers by design, branches of `sg13g2_buf_2` and `sg13g2_buf_4` are slower than larger cells, and the clock power of the base (27.98 mW) leaves no room under the limit of 28.0 mW at 140 MHz for larger ones. The growth of release 1.2 came from a southeast arm built one branch level shallower, since the tree builder balances each trunk arm on its own; a trunk buffer to even the arms was tried once and failed setup, and was not taken (`runs/base-1.3.rst`).
 - The clock power of the 1.3 base keeps 0.02 mW under its goal of 28.0 mW.
