@@ -184,13 +184,14 @@ Closed:
 - The project's own checks (`doc/checks.rst`); `make signoff` runs all of them after the sign-off command.
 - CI: `.ci/run` on a clean checkout of commit 70de808 with an empty HOME ended with status 0 (about 13 minutes).
 
+- CI: `.ci/run` on a clean checkout of commit 3ea29f5 with an empty HOME ended with status 0 (about 18 minutes, the revision's bench, stage check and equivalence included).
+
 Open or limited, each with its reason:
 
 - Release 1.3 and the 1.3 base are not signed off with the release bars: neither release run from a clean checkout was made, and release 1.3's record run left DRC out. The routed DEF of release 1.3 was not checked by DRC.
 - The synchronizer delay check applies none of its models to the revision's copy of the RTL and fails (`signoff/pending`, `runs/signoff-10.rst`).
 - The revision's `frozen` check counts one cell added, not traced.
 - The sign-off mutant draw does not reach the revision's new logic; four deliberate faults stand in, and a fault at REC_DROPS 255 cannot be seen at any port (`doc/verification.rst`).
-- CI was not run on the commits of release 1.3.
 
 - The release 1.1 clock aims stay missed, each in `signoff/pending` with its figure on the 1.3 base layout: `smp_clk` latest arrival 2.289 ns (aim 1.70; 1.2: 2.083) and skew 0.491 ns over the registers, 0.971 ns with the 512x16 read clocks (aim 0.25 over both; 1.2: 0.441 and 0.978). The read clocks lead their capture registers by design, branches of `sg13g2_buf_2` and `sg13g2_buf_4` are slower than larger cells, and the clock power of the base (27.98 mW) leaves no room under the limit of 28.0 mW at 140 MHz for larger ones. The growth of release 1.2 came from a southeast arm built one branch level shallower, since the tree builder balances each trunk arm on its own; a trunk buffer to even the arms was tried once and failed setup, and was not taken (`runs/base-1.3.rst`).
 - The clock power of the 1.3 base keeps 0.02 mW under its goal of 28.0 mW.
