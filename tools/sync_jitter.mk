@@ -8,7 +8,8 @@ SYNC_JITTER_PASSED = $(SYNC_JITTER_DIR)/passed
 SYNC_JITTER_TOP := $(call design_field,["bench"]["top"])
 SYNC_JITTER_BENCH := $(call design_field,["bench"]["files"])
 SYNC_JITTER_CASES := $(wildcard $(addsuffix /*/*,$(call design_field,["bench"]["data"])))
-SYNC_JITTER_RTL ?= $(patsubst rtl/svo_reset_sync.sv,tests/svo_reset_sync_jitter.sv,$(patsubst rtl/svo_sync.sv,tests/svo_sync_jitter.sv,$(RTL_FILES)))
+# by file name, so that a copy of the RTL elsewhere (a revision's) gets the models too
+SYNC_JITTER_RTL ?= $(patsubst %/svo_reset_sync.sv,tests/svo_reset_sync_jitter.sv,$(patsubst %/svo_sync.sv,tests/svo_sync_jitter.sv,$(RTL_FILES)))
 # one reset synchronizer and two reset copies, each printing its own line of releases
 SYNC_JITTER_RELEASES = 3
 SYNC_JITTER_LOGS = $(foreach test,$(SYNC_JITTER_TESTS),$(foreach seed,$(SYNC_JITTER_SEEDS),$(SYNC_JITTER_DIR)/$(test).$(seed).log))
