@@ -75,8 +75,12 @@ reset released asynchronously can be taken at one clock edge or the
 next. ``make sync-jitter`` runs the testbench on the RTL with
 ``rtl/svo_sync.sv`` replaced by ``tests/svo_sync_jitter.sv`` and
 ``rtl/svo_reset_sync.sv`` by ``tests/svo_reset_sync_jitter.sv``, models
-with the same parameters and ports as the wrappers. Every draw follows
-the seed given to the simulator.
+with the same parameters and ports as the wrappers. The files are
+swapped by name, so a copy of the RTL elsewhere, such as a revision's
+under ``build/``, gets the models too; when the swap went by the
+checkout's paths, the revision's copy kept both wrappers and the check
+failed on it with "0 of 3 models" in every run (record run of commit
+87850ef). Every draw follows the seed given to the simulator.
 
 .. list-table::
    :header-rows: 1

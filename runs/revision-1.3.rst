@@ -19,7 +19,8 @@ database, the DEF and the netlist, and the GDS follows from the DEF.
    * - figure
      - value
    * - cells added, removed, moved
-     - 0, 0, 0 (sign-off ``frozen``)
+     - 0, 0, 0 by the stage; sign-off ``frozen`` counts 1, 0, 0 (section
+       The added cell that sign-off counts)
    * - spares used
      - 12 flip-flops (4 sample, 8 fabric), 8 NOR2, 6 MUX2, 1 inverter,
        1 tiehi
@@ -108,3 +109,41 @@ buffer or inverter after the read logic has a local net ahead of it.
 The flow's own timing after the stage: sample clock setup +0.255 ns and
 hold +0.089 ns, fabric clock setup +3.187 ns, as on the base except the
 fabric clock, whose worst path gained the read data multiplexer.
+
+The added cell that sign-off counts
+-----------------------------------
+
+The record run of commit 87850ef (``runs/signoff-10.rst``) passed
+``frozen`` with ``cells_added`` 1. The stage creates no instance, and
+the files that the check wrote for the start (the base's DEF) and the
+final layout hold the same instances: the lists of instance, master,
+place and orientation that it wrote for each (``frozen/start.txt`` and
+``frozen/final.txt`` of that run) are equal line for line, and the two
+netlists that it wrote name the same 355,540 standard cells and 12
+macros. Between the two netlists one cell changes from no connection
+at all to a connection: ``spare_read_tiehi``, which drives REVISION
+bits 8 and 9. In the base each of the 55 spare tiehi cells is written
+as ``sg13g2_tiehi NAME ();``, like the filler cells, and in the
+revision that one is written with its output. The figure most likely
+counts that cell, since it first appears with a pin in the revision's
+netlist; the sign-off command's counting itself was not read, so this
+is the cause found by comparing its files, not a confirmed one.
+
+The synchronizer delay check on the revision
+--------------------------------------------
+
+The record run of commit 87850ef failed the project's synchronizer
+delay check on the revision: in each of its 32 runs none of the three
+delay models was in the build ("0 of 3 models"). The check swapped
+``rtl/svo_sync.sv`` and ``rtl/svo_reset_sync.sv`` for their models by
+their paths in the checkout, and the revision's RTL is a copy under
+``build/rev2/src/rtl``, so both stayed in and the check failed on its
+own condition that every run must hold a line from each model. The
+check now swaps the files by name wherever they lie. Run on the
+revision's RTL copy (``make sync-jitter`` with the revision's design
+description, commit 8735592): 32 of 32 runs passed with 3 of 3 models,
+1,373 releases moved early and 1,294 late. The new synchronizers of
+the flags (``u_sync_lost``) changed only in the 8 runs of ``resets``,
+169 of 320 changes one clock late; in the other 24 runs (the two
+crossing sweeps and ``bus``) no flag was set, so the model had nothing
+to move there.
