@@ -436,6 +436,18 @@ signoff-revision: final $(POWER_SOURCES) revision $(REV_DIR)/registers.tsv
 		|| status=1; \
 	exit $$status
 
+# worst setup and hold slack through each cell of the revision's mapping, one corner a run,
+# on sign-off's parasitics of the revision (make signoff first)
+ECO_PATHS_CORNER ?= slow
+ECO_PATHS_SPEF ?= build/signoff/$(REVISION)/parasitics/$(if $(filter fast,$(ECO_PATHS_CORNER)),fast_1p32V_m40C,slow_1p08V_125C).spef
+.PHONY: eco-paths
+eco-paths: $(REV_PNR)/final.def $(REV_ECO)/mapping.tsv scripts/eco_paths.tcl
+	$(PNR_ENV) ECO_PATHS_DESIGN=$(REV_PNR)/final.def ECO_PATHS_SPEF=$(ECO_PATHS_SPEF) ECO_PATHS_CORNER=$(ECO_PATHS_CORNER) \
+		ECO_PATHS_MAPPING=$(REV_ECO)/mapping.tsv ECO_PATHS_REPORT=$(REV_PNR)/eco_paths_$(ECO_PATHS_CORNER).txt \
+		$(PNR_RUN) -threads 2 scripts/eco_paths.tcl > $(REV_PNR)/eco_paths_$(ECO_PATHS_CORNER).log 2>&1 \
+		|| { tail -n 20 $(REV_PNR)/eco_paths_$(ECO_PATHS_CORNER).log; exit 1; }
+	@cat $(REV_PNR)/eco_paths_$(ECO_PATHS_CORNER).txt
+
 .PHONY: revision-function revision-equiv
 revision-function: $(REV_SRC)/design.json
 	signoff run $(REV_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(REVISION)-function

@@ -147,3 +147,44 @@ the flags (``u_sync_lost``) changed only in the 8 runs of ``resets``,
 169 of 320 changes one clock late; in the other 24 runs (the two
 crossing sweeps and ``bus``) no flag was set, so the model had nothing
 to move there.
+
+Slack of the new paths
+----------------------
+
+``make eco-paths`` times the paths through each cell of the mapping
+(the spares and the base's cells whose input moves) at one corner a
+run, on the revision's routed DEF (sha256 1280aad2) with the
+parasitics that sign-off extracted in the record run of commit 87850ef.
+For a gate it takes the paths through its output; for a flip-flop the
+paths to its D input and those its clock launches. Worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - setup, slow corner
+     - hold, slow corner
+     - setup, fast corner
+     - hold, fast corner
+   * - flags: NOR2 pairs and flag flip-flops (sample clock)
+     - +0.769 (channel 1)
+     - +0.946
+     - +2.158
+     - +0.331
+   * - synchronizers of the flags (fabric clock), from their first stage
+     - +5.320
+     - +0.491
+     - +6.323
+     - +0.164
+   * - read data multiplexers, the inverter and the base's buffers and
+       inverters after them
+     - +2.765
+     - +1.047
+     - +5.377
+     - +0.358
+
+The first stage of each flag synchronizer has no timed hold on its D
+input, as a crossing's first stage, and the tiehi no timed path. The
+worst sample clock setup of the whole layout stays +0.245 ns elsewhere.
+The script stopped with an error on a mapping that names a cell not in
+the layout (``spare_read_mux_77``).
