@@ -168,9 +168,9 @@ paths to its D input and those its clock launches. Worst slack in ns:
      - hold, fast corner
    * - flags: NOR2 pairs and flag flip-flops (sample clock)
      - +0.769 (channel 1)
-     - +0.946
+     - +0.727
      - +2.158
-     - +0.331
+     - +0.232
    * - synchronizers of the flags (fabric clock), from their first stage
      - +5.320
      - +0.491
