@@ -259,3 +259,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - not run
      - 28 spares used, 0 cells added by the stage, 83.66 mW
+   * - :doc:`release-1.3-base-313c4de`
+     - 313c4de
+     - release run of the 1.3 base from a clean checkout (SIGNOFF PASS, release bars, 30 passed, record 18 of 18, every project check passed)
+     - +0.245
+     - 
+     - +0.046 (both modes, fast)
+     - 
+     - 0 (drc pass, extra rules not run under the release bars)
+     - 121,532 cells and 738 spares, 83.66 mW

@@ -26,7 +26,7 @@ southeast arm.
 
 **Release 1.3 is the metal-only revision of the 1.3 base, and neither is signed off with the release bars.** Release 1.3 (revision 2: REC_LOST flags in STATUS bits 13:10, REVISION 0x02) is commit 87850ef: the base is rebuilt from the checkout and held to its release's DEF, and the new logic takes 28 spare cells with wires on Metal1 to Metal4 only. Its record run without DRC ended SIGNOFF PARTIAL with all 30 checks that ran passed, `frozen` among them (`runs/signoff-10.rst`); DRC and the release run from a clean checkout were not made, and the project's synchronizer delay check failed on the revision's RTL copy (in `signoff/pending`).
 
-**The 1.3 base (release 1.2 with spare cells in the base layers) has passed its record run:** commit bafbccb, SIGNOFF PASS with the extra DRC rules (29 passed, goals 10 of 10, every project check passed, `runs/signoff-9.rst`). Its release run with the release bars from a clean checkout of its release commit is not yet made, and until it passes the 1.3 base is not signed off with the release bars.
+**The 1.3 base (release 1.2 with spare cells in the base layers) is signed off: commit 313c4de, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18 matched, goals 10 of 10, routed DEF sha256 89c659dd), every project check passed (`runs/release-1.3-base-313c4de.rst`).** Its record run at commit bafbccb passed with the extra DRC rules (`runs/signoff-9.rst`). `.ci/run` on commit 313c4de ended with status 0.
 
 **Release 1.2, the 140 MHz grade, is signed off: commit 70de808, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns, every release 1.2 goal met and every project check passed (`runs/release-1.2-70de808.rst`).** Its record run at commit 264dbae passed with the extra DRC rules (`runs/signoff-8.rst`). The same layout serves the 127.5 MHz part.
 
@@ -63,7 +63,7 @@ router markers. `make signoff` judges the revision with
 | latencies (bench) | 10 and 22 cycles | 10 and 22 | 10 and 22 |
 | IR drop, assumed chip straps | 0.101% | 0.055% | 0.055% |
 | masks changed | | | Metal1 to Metal4, Via1 to Via3 |
-| sign-off | PASS, release bars (70de808) | PASS, record run | PARTIAL, 30 passed, DRC not run |
+| sign-off | PASS, release bars (70de808) | PASS, release bars (313c4de) | PARTIAL, 30 passed, DRC not run |
 
 ## Release 1.3 base
 
@@ -175,7 +175,7 @@ Closed:
 - Clock distribution derived in the plan and built by query (`flow/cts.tcl`); every attempt recorded with its figures (`runs/clock-tree.rst`).
 - The hand-off set gives each clock's mean, earliest and latest insertion delay for each mode and corner in a file, which the view check reads and from which a chip top counts the `smp_clk` budgets.
 - IR drop at 140 MHz: 0.101% at the assumed chip straps and 0.36% at the coarsest chip strap pitch of 900 um, within the block's share of 0.5% (`runs/ir-bound.rst`).
-- The 1.3 base: spare cells designed in the plan and placed by query, the nearest-spare report (seen failing on the release 1.2 layout and on a first base layout, which then gained the read data group), record run SIGNOFF PASS at commit bafbccb (`runs/signoff-9.rst`, `runs/base-1.3.rst`).
+- The 1.3 base: spare cells designed in the plan and placed by query, the nearest-spare report (seen failing on the release 1.2 layout and on a first base layout, which then gained the read data group), record run SIGNOFF PASS at commit bafbccb (`runs/signoff-9.rst`, `runs/base-1.3.rst`), release run SIGNOFF PASS with the release bars from a clean checkout of commit 313c4de, every project check passed (`runs/release-1.3-base-313c4de.rst`); `.ci/run` on 313c4de ended with status 0 (13 minutes).
 - The interface and plan of the record-loss flags of release 1.3 with their review (cases E-1 to E-9 in `doc/design_review.rst`).
 - Release 1.2 (commit 70de808): SIGNOFF PASS with the release bars from a clean checkout, record matched, every project check passed (`runs/release-1.2-70de808.rst`); its record run at commit 264dbae passed with the extra DRC rules (`runs/signoff-8.rst`).
 - Releases 1.1 (commit c2203c8) and 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout; each stays buildable from its commit.
@@ -188,9 +188,8 @@ Closed:
 
 Open or limited, each with its reason:
 
-- Release 1.3 and the 1.3 base are not signed off with the release bars: neither release run from a clean checkout was made, and release 1.3's record run left DRC out. The routed DEF of release 1.3 was not checked by DRC.
-- The synchronizer delay check applies none of its models to the revision's copy of the RTL and fails (`signoff/pending`, `runs/signoff-10.rst`).
-- The revision's `frozen` check counts one cell added, not traced.
+- Release 1.3 is not signed off with the release bars: its release run from a clean checkout was not made, and its record run left DRC out. The routed DEF of release 1.3 was not checked by DRC.
+- The revision's `frozen` check counts one cell added where the stage adds none; by sign-off's own files it is most likely the spare tiehi that changes from no connection to one, which was not confirmed in the command (`runs/revision-1.3.rst`).
 - The sign-off mutant draw does not reach the revision's new logic; four deliberate faults stand in, and a fault at REC_DROPS 255 cannot be seen at any port (`doc/verification.rst`).
 
 - The release 1.1 clock aims stay missed, each in `signoff/pending` with its figure on the 1.3 base layout: `smp_clk` latest arrival 2.289 ns (aim 1.70; 1.2: 2.083) and skew 0.491 ns over the registers, 0.971 ns with the 512x16 read clocks (aim 0.25 over both; 1.2: 0.441 and 0.978). The read clocks lead their capture registers by design, branches of `sg13g2_buf_2` and `sg13g2_buf_4` are slower than larger cells, and the clock power of the base (27.98 mW) leaves no room under the limit of 28.0 mW at 140 MHz for larger ones. The growth of release 1.2 came from a southeast arm built one branch level shallower, since the tree builder balances each trunk arm on its own; a trunk buffer to even the arms was tried once and failed setup, and was not taken (`runs/base-1.3.rst`).
