@@ -38,8 +38,12 @@ routed DEF with sha256 89c659dd, was built by the record run of commit
 bafbccb and signs off with the release 1.2 goals: setup +0.245 ns at
 7.142 ns, hold +0.046 ns, 83.66 mW with 27.98 mW of clock power, every
 project check passed (run record "Record run of sign-off on the layout
-of commit bafbccb" in ``runs/``). The scan chains hold 1,454 or 1,455
-and 1,248 flip-flops, the spares included.
+of commit bafbccb" in ``runs/``). The 1.3 base is commit 313c4de: a
+release run from a clean checkout of that commit ended SIGNOFF PASS with
+the release bars, the record matched, the same DEF was built and every
+project check passed (run record "Release run of the 1.3 base at commit
+313c4de" in ``runs/``). The scan chains hold 1,454 or 1,455 and 1,248
+flip-flops, the spares included.
 
 Release 1.2
 -----------
