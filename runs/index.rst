@@ -268,3 +268,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass, extra rules not run under the release bars)
      - 121,532 cells and 738 spares, 83.66 mW
+   * - :doc:`signoff-11`
+     - e7a2c34
+     - record run of release 1.3 with the extra DRC rules (SIGNOFF PASS, 31 passed, frozen and faults included; every project check passed)
+     - +0.245
+     - 
+     - +0.046 (fast)
+     - 
+     - 0 (drc pass, extra rules included)
+     - 28 spares used, DEF 1280aad2, 83.66 mW

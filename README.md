@@ -24,7 +24,7 @@ sha256 89c659dd, built by the record run `runs/signoff-9.rst`, drawn by
 channels 1 and 0 in the northwest arm and of channels 3 and 2 in the
 southeast arm.
 
-**Release 1.3 is the metal-only revision of the 1.3 base, and neither is signed off with the release bars.** Release 1.3 (revision 2: REC_LOST flags in STATUS bits 13:10, REVISION 0x02) is commit 87850ef: the base is rebuilt from the checkout and held to its release's DEF, and the new logic takes 28 spare cells with wires on Metal1 to Metal4 only. Its record run without DRC ended SIGNOFF PARTIAL with all 30 checks that ran passed, `frozen` among them (`runs/signoff-10.rst`); DRC and the release run from a clean checkout were not made, and the project's synchronizer delay check failed on the revision's RTL copy (in `signoff/pending`).
+**Release 1.3 is the metal-only revision of the 1.3 base; its record run passed, and its release run from a clean checkout is not yet made.** Release 1.3 (revision 2: REC_LOST flags in STATUS bits 13:10, REVISION 0x02) rebuilds the base from the checkout, holds it to its release's DEF, and builds the new logic from 28 spare cells with wires on Metal1 to Metal4 only. Its record run at commit e7a2c34, with the extra DRC rules, ended SIGNOFF PASS with 31 checks passed, `frozen` and `faults` among them, and every project check passed (`runs/signoff-11.rst`; routed DEF sha256 1280aad2).
 
 **The 1.3 base (release 1.2 with spare cells in the base layers) is signed off: commit 313c4de, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18 matched, goals 10 of 10, routed DEF sha256 89c659dd), every project check passed (`runs/release-1.3-base-313c4de.rst`).** Its record run at commit bafbccb passed with the extra DRC rules (`runs/signoff-9.rst`). `.ci/run` on commit 313c4de ended with status 0.
 
@@ -54,16 +54,16 @@ router markers. `make signoff` judges the revision with
 `signoff/chert_svo_rev2.toml` (`[frozen]` on the base's DEF);
 `make signoff REVISION=` judges the base.
 
-| figure | release 1.2 (264dbae) | 1.3 base (bafbccb) | release 1.3 (87850ef, no DRC) |
+| figure | release 1.2 (264dbae) | 1.3 base (bafbccb) | release 1.3 (record run of e7a2c34) |
 |---|---|---|---|
 | `smp_clk` setup at 7.142 ns, slow corner | +0.213 ns | +0.245 ns | +0.245 ns |
 | power / clock power, workload at 140 MHz | 81.71 / 26.65 mW | 83.66 / 27.98 mW | 83.66 / 27.98 mW |
-| `smp_clk` skew, insertion delay (mean) | 0.441, 1.899 ns | 0.491, 2.021 ns | 0.491, 2.020 ns |
+| `smp_clk` skew, insertion delay (mean) | 0.441, 1.899 ns | 0.491, 2.021 ns | 0.491, 2.021 ns |
 | cells (synthesis), spares (used) | 121,532, none | 121,532, 738 | 121,532, 738 (28) |
 | latencies (bench) | 10 and 22 cycles | 10 and 22 | 10 and 22 |
 | IR drop, assumed chip straps | 0.101% | 0.055% | 0.055% |
 | masks changed | | | Metal1 to Metal4, Via1 to Via3 |
-| sign-off | PASS, release bars (70de808) | PASS, release bars (313c4de) | PARTIAL, 30 passed, DRC not run |
+| sign-off | PASS, release bars (70de808) | PASS, release bars (313c4de) | PASS, record run with extra DRC rules; release run not made |
 
 ## Release 1.3 base
 
@@ -188,7 +188,7 @@ Closed:
 
 Open or limited, each with its reason:
 
-- Release 1.3 is not signed off with the release bars: its release run from a clean checkout was not made, and its record run left DRC out. The routed DEF of release 1.3 was not checked by DRC.
+- Release 1.3 is not signed off with the release bars: its release run from a clean checkout was not made. Its record run at e7a2c34 passed with the extra DRC rules (`runs/signoff-11.rst`).
 - The revision's `frozen` check counts one cell added where the stage adds none; by sign-off's own files it is most likely the spare tiehi that changes from no connection to one, which was not confirmed in the command (`runs/revision-1.3.rst`).
 - The sign-off mutant draw does not reach the revision's new logic; four deliberate faults stand in, and a fault at REC_DROPS 255 cannot be seen at any port (`doc/verification.rst`).
 
