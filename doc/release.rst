@@ -27,6 +27,19 @@ revision" in ``runs/``). ``make signoff`` judges the revision with
 ``signoff/chert_svo_rev2.toml``, whose ``[frozen]`` table holds it to
 the base's DEF, and ``make signoff REVISION=`` judges the base.
 
+Release 1.3 is commit 7c8cd0d: a release run from a clean checkout of
+that commit rebuilt the base, found its DEF equal to the base's
+release, made the revision (routed DEF with sha256 1280aad2) and ended
+SIGNOFF PASS with the release bars: 32 checks passed, ``frozen`` and
+``faults`` among them, the record matched, the goals of release 1.2
+held (setup +0.245 ns at 7.142 ns, hold +0.046 ns, 83.66 mW with
+27.98 mW of clock power), and every project check passed (run record
+"Release run of release 1.3 at commit 7c8cd0d" in ``runs/``). The
+record run of commit e7a2c34, with the same DEF, passed with the kit's
+extra DRC rules (run record "Record run of sign-off on release 1.3 at
+commit e7a2c34, DRC included"). The scan chains, the clock tree and
+every cell's place are the base's.
+
 Release 1.3 base
 ----------------
 

@@ -277,3 +277,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass, extra rules included)
      - 28 spares used, DEF 1280aad2, 83.66 mW
+   * - :doc:`release-1.3-7c8cd0d`
+     - 7c8cd0d
+     - release run of release 1.3 from a clean checkout (SIGNOFF PASS, release bars, 32 passed, frozen and faults included, record 18 of 18, every project check passed)
+     - +0.245
+     - 
+     - +0.046 (fast)
+     - 
+     - 0 (drc pass, extra rules not run under the release bars)
+     - 28 spares used, DEF 1280aad2, 83.66 mW

@@ -24,7 +24,7 @@ sha256 89c659dd, built by the record run `runs/signoff-9.rst`, drawn by
 channels 1 and 0 in the northwest arm and of channels 3 and 2 in the
 southeast arm.
 
-**Release 1.3 is the metal-only revision of the 1.3 base; its record run passed, and its release run from a clean checkout is not yet made.** Release 1.3 (revision 2: REC_LOST flags in STATUS bits 13:10, REVISION 0x02) rebuilds the base from the checkout, holds it to its release's DEF, and builds the new logic from 28 spare cells with wires on Metal1 to Metal4 only. Its record run at commit e7a2c34, with the extra DRC rules, ended SIGNOFF PASS with 31 checks passed, `frozen` and `faults` among them, and every project check passed (`runs/signoff-11.rst`; routed DEF sha256 1280aad2).
+**Release 1.3, the metal-only revision of the 1.3 base, is signed off: commit 7c8cd0d, SIGNOFF PASS with the release bars from a clean checkout (32 passed, `frozen` and `faults` among them, record 18 of 18 matched, goals 10 of 10, routed DEF sha256 1280aad2), every project check passed (`runs/release-1.3-7c8cd0d.rst`).** Release 1.3 (revision 2: REC_LOST flags in STATUS bits 13:10, REVISION 0x02) rebuilds the base from the checkout, holds it to its release's DEF, and builds the new logic from 28 spare cells with wires on Metal1 to Metal4 only. Its record run at commit e7a2c34 passed with the extra DRC rules (`runs/signoff-11.rst`). `.ci/run` on commit 7c8cd0d ended with status 0.
 
 **The 1.3 base (release 1.2 with spare cells in the base layers) is signed off: commit 313c4de, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18 matched, goals 10 of 10, routed DEF sha256 89c659dd), every project check passed (`runs/release-1.3-base-313c4de.rst`).** Its record run at commit bafbccb passed with the extra DRC rules (`runs/signoff-9.rst`). `.ci/run` on commit 313c4de ended with status 0.
 
@@ -54,7 +54,7 @@ router markers. `make signoff` judges the revision with
 `signoff/chert_svo_rev2.toml` (`[frozen]` on the base's DEF);
 `make signoff REVISION=` judges the base.
 
-| figure | release 1.2 (264dbae) | 1.3 base (bafbccb) | release 1.3 (record run of e7a2c34) |
+| figure | release 1.2 (264dbae) | 1.3 base (bafbccb) | release 1.3 (e7a2c34, 7c8cd0d) |
 |---|---|---|---|
 | `smp_clk` setup at 7.142 ns, slow corner | +0.213 ns | +0.245 ns | +0.245 ns |
 | power / clock power, workload at 140 MHz | 81.71 / 26.65 mW | 83.66 / 27.98 mW | 83.66 / 27.98 mW |
@@ -63,7 +63,8 @@ router markers. `make signoff` judges the revision with
 | latencies (bench) | 10 and 22 cycles | 10 and 22 | 10 and 22 |
 | IR drop, assumed chip straps | 0.101% | 0.055% | 0.055% |
 | masks changed | | | Metal1 to Metal4, Via1 to Via3 |
-| sign-off | PASS, release bars (70de808) | PASS, release bars (313c4de) | PASS, record run with extra DRC rules; release run not made |
+| new paths, worst setup (slow) / hold (fast) | | | +0.769 / +0.164 ns (`make eco-paths` on the parasitics of the record run of 87850ef, same DEF) |
+| sign-off | PASS, release bars (70de808) | PASS, release bars (313c4de) | PASS, release bars (7c8cd0d) |
 
 ## Release 1.3 base
 
@@ -177,6 +178,7 @@ Closed:
 - IR drop at 140 MHz: 0.101% at the assumed chip straps and 0.36% at the coarsest chip strap pitch of 900 um, within the block's share of 0.5% (`runs/ir-bound.rst`).
 - The 1.3 base: spare cells designed in the plan and placed by query, the nearest-spare report (seen failing on the release 1.2 layout and on a first base layout, which then gained the read data group), record run SIGNOFF PASS at commit bafbccb (`runs/signoff-9.rst`, `runs/base-1.3.rst`), release run SIGNOFF PASS with the release bars from a clean checkout of commit 313c4de, every project check passed (`runs/release-1.3-base-313c4de.rst`); `.ci/run` on 313c4de ended with status 0 (13 minutes).
 - The interface and plan of the record-loss flags of release 1.3 with their review (cases E-1 to E-9 in `doc/design_review.rst`).
+- Release 1.3 (commit 7c8cd0d): the base rebuilt and held to its release's DEF, the revision mapped onto 28 spares by a table with Metal5, TopMetal1 and their vias unchanged, SIGNOFF PASS with the release bars from a clean checkout, `frozen` on the base's DEF, record matched, every project check passed (`runs/release-1.3-7c8cd0d.rst`); its record run at e7a2c34 passed with the extra DRC rules (`runs/signoff-11.rst`); the new paths keep +0.769 ns setup and +0.164 ns hold on sign-off's parasitics (`runs/revision-1.3.rst`).
 - Release 1.2 (commit 70de808): SIGNOFF PASS with the release bars from a clean checkout, record matched, every project check passed (`runs/release-1.2-70de808.rst`); its record run at commit 264dbae passed with the extra DRC rules (`runs/signoff-8.rst`).
 - Releases 1.1 (commit c2203c8) and 1.0 (commit 11562f2): SIGNOFF PASS with the release bars from a clean checkout; each stays buildable from its commit.
 - Synchronizer delay check with the reset synchronizers' releases moved too; it found fault V-1, fixed at its cause in the RTL (`runs/sync-jitter-reset.rst`).
@@ -184,11 +186,10 @@ Closed:
 - The project's own checks (`doc/checks.rst`); `make signoff` runs all of them after the sign-off command.
 - CI: `.ci/run` on a clean checkout of commit 70de808 with an empty HOME ended with status 0 (about 13 minutes).
 
-- CI: `.ci/run` on a clean checkout of commit 3ea29f5 with an empty HOME ended with status 0 (about 18 minutes, the revision's bench, stage check and equivalence included).
+- CI: `.ci/run` on a clean checkout of commit 7c8cd0d with an empty HOME ended with status 0 (19 minutes, the revision's bench, stage check and equivalence included).
 
 Open or limited, each with its reason:
 
-- Release 1.3 is not signed off with the release bars: its release run from a clean checkout was not made. Its record run at e7a2c34 passed with the extra DRC rules (`runs/signoff-11.rst`).
 - The revision's `frozen` check counts one cell added where the stage adds none; by sign-off's own files it is most likely the spare tiehi that changes from no connection to one, which was not confirmed in the command (`runs/revision-1.3.rst`).
 - The sign-off mutant draw does not reach the revision's new logic; four deliberate faults stand in, and a fault at REC_DROPS 255 cannot be seen at any port (`doc/verification.rst`).
 
