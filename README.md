@@ -59,7 +59,7 @@ router markers. `make signoff` judges the revision with
 | `smp_clk` setup at 7.142 ns, slow corner | +0.213 ns | +0.245 ns | +0.245 ns |
 | power / clock power, workload at 140 MHz | 81.71 / 26.65 mW | 83.66 / 27.98 mW | 83.66 / 27.98 mW |
 | `smp_clk` skew, insertion delay (mean) | 0.441, 1.899 ns | 0.491, 2.021 ns | 0.491, 2.021 ns |
-| cells (synthesis), spares (used) | 121,532, none | 121,532, 738 | 121,532, 738 (28) |
+| cells (synthesis), spares (used) | 121,532, none | 121,532, 738 | 121,520 (revision RTL; layout keeps the base's cells), 738 (28) |
 | latencies (bench) | 10 and 22 cycles | 10 and 22 | 10 and 22 |
 | IR drop, assumed chip straps | 0.101% | 0.055% | 0.055% |
 | masks changed | | | Metal1 to Metal4, Via1 to Via3 |
@@ -138,33 +138,37 @@ the plan holds in reserve, each of which changes a latency.
 
 ## Targets and results
 
-Figures come from the record run of `make signoff` in a clean checkout
-of commit 264dbae (`runs/signoff-8.rst`), whose routed DEF is the one
-shown above, unless a row says otherwise. Run records are in `runs/`.
+Figures come from the record run of release 1.3 (the metal-only
+revision of the 1.3 base) in a clean checkout of commit e7a2c34
+(`runs/signoff-11.rst`; routed DEF sha256 1280aad2, the base shown
+above with the revision's wires), unless a row says otherwise. The
+release run of commit 7c8cd0d built the same DEF and matched every
+recorded figure. Run records are in `runs/`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.213 ns at 7.142 ns (`func`, loop filter of channel 3; `fab_clk` +3.320 ns) | sign-off, slack |
-| hold, both modes, fast corner | slack >= 0 | +0.045 ns (`shift`), +0.045 ns (`func`) | sign-off, slack |
-| power, workload run at 140 MHz | <= 86.0 mW (release 1.2 goal) | 81.71 mW (clock network 26.65 mW) | sign-off, power |
+| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.245 ns at 7.142 ns (`func`, loop filter of channel 2) | sign-off, slack |
+| hold, both modes, fast corner | slack >= 0 | +0.046 ns (`shift`), +0.046 ns (`func`) | sign-off, slack |
+| power, workload run at 140 MHz | <= 86.0 mW, clock network <= 28.0 mW (release 1.2 goals) | 83.66 mW (clock network 27.98 mW) | sign-off, power |
 | sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | bench, workload and speeds runs |
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | bench, workload and speeds runs |
 | records per burst, lowest channel | >= 1.0 | 1.000 | bench, workload run |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.101% (1.22 mV) at 532 assumed TopMetal2 crossings a net; 0.36% (4.35 mV) with chip straps 900 um apart (`runs/ir-bound.rst`) | sign-off, ir |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.055% (0.66 mV) at 532 assumed TopMetal2 crossings a net; on the release 1.2 layout 0.36% (4.35 mV) with chip straps 900 um apart (`runs/ir-bound.rst`) | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
-| cells | about 110,000 planned, ceiling 220,000 | 121,532 at CORRELATORS = 3 (synthesis; 117,909 logic cells) | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
-| clock gating | throughout | 2,469 gates, at most eight registers each, both domains | synthesis log |
+| cells | about 110,000 planned, ceiling 220,000 | 121,532 at CORRELATORS = 3 (synthesis of the base; 117,909 logic cells) and 738 spare cells in the layout; 121,520 for the revision's RTL resynthesized | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
+| clock gating | throughout | 2,469 gates, at most eight registers each, both domains (synthesis of the base) | synthesis log |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
 | DRC and LVS, PDK decks | no marker | pass (main and extra rules; density not checked); LVS pass | sign-off, drc and lvs |
-| equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) | `make equiv` |
-| scan chains | 16, no domain crossed | 16 flushed over 1,524 cycles: 15 of 1448 or 1449 on `smp_clk`, 1 of 1230 on `fab_clk` | `make scan-flush` |
-| clock insertion and skew, slow corner | see Release 1.2 | `smp_clk` 1.642 / 1.899 / 2.083 ns (skew 0.441 ns over the registers, read clocks from 1.105 ns), `fab_clk` 0.955 to 1.169 (0.214) ns | `make clock-report` |
+| equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) against the revision's RTL | `make equiv`, sign-off equiv and rtl |
+| metal-only revision | base layers, pins, outline, ports, clock tree, Metal5, TopMetal1 and their vias as in the base | 0 changes in each; 54 nets rerouted | sign-off, frozen |
+| scan chains | 16, no domain crossed | 16 flushed over 1,530 cycles: 15 of 1,454 or 1,455 on `smp_clk`, 1 of 1,248 on `fab_clk` | `make scan-flush` |
+| clock insertion and skew, slow corner | see Release 1.2 | `smp_clk` 1.798 / 2.021 / 2.289 ns (skew 0.491 ns over the registers; 0.971 ns with the 512x16 read clocks on the base, whose tree the revision keeps, `signoff/pending`), `fab_clk` 0.932 to 1.156 (0.224) ns | `make clock-report` |
 | abstract in a chip routing context | no top wire inside the L below TopMetal2, no violation | none, none; 16 pins and 8 passing nets routed | `make check-abstract` |
-| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.132 ns against 0.203 ns allowed), `smp_clk` counted from the mean of the hand-off insertion files | `make check-views` |
-| coverage of lines and branches | >= 90% | 98.96% / 98.02% | sign-off, coverage |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off, mutants |
+| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.142 ns against 0.216 ns allowed), `smp_clk` counted from the mean of the hand-off insertion files | `make check-views` |
+| coverage of lines and branches | >= 90% | 99.24% / 98.43% | sign-off, coverage |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (the draw reaches none of the revision's new logic; four faults stand in) | sign-off, mutants and faults |
 
 ## What is closed and what is open
 
