@@ -38,8 +38,10 @@ final` for the layout alone) in a checkout with an empty `build/`. No
 tag marks a release in this repository; each is named by its commit.
 
 **RTL freeze** is at commit 66967d8, the last commit that changed
-`rtl/`. Release 1.2 changes no RTL. The bench passes on the RTL and on
-both netlists (sign-off `bench` and `gatesim`).
+`rtl/`. Release 1.2 and the 1.3 base change no RTL. Release 1.3 changes
+it only by the patches in `eco/rev2/`, which make applies to a copy. The
+bench passes on the RTL and on both netlists (sign-off `bench` and
+`gatesim`), in each release.
 
 ## Release 1.3
 
