@@ -192,7 +192,7 @@ Closed:
 - The project's own checks (`doc/checks.rst`); `make signoff` runs all of them after the sign-off command.
 - CI: `.ci/run` on a clean checkout of commit 70de808 with an empty HOME ended with status 0 (about 13 minutes).
 
-- CI: `.ci/run` on a clean checkout of commit 7c8cd0d with an empty HOME ended with status 0 (19 minutes, the revision's bench, stage check and equivalence included).
+- CI: `.ci/run` on a clean checkout of commit 7c8cd0d, and again on 622113f (later commits change only `runs/`, `doc/` and this file), with an empty HOME ended with status 0 (19 minutes each, the revision's bench, stage check and equivalence included).
 
 Open or limited, each with its reason:
 
