@@ -87,6 +87,8 @@ module chert_svo #(
   logic [7:0] status;
   logic [3:0] status_clearing;
   logic [3:0] status_running;
+  logic [3:0] rec_lost;
+  logic [3:0] status_lost;
 
   // the channel decodes its state, so the bits are registered before the synchronizers
   always_ff @(posedge smp_clk or negedge smp_reset_n) begin
@@ -104,6 +106,16 @@ module chert_svo #(
     .rst_n (fab_rst_n),
     .d     (status),
     .q     ({status_running, status_clearing})
+  );
+
+  // loss flags are registers of the sample domain already
+  svo_sync #(
+    .WIDTH (4)
+  ) u_sync_lost (
+    .clk   (fab_clk),
+    .rst_n (fab_rst_n),
+    .d     (rec_lost),
+    .q     (status_lost)
   );
 
   // fabric register file
@@ -151,6 +163,7 @@ module chert_svo #(
     .ahb_hrdata     (ahb_hrdata),
     .clearing       (status_clearing),
     .running        (status_running),
+    .rec_lost       (status_lost),
     .sample_reset   (sample_reset),
     .config_busy    (config_busy),
     .enable         (enable),
@@ -315,6 +328,7 @@ module chert_svo #(
       .read_data       (read_data[c]),
       .clearing        (clearing[c]),
       .running         (running[c]),
+      .rec_lost        (rec_lost[c]),
       .record_valid    (record_valid[c]),
       .record_data     (record_data[c]),
       .record_pop      (record_pop[c])

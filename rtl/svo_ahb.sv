@@ -17,6 +17,7 @@ module svo_ahb #(
 
   input  logic [3:0]                           clearing,
   input  logic [3:0]                           running,
+  input  logic [3:0]                           rec_lost,
   input  logic                                 sample_reset,
   input  logic                                 config_busy,
 
@@ -285,9 +286,9 @@ module svo_ahb #(
     register_word = '0;
     if (data_address[11:8] == 4'h0) begin
       case (data_address[3:2])
-        2'd0: register_word = {16'h5356, 8'h01, 8'(CORRELATORS)};
+        2'd0: register_word = {16'h5356, 8'h02, 8'(CORRELATORS)};
         2'd1: register_word = {28'h0, enable};
-        2'd2: register_word = {22'h0, config_busy, sample_reset, running, clearing};
+        2'd2: register_word = {18'h0, rec_lost, config_busy, sample_reset, running, clearing};
         default: register_word = '0;
       endcase
     end else begin

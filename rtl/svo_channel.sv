@@ -31,6 +31,7 @@ module svo_channel #(
   output logic [63:0]                 read_data,
   output logic                        clearing,
   output logic                        running,
+  output logic                        rec_lost,
   output logic                        record_valid,
   output logic [63:0]                 record_data,
   input  logic                        record_pop
@@ -442,7 +443,8 @@ module svo_channel #(
     .pop            (record_pop),
     .not_empty      (record_valid),
     .head           (record_data),
-    .drops          (rec_drops)
+    .drops          (rec_drops),
+    .lost_flag      (rec_lost)
   );
 
   // saturation counter, stops at 255

@@ -8,7 +8,8 @@ module svo_record (
   input  logic        pop,
   output logic        not_empty,
   output logic [63:0] head,
-  output logic [7:0]  drops
+  output logic [7:0]  drops,
+  output logic        lost_flag
 );
 
   logic [3:0][63:0] entry;
@@ -63,6 +64,17 @@ module svo_record (
       drops <= '0;
     end else if (drop_increment != 2'd0) begin
       drops <= drops_sum[8] ? 8'hff : drops_sum[7:0];
+    end
+  end
+
+  // loss flag, set by every counted loss, also at 255
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_flag <= 1'b0;
+    end else if (clear_counters) begin
+      lost_flag <= 1'b0;
+    end else if (drop_increment != 2'd0) begin
+      lost_flag <= 1'b1;
     end
   end
 
