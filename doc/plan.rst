@@ -1054,3 +1054,239 @@ the metal-only revision the new read data joins the existing read data
 of bits 13:8 through one spare multiplexer a bit ahead of the
 ``ahb_hrdata`` port buffer, and those outputs have more than 3 ns of
 slack at the fabric clock.
+
+
+The 256x32 derivative
+---------------------
+
+Release 2.0 is a second part of the same block with each frame
+accumulator on two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` instead of two
+512 x 16. Ports, registers, function, outline, pin sides, clocks,
+latencies and the speed grade stay as in release 1.3, and ``ID`` reads
+the same. The RTL is shared. The design description of each part names
+its accumulator bank module, ``svo_acc_banks`` in
+``rtl/svo_acc_banks_512x16.sv`` or ``rtl/svo_acc_banks_256x32.sv``, and
+nothing else differs between the parts' sources.
+
+.. list-table:: Accumulator macros of the two parts, from the kit's LEF and Liberty
+   :header-rows: 1
+
+   * - item
+     - 512 x 16 (release 1.3)
+     - 256 x 32 (release 2.0)
+   * - size (um), area (mm2)
+     - 402.6 x 219.8, 0.0885
+     - 702.83 x 136.97, 0.0963
+   * - eight macros with the four histories (mm2)
+     - 1.081
+     - 1.143
+   * - read clock to output, slow, 0.06 ns clock slew and 5 fF
+     - 6.37 ns
+     - 5.27 ns
+   * - energy of a read and of a write, typical (pJ)
+     - 19.6 and 23.5 a macro, two of each a cycle
+     - 26.0 and 33.4, one of each a cycle
+   * - clock pin energy an edge, typical (pJ)
+     - 0.08
+     - 0.17
+
+Bank organization
+~~~~~~~~~~~~~~~~~
+
+Offsets are interleaved over the two banks: bank 0 holds the even
+offsets and bank 1 the odd ones, at word ``offset[8:1]``. Each 32-bit
+word holds both azimuth sums of its offset, azimuth A in bits 15:0 and
+azimuth B in bits 31:16, so the masks are all ones. Port A of each bank
+reads and port B writes, both on ``smp_clk``.
+
+In a cycle that carries an interpolated sample, the accumulator reads
+the current offset from its bank alone, and the write register writes
+the offset read three cycles earlier into its bank alone. The two can
+fall in one bank or in both, and each bank takes at most one read and
+one write in a cycle. The macro enables (``A_MEN``, ``A_REN``,
+``B_MEN``, ``B_WEN``) are raised only on the addressed bank, so each
+channel makes one macro read and one macro write a cycle in place of
+two of each.
+
+The zero fill after reset and on channel enable steps through offsets
+0 to 511, one a cycle, alternately in each bank, exactly as the 512 x 16
+part does, so the clearing time (512 cycles, with the history's 256
+inside it) and the CLEARING bit are the same in both parts.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The stage count is unchanged. The read of offset k is issued at edge 7
+from the offset register, and the bank bit of the read in flight is
+registered beside ``read_offset`` at that edge. The two banks' outputs
+meet in a 2:1 multiplexer selected by that bit, in front of the capture
+registers at edge 8. Leak, add and saturate fill the write register at
+edge 9, and the macro writes at edge 10. The accumulator latency is
+therefore 10 cycles, as in release 1.3 (the bench reads 10 at the
+marked sample and 11 at most over its runs), against the bound of 12.
+
+The read is compared with the writes in flight exactly as in the
+512 x 16 part, on the whole offset, so the bank bit takes no part in
+the forwarding. A read at edge E meets in the macro the write taken at
+edge E-1, which belongs to the read at edge E-4, and the writes of edges
+E and E+1 are forwarded. The case arises only with short windows: never
+with ``WIN_LEN`` of 5 or more (values above 512 act as 512), with
+``WIN_LEN`` of 4 when samples are read at five consecutive edges, with
+``WIN_LEN`` of 3 when exactly one edge without a sample lies between
+the reads at E-4 and E, and with ``WIN_LEN`` of 0, 1 or 2 (all act as 2)
+when exactly two of the three edges between have no sample. The word
+is then written at edge E-1 and read at edge E in the same bank. The
+derivative's read clock has no lead, so the two edges are a full period
+apart, less the write clock's lateness against the read clock, which
+the clock report gives.
+
+Read path budget
+~~~~~~~~~~~~~~~~
+
+At the slow corner the read takes 5.27 ns from the macro clock, 5.53 ns
+with the 5% late derate. The multiplexer adds about 0.25 ns and its
+wires about 0.05 ns. With 0.31 ns of setup at the capture register and
+0.24 ns of uncertainty the path needs 6.38 ns, so it keeps about
+0.76 ns of the 7.142 ns period without a read clock lead, and about
+1.1 ns with the 0.35 ns lead of release 1.3. The same sum for the
+512 x 16 is 7.27 ns without the multiplexer, which is why that part
+needs the lead. The derivative drops it: the read keeps more than the
+0.6 ns setup margin of timing repair, the read clock pins become
+ordinary sinks of the tree, and the skew over registers and macros is
+no longer widened by design.
+
+Macro plan
+~~~~~~~~~~
+
+Two 256 x 32 side by side take 1,405.7 um, more than the 1,390.6 um
+width of an arm of the core, so each arm holds its two channels' six
+macros in one column against the outer edge: the west edge in the NW
+arm and the east edge in the SE arm. From the outer corner inward, a
+column holds the following, with the pins of every bank and history
+facing a logic channel.
+
+.. list-table:: Macro column of the NW arm, from the north edge down (SE arm: mirror image from the south edge up, channel 3 for 1 and 2 for 0)
+   :header-rows: 1
+
+   * - macro or channel
+     - orientation
+     - height (um)
+     - serves
+   * - channel 1 bank 1
+     - R0, pins down
+     - 136.97
+     - channel 1 accumulator
+   * - accumulator channel of channel 1
+     -
+     - 100
+     - capture multiplexer and registers, leak and add, write register, hold buffers of both banks
+   * - channel 1 bank 0
+     - MX, pins up
+     - 136.97
+     - channel 1 accumulator
+   * - channel 1 history
+     - R0, pins down
+     - 118.8
+     - channel 1 peak search and tracker
+   * - history channel
+     -
+     - 130
+     - history ports of channels 1 and 0, hold buffers of both histories
+   * - channel 0 history
+     - MX, pins up
+     - 118.8
+     - channel 0 peak search and tracker
+   * - channel 0 bank 0
+     - R0, pins down
+     - 136.97
+     - channel 0 accumulator
+   * - accumulator channel of channel 0
+     -
+     - 100
+     - as for channel 1
+   * - channel 0 bank 1
+     - MX, pins up
+     - 136.97
+     - channel 0 accumulator
+
+Banks 0 and 1 of a channel face each other across its accumulator
+channel, so bit i of both banks' outputs lies at the same x, and the
+multiplexer and capture register of that bit sit between the two pins.
+A history stands back to back with bank 0 of its own channel, 7.56 um
+apart, and the two histories of an arm face one history channel. The
+column is 1,208 um tall (six macros, 800.6 um with the two back-to-back
+gaps, three channels, 330 um, and the 7.56 um gaps at the channel ends
+of the stack), so it spans y 1,619 to 2,827 um in the NW arm and y 15 to
+1,223 um in the SE arm. The banks span 703 um from the edge and the
+histories 785 um. Every channel opens toward the inner side of the arm,
+where that head module's input stages, delay lines and correlators
+stand between the column and the notch-edge pins, and the peak search,
+tracker and trellis fill the mouths. No macro is rotated, for the reason
+given in section Floorplan. The halo is 10 um, and the cell density in a
+logic channel and its 40 um mouth is held to 50%, as in release 1.3.
+
+The outline is unchanged: a side of 2842.56 um, an L outline of
+6.060 mm2 and a bounding square of 8.080 mm2, within the outline goal.
+With the 2.441 mm2 of cells after scan of release 1.3 and the 1.143 mm2
+of macros, the L core of 5.888 mm2 is 60.9% used (59.8% in release
+1.3), which the floorplan stage reports and the floorplan check holds
+between 57% and 72%.
+
+Read crossing
+~~~~~~~~~~~~~
+
+A bus read of a history leaves each channel's history read data
+register at its macro, and the crossing's sample side selects one of
+the four and holds the answer. The two history pairs lie in the middle
+of the two columns, about (400, 2,270) um and (2,440, 570) um. The
+point equally far from both pairs is the inner corner of the L, about
+(1,420, 1,420) um, and the crossing's sample-side registers, its
+channel select and the read answer multiplexer are guided into a
+region of 120 x 120 um just inside the core there. The select then
+stays within that region, and each data path runs once, about 1,900 um,
+from a history register to the multiplexer. Each channel's history read
+data registers are guided into a region at their macro's pins at the
+same time, so the first guide cannot pull them off (the 1.3 trial failed
+on that).
+
+Clock tree
+~~~~~~~~~~
+
+The trunk runs from ``smp_clk`` to the centre of the sinks of each part
+of the L, as in release 1.3. The builder balances each part below its
+tap on its own, so after it has built the three parts the flow times
+the mean register arrival of each part and delays the taps of the
+earlier parts by buffers on the trunk, so that the three means agree
+within 0.05 ns. With no read clock lead, the only sinks outside the
+balanced tree are the spare flip-flops, which the builder balances as
+any other register.
+
+The project's aims for the derivative, measured by the clock report on
+sign-off's parasitics and not part of the locked limits, are a skew of
+0.25 ns over the ``smp_clk`` registers and macro clock pins, a latest
+arrival of 1.70 ns, and a clock power of 27.0 mW, 1.0 mW under the
+goal. The 1.3 base reads 27.98 mW. Each gate drives one
+``sg13g2_buf_4``, 2,469 of them taking 4.7 mW in release 1.1, and a
+``sg13g2_buf_2`` takes about half the internal energy, so gates whose
+registers lie close together get a ``sg13g2_buf_2``, where its slew at
+the registers stays under the builder's aim.
+
+Power
+~~~~~
+
+The 1.3 base's record run gives 3.81 mW to its twelve macros in the
+workload run. The energy of a cycle's accesses falls from 86.2 to
+59.4 pJ a channel (0.69 times), and the clock pins take about 0.17 mW
+more at 140 MHz, so the macros are expected near 2.8 mW, if the
+accumulators take most of the 3.81 mW. The standard cells are the same,
+so the total is expected about 1 mW under the 1.3 base's 83.66 mW.
+These figures are estimates from the typical Liberty tables.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare set of the 1.3 base (section Spare cells and metal-only
+revisions) is placed by the same stage on the derivative's placement,
+clocked from the root of its domain and stitched into the chains. The
+spare report is held to the same bound of 200 um with the cells of the
+first revision as the needs list.
