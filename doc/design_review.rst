@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases was raised later on
-the plan and the requirements, and the plan of the 140 MHz grade had a
-review of its own. Each row gives the failing case, its
+the plan and the requirements, and the plan of the 140 MHz grade and
+that of the 256x32 derivative had reviews of their own. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -365,6 +365,98 @@ count moves, and the bits are taken from the synchronizer's output.
        the metal-only revision (one spare multiplexer a bit ahead of
        the port buffer).
      - none
+
+Review of the 256x32 derivative
+-------------------------------
+
+The plan's section The 256x32 derivative was reviewed before its RTL was
+written, by a reviewer who had only the requirements, the interface and
+the plan. The shortest and longest windows, a window length change
+while running (512 to 3 at offset 300, and back), the zero fill, a
+sample reset mid-window with writes in flight, a saturating sum, and a
+write and a read of one offset in adjacent cycles on each bank were
+worked through and held. Hold at the fast corner on the macro inputs,
+a read and a write of one word at one edge (the Liberty has no rule
+for it), the clock power aim, IR drop, scan and the spare report were
+not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D-1
+     - The macro power was scaled from sign-off's 3.81 mW for release
+       1.3, which is 29.9 pJ a cycle for twelve macros, less than one
+       write of one 256x32. With every accumulator read and written in
+       every cycle that carries a sample, the Liberty tables give tens of
+       milliwatts.
+     - serious
+     - The plan gives the accesses from the Liberty energies and the
+       workload's enable duty (12.1 mW in release 1.3, 8.3 mW in the
+       derivative), shows that sign-off counts the read and write
+       conditions as products of independent pins, and gives the total
+       that the tables imply against the goal. Listed as an open
+       weakness, since the power goal is judged by sign-off's figure.
+     - sign-off power of the derivative against the plan's estimate
+       (``runs/release-2.0.rst``)
+   * - D-2
+     - With REC_DROPS at 1, release 1.3 reads STATUS bit 10 as 1 and ID
+       bits 15:8 as 0x02. Read as "the shared RTL is the frozen base",
+       the derivative would read 0 and 0x01.
+     - serious
+     - The plan states that the sources are release 1.3's with the
+       revision 2 flags built in, and that only the bank module and
+       wrapper differ between the parts.
+     - locked bench, runs bus and backpressure, on the derivative's
+       sources (``signoff/chert_svo_256x32.toml``)
+   * - D-3
+     - The macro column was given as 1,208 um tall from y 1,619 um,
+       where its parts add up to 1,130.6 um.
+     - minor
+     - Heights and spans recomputed from the core edges and the row
+       grid (y 1,685.9 to 2,824.6 um in the NW arm).
+     - floorplan stage report and ``make check-floorplan``
+   * - D-4
+     - Every point (x, x) from about 570 to 1,406 um is as far from
+       both history pairs as the notch corner, which the plan named as
+       the one such point. The corner is where the correlator buses
+       pinch and the farthest such point from the bus slave.
+     - minor
+     - The crossing guide is centred at (1,000, 1,000) um on that
+       diagonal.
+     - placement and sign-off timing of the crossing paths
+       (``runs/release-2.0.rst``)
+   * - D-5
+     - The clock paragraph put the spare flip-flops outside the balanced
+       tree and also said the builder balances them. On the root, they
+       would arrive about 1.4 ns early and fail hold on their scan
+       links.
+     - minor
+     - The plan states that the spares are clocked from the root before
+       the tree is built, so they are ordinary sinks of the arms.
+     - hold at the fast corner in sign-off, scan flush
+   * - D-6
+     - The read budget took the Liberty entries at 0.008 ns of clock
+       slew and had no line for skew between a bank's clock and its
+       capture registers. At the aimed 0.25 ns of skew its margin falls
+       to 0.51 ns.
+     - minor
+     - Entries at 0.06 ns of slew (5.29 ns, 0.34 ns of setup), a skew
+       line below 0.15 ns, and the repair-margin argument dropped.
+     - ``make read-port-paths`` on sign-off's parasitics
+   * - D-7
+     - Sample n read at edge 100 with no sample at edge 103: worded as
+       "in a cycle that carries a sample ... the write register
+       writes", the update of n would be lost.
+     - minor
+     - The write is enabled by the write register's own valid bit, as
+       in release 1.3, and the plan says so.
+     - locked bench, runs gaps and speeds (skipped cycles)
 
 Found in verification
 ---------------------

@@ -1063,10 +1063,15 @@ Release 2.0 is a second part of the same block with each frame
 accumulator on two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` instead of two
 512 x 16. Ports, registers, function, outline, pin sides, clocks,
 latencies and the speed grade stay as in release 1.3, and ``ID`` reads
-the same. The RTL is shared. The design description of each part names
-its accumulator bank module, ``svo_acc_banks`` in
+the same. The sources are those of release 1.3, the base's RTL with the
+record-loss flags of revision 2 built in, so REVISION reads 0x02 and
+STATUS carries REC_LOST in both parts. The design description of each
+part names its accumulator bank module, ``svo_acc_banks`` in
 ``rtl/svo_acc_banks_512x16.sv`` or ``rtl/svo_acc_banks_256x32.sv``, and
-nothing else differs between the parts' sources.
+its SRAM wrapper, and nothing else differs between the parts' sources.
+The derivative's layout scripts differ from release 1.3's in the macro
+plan (``flow/macros.tcl``), the read crossing guides (``flow/place.tcl``)
+and the clock tree (``flow/cts.tcl``), as the sections below give.
 
 .. list-table:: Accumulator macros of the two parts, from the kit's LEF and Liberty
    :header-rows: 1
@@ -1081,14 +1086,11 @@ nothing else differs between the parts' sources.
      - 1.081
      - 1.143
    * - read clock to output, slow, 0.06 ns clock slew and 5 fF
-     - 6.37 ns
-     - 5.27 ns
+     - 6.39 ns
+     - 5.29 ns
    * - energy of a read and of a write, typical (pJ)
      - 19.6 and 23.5 a macro, two of each a cycle
      - 26.0 and 33.4, one of each a cycle
-   * - clock pin energy an edge, typical (pJ)
-     - 0.08
-     - 0.17
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -1100,8 +1102,10 @@ azimuth B in bits 31:16, so the masks are all ones. Port A of each bank
 reads and port B writes, both on ``smp_clk``.
 
 In a cycle that carries an interpolated sample, the accumulator reads
-the current offset from its bank alone, and the write register writes
-the offset read three cycles earlier into its bank alone. The two can
+the current offset from its bank alone. The write register, enabled by
+its own valid bit, writes the offset that was read three cycles earlier
+into its bank alone, whether or not the cycle of the write carries a
+sample. The two can
 fall in one bank or in both, and each bank takes at most one read and
 one write in a cycle. The macro enables (``A_MEN``, ``A_REN``,
 ``B_MEN``, ``B_WEN``) are raised only on the addressed bank, so each
@@ -1143,17 +1147,21 @@ the clock report gives.
 Read path budget
 ~~~~~~~~~~~~~~~~
 
-At the slow corner the read takes 5.27 ns from the macro clock, 5.53 ns
-with the 5% late derate. The multiplexer adds about 0.25 ns and its
-wires about 0.05 ns. With 0.31 ns of setup at the capture register and
-0.24 ns of uncertainty the path needs 6.38 ns, so it keeps about
-0.76 ns of the 7.142 ns period without a read clock lead, and about
-1.1 ns with the 0.35 ns lead of release 1.3. The same sum for the
-512 x 16 is 7.27 ns without the multiplexer, which is why that part
-needs the lead. The derivative drops it: the read keeps more than the
-0.6 ns setup margin of timing repair, the read clock pins become
+At the slow corner and 0.06 ns of clock slew the read takes 5.29 ns
+from the macro clock, 5.55 ns with the 5% late derate. The multiplexer
+adds 0.17 to 0.21 ns and its wires about 0.05 ns. With 0.34 ns of setup
+at the capture register and 0.24 ns of uncertainty the path needs
+6.39 ns, so it keeps about 0.75 ns of the 7.142 ns period without a
+read clock lead, and about 1.1 ns with the 0.35 ns lead of release 1.3,
+less any lateness of the capture registers' clock against the macro's.
+Bank and capture registers hang on the same branches, so that skew is
+expected under 0.15 ns, which leaves at least 0.6 ns. The same sum for
+the 512 x 16 is 7.34 ns without the multiplexer, which is why that part
+needs the lead. The derivative drops it: the read clock pins become
 ordinary sinks of the tree, and the skew over registers and macros is
-no longer widened by design.
+no longer widened by design. The read port's inputs lose the lead's
+hold credit, so their hold delay is set by repair against the macro's
+0.85 ns address hold at the slow corner.
 
 Macro plan
 ~~~~~~~~~~
@@ -1214,10 +1222,12 @@ channel, so bit i of both banks' outputs lies at the same x, and the
 multiplexer and capture register of that bit sit between the two pins.
 A history stands back to back with bank 0 of its own channel, 7.56 um
 apart, and the two histories of an arm face one history channel. The
-column is 1,208 um tall (six macros, 800.6 um with the two back-to-back
-gaps, three channels, 330 um, and the 7.56 um gaps at the channel ends
-of the stack), so it spans y 1,619 to 2,827 um in the NW arm and y 15 to
-1,223 um in the SE arm. The banks span 703 um from the edge and the
+six macros take 785.5 um of height, the two back-to-back gaps 15.1 um
+and the three channels 330 um, 1,130.6 um in all, or 1,138.7 um once
+each macro is snapped to the 3.78 um rows from the core edge. The
+column therefore spans y 1,685.9 to 2,824.6 um in the NW arm, whose
+core runs from y 1,406.2 to 2,827.4 um, and y 15.1 to 1,153.8 um in the
+SE arm, from the core's lower edge at y 15.1 um. The banks span 703 um from the edge and the
 histories 785 um. Every channel opens toward the inner side of the arm,
 where that head module's input stages, delay lines and correlators
 stand between the column and the notch-edge pins, and the peak search,
@@ -1239,12 +1249,15 @@ A bus read of a history leaves each channel's history read data
 register at its macro, and the crossing's sample side selects one of
 the four and holds the answer. The two history pairs lie in the middle
 of the two columns, about (400, 2,270) um and (2,440, 570) um. The
-point equally far from both pairs is the inner corner of the L, about
-(1,420, 1,420) um, and the crossing's sample-side registers, its
-channel select and the read answer multiplexer are guided into a
-region of 120 x 120 um just inside the core there. The select then
-stays within that region, and each data path runs once, about 1,900 um,
-from a history register to the multiplexer. Each channel's history read
+points equally far from both pairs by the routing lie on the diagonal
+x = y from about (570, 570) to the inner corner of the L. The corner is
+where the correlator clusters of both head modules meet, and the
+farthest of these points from the bus slave, so the crossing's
+sample-side registers, its channel select and the read answer
+multiplexer are guided into a square of 160 x 160 um centred at (1,000,
+1,000) um. The select then stays within that square, and each data
+path runs once, about 1,870 um, from a history register to the
+multiplexer. Each channel's history read
 data registers are guided into a region at their macro's pins at the
 same time, so the first guide cannot pull them off (the 1.3 trial failed
 on that).
@@ -1257,9 +1270,9 @@ of the L, as in release 1.3. The builder balances each part below its
 tap on its own, so after it has built the three parts the flow times
 the mean register arrival of each part and delays the taps of the
 earlier parts by buffers on the trunk, so that the three means agree
-within 0.05 ns. With no read clock lead, the only sinks outside the
-balanced tree are the spare flip-flops, which the builder balances as
-any other register.
+within 0.05 ns. With no read clock lead, every sink is balanced by the
+builder, the spare flip-flops too: they are clocked from the root before
+the tree is built, so they are sinks of the arms like any register.
 
 The project's aims for the derivative, measured by the clock report on
 sign-off's parasitics and not part of the locked limits, are a skew of
@@ -1274,13 +1287,26 @@ the registers stays under the builder's aim.
 Power
 ~~~~~
 
-The 1.3 base's record run gives 3.81 mW to its twelve macros in the
-workload run. The energy of a cycle's accesses falls from 86.2 to
-59.4 pJ a channel (0.69 times), and the clock pins take about 0.17 mW
-more at 140 MHz, so the macros are expected near 2.8 mW, if the
-accumulators take most of the 3.81 mW. The standard cells are the same,
-so the total is expected about 1 mW under the 1.3 base's 83.66 mW.
-These figures are estimates from the typical Liberty tables.
+By the typical Liberty tables a channel's read and write take 86.1 pJ
+a cycle on the 512 x 16 banks and 59.5 pJ on the 256 x 32 banks. In the
+workload run the accumulator enables of a channel are high about a
+quarter of the time (0.245 on channel 0's read enable in the record run
+of release 1.3), so the accumulator accesses of the four channels come
+to about 12.1 mW in release 1.3 and 8.3 mW in the derivative at
+140 MHz.
+
+Sign-off's power figure is lower. It takes the probability of each
+condition in the macro's power table from its pins as if they were
+independent, so a read, whose enable and read enable are one net, is
+counted with 0.245 squared in place of 0.245. The record run of release
+1.3 gives its twelve macros 3.81 mW, 0.41 mW to each accumulator macro,
+which is what that product gives. The derivative's banks are enabled
+half as often each, so sign-off is expected to count about a quarter of
+their accesses and near 1.3 mW for the twelve macros. By the Liberty
+tables with the duty of the enables, release 1.3 comes to about 92 mW
+and the derivative to about 88 mW against the goal of 86.0 mW, which
+the figures of sign-off do not show. The verification notes list this
+as an open weakness.
 
 Spare cells
 ~~~~~~~~~~~
