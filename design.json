@@ -10,6 +10,7 @@
     "rtl/svo_delay_line.sv",
     "rtl/svo_correlator.sv",
     "rtl/svo_metric.sv",
+    "rtl/svo_acc_banks_512x16.sv",
     "rtl/svo_frame_acc.sv",
     "rtl/svo_peak.sv",
     "rtl/svo_history.sv",

@@ -91,24 +91,17 @@ module svo_frame_acc (
   end
 
   // read issued in the cycle before edge 7
-  svo_sram_2p512x16 u_sram_a (
+  svo_acc_banks u_banks (
     .clk           (clk),
+    .rst_n         (rst_n),
     .read_enable   (pre_valid),
     .read_address  (offset),
-    .read_data     (read_data_a),
+    .read_data_a   (read_data_a),
+    .read_data_b   (read_data_b),
     .write_enable  (write_valid),
     .write_address (write_address),
-    .write_data    (write_value_a)
-  );
-
-  svo_sram_2p512x16 u_sram_b (
-    .clk           (clk),
-    .read_enable   (pre_valid),
-    .read_address  (offset),
-    .read_data     (read_data_b),
-    .write_enable  (write_valid),
-    .write_address (write_address),
-    .write_data    (write_value_b)
+    .write_data_a  (write_value_a),
+    .write_data_b  (write_value_b)
   );
 
   // stage 7: address of the read in flight
