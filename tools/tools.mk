@@ -36,7 +36,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
 include $(MACRO_DIR)/macros.mk
 $(MACRO_DIR)/macros.mk: tools-force
 	@mkdir -p $(@D)
-	@python3 scripts/list_macros.py --out $(@D) > $(@D)/list.txt
+	@python3 scripts/list_macros.py --out $(@D) --use $(call design_field,["macros"]) > $(@D)/list.txt
 
 SYNTH_ARGS = --top $(SYNTH_TOP) --out $(SYNTH_DIR) --sdc $(SYNTH_SDC) $(if $(CORRELATORS),-G CORRELATORS=$(CORRELATORS)) \
 	--lib $(STDCELL_LIB_SLOW) $(addprefix --lib ,$(MACRO_LIBS_SLOW)) \
