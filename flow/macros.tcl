@@ -22,9 +22,8 @@ proc master_size {name} {
 
 # macros by channel
 # the channel index is the first number after "chan" in the instance path, as
-# in g_channel[2].u_channel or u_chan2. Accumulator macros A and B are told
-# apart by a trailing _a or _b in the path (u_sram_a, macro_b), or else taken
-# in name order.
+# in g_channel[2].u_channel. The two accumulator banks are told apart by
+# u_bank0 (even offsets) and u_bank1 (odd offsets) in the path.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne $history_master && $master ne $accumulator_master} {
@@ -36,100 +35,119 @@ foreach inst [$block getInsts] {
   }
   if {$master eq $history_master} {
     lappend history($channel) $inst
+  } elseif {[regexp {u_bank([01])} $name -> bank]} {
+    lappend bank${bank}($channel) $inst
   } else {
-    lappend accumulators($channel) $inst
+    error "no bank index in $name"
   }
 }
 foreach channel {0 1 2 3} {
-  if {![info exists history($channel)] || [llength $history($channel)] != 1
-      || ![info exists accumulators($channel)] || [llength $accumulators($channel)] != 2} {
-    error "channel $channel needs one $history_master and two $accumulator_master"
-  }
-  set accumulators($channel) [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-    $accumulators($channel)]
-  lassign $accumulators($channel) accumulator_a($channel) accumulator_b($channel)
-  foreach inst $accumulators($channel) {
-    if {[regexp {_([ab])(?:[./\\\]]|$)} [$inst getName] -> side]} {
-      set accumulator_${side}($channel) $inst
+  foreach list {history bank0 bank1} {
+    if {![info exists ${list}($channel)] || [llength [set ${list}($channel)]] != 1} {
+      error "channel $channel needs one $history_master and one $accumulator_master in each bank"
     }
   }
-  if {$accumulator_a($channel) eq $accumulator_b($channel)} {
-    error "channel $channel: both accumulator macros read as the same azimuth"
-  }
 }
-if {[lsort [array names history]] ne {0 1 2 3} || [lsort [array names accumulators]] ne {0 1 2 3}} {
+if {[lsort [array names history]] ne {0 1 2 3} || [lsort [array names bank0]] ne {0 1 2 3}} {
   error "macro groups found for channels [lsort [array names history]], expected 0 to 3"
 }
 
-# group geometry
+# column geometry
 lassign [master_size $history_master] history_width history_height
-lassign [master_size $accumulator_master] accumulator_width accumulator_height
+lassign [master_size $accumulator_master] bank_width bank_height
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
-set accumulator_offset [snap [expr {$history_height + $macro_channel_height}] 0 $row_height up]
-set pair_offset [snap [expr {$accumulator_width + $macro_pair_gap}] 0 $site_width up]
-set group_width [expr {$pair_offset + $accumulator_width}]
-set group_height [expr {$accumulator_offset + $accumulator_height}]
-
-# channels 1 and 0 stand on the west edge from the north corner down, and
-# channels 3 and 2 on the east edge from the south corner up. The groups of a
-# pair meet back to back, and every logic channel opens toward the notch side.
-set west_x $core_x0
-set east_x [snap [expr {$core_x1 - $group_width}] $core_x0 $site_width down]
-set group_origin(1) [list $west_x [snap [expr {$core_y1 - $group_height}] $core_y0 $row_height down]]
-set group_origin(0) [list $west_x [snap [expr {[lindex $group_origin(1) 1] - $macro_stack_gap - $group_height}] $core_y0 $row_height down]]
-set group_origin(3) [list $east_x $core_y0]
-set group_origin(2) [list $east_x [snap [expr {$core_y0 + $group_height + $macro_stack_gap}] $core_y0 $row_height up]]
-set group_side(0) west
-set group_side(1) west
-set group_side(2) east
-set group_side(3) east
-
-# fit in the arms
 set half [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
-if {$west_x + $group_width > $half - $core_margin_x} {
-  error "north-west macro groups reach into the notch"
+
+# Each arm holds one column against its outer edge. Listed from the outer
+# corner inward, each entry is a macro with its orientation in the NW arm
+# or the space before the next macro. The SE column is the mirror image,
+# with every orientation flipped, channel 3 for 1 and channel 2 for 0.
+set column {
+  1 bank1 R0 acc
+  1 bank0 MX gap
+  1 history R0 hist
+  0 history MX gap
+  0 bank0 R0 acc
+  0 bank1 MX end
 }
-if {[lindex $group_origin(2) 1] + $group_height > $half - $core_margin_y} {
-  error "south-east macro groups reach into the notch"
-}
-if {[lindex $group_origin(0) 1] < $core_y0} {
-  error "north-west macro groups do not fit the west edge"
+set space(acc) $acc_channel_height
+set space(hist) $history_channel_height
+set space(gap) $macro_stack_gap
+set space(end) 0.0
+set flipped {R0 MX MX R0}
+
+proc column_width {role} {
+  global history_width bank_width
+  return [expr {$role eq "history" ? $history_width : $bank_width}]
 }
 
-# placement
+# NW column from the north edge down, SE column from the south edge up
+set top $core_y1
+set bottom $core_y0
+foreach {channel role orient after} $column {
+  set height [expr {$role eq "history" ? $history_height : $bank_height}]
+  set width [column_width $role]
+
+  set y [snap [expr {$top - $height}] $core_y0 $row_height down]
+  set x $core_x0
+  place_macro -macro_name [[set ${role}($channel)] getName] -location [list $x $y] -orientation $orient -exact
+  set box($channel,$role) [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  set top [expr {$y - $space($after)}]
+
+  set se_channel [expr {$channel + 2}]
+  set se_x [snap [expr {$core_x1 - $width}] $core_x0 $site_width down]
+  set se_y [snap $bottom $core_y0 $row_height up]
+  place_macro -macro_name [[set ${role}($se_channel)] getName] -location [list $se_x $se_y] \
+    -orientation [string map $flipped $orient] -exact
+  set box($se_channel,$role) [list $se_x $se_y [expr {$se_x + $width}] [expr {$se_y + $height}]]
+  set bottom [expr {$se_y + $height + $space($after)}]
+}
+if {$top < $half - $core_margin_y} {
+  error "north-west macro column reaches into the south-west quadrant"
+}
+if {$bottom > $half - $core_margin_y} {
+  error "south-east macro column reaches into the notch"
+}
 foreach channel {0 1 2 3} {
-  lassign $group_origin($channel) x y
-  set history_inst $history($channel)
-  if {$group_side($channel) eq "west"} {
-    set history_x $x
-  } else {
-    set history_x [snap [expr {$x + $group_width - $history_width}] $x $site_width down]
+  foreach role {bank1 bank0 history} {
+    set inst [set ${role}($channel)]
+    set inst_box [$inst getBBox]
+    puts [format "macros: channel %d %s %s %s at %.2f %.2f" $channel $role [$inst getName] \
+      [$inst getOrient] [ord::dbu_to_microns [$inst_box xMin]] [ord::dbu_to_microns [$inst_box yMin]]]
   }
-  place_macro -macro_name [$history_inst getName] -location [list $history_x $y] -orientation MX -exact
-  place_macro -macro_name [$accumulator_a($channel) getName] -location [list $x [expr {$y + $accumulator_offset}]] -orientation R0 -exact
-  place_macro -macro_name [$accumulator_b($channel) getName] -location [list [expr {$x + $pair_offset}] [expr {$y + $accumulator_offset}]] -orientation R0 -exact
-  foreach inst [list $history_inst $accumulator_a($channel) $accumulator_b($channel)] {
-    set box [$inst getBBox]
-    puts [format "macros: channel %d %s %s at %.2f %.2f" $channel [$inst getName] \
-      [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  }
-
-  # logic channel and its mouth
-  set channel_y0 [expr {$y + $history_height + $macro_halo}]
-  set channel_y1 [expr {$y + $accumulator_offset - $macro_halo}]
-  if {$group_side($channel) eq "west"} {
-    set channel_x0 $x
-    set channel_x1 [expr {$x + $group_width + $macro_mouth_depth}]
-  } else {
-    set channel_x0 [expr {$x - $macro_mouth_depth}]
-    set channel_x1 [expr {$x + $group_width}]
-  }
-  create_blockage -region [list $channel_x0 $channel_y0 $channel_x1 $channel_y1] -max_density $macro_channel_density
 }
+
+# logic channels and their mouths, held to a share of the area
+proc channel_blockage {x0 y0 x1 y1 side} {
+  global macro_halo macro_mouth_depth macro_channel_density
+  set y0 [expr {$y0 + $macro_halo}]
+  set y1 [expr {$y1 - $macro_halo}]
+  if {$side eq "east"} {
+    set x1 [expr {$x1 + $macro_mouth_depth}]
+  } else {
+    set x0 [expr {$x0 - $macro_mouth_depth}]
+  }
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $macro_channel_density
+  puts [format "macros: logic channel %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+}
+foreach channel {1 0} {
+  lassign [lsort -real -index 1 [list $box($channel,bank0) $box($channel,bank1)]] lower upper
+  channel_blockage $core_x0 [lindex $lower 3] [lindex $lower 2] [lindex $upper 1] east
+}
+lassign $box(0,history) - - hist_x1 hist_y1
+lassign $box(1,history) - hist_y0
+channel_blockage $core_x0 $hist_y1 $hist_x1 $hist_y0 east
+foreach channel {3 2} {
+  lassign [lsort -real -index 1 [list $box($channel,bank0) $box($channel,bank1)]] lower upper
+  channel_blockage [lindex $lower 0] [lindex $lower 3] $core_x1 [lindex $upper 1] west
+}
+lassign $box(3,history) hist_x0 - - hist_y1
+lassign $box(2,history) - hist_y0
+channel_blockage $hist_x0 $hist_y1 $core_x1 $hist_y0 west
 
 # rows
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

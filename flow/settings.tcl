@@ -20,7 +20,7 @@ set cell_fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set site CoreSite
 
 set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set accumulator_master RM_IHPSG13_2P_512x16_c2_bm_bist
+set accumulator_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_lefs {}
 set macro_gds {}
 set macro_slow_libs {}
@@ -49,9 +49,8 @@ set shift_sdc_file [setting_from_env SHIFT_SDC_FILE $project_root/constraints/sh
 set results_dir [setting_from_env PNR_DIR $project_root/build/pnr]
 
 # floorplan
-# the die side is derived from the linked netlist when empty. Fix it here once
-# the outline is frozen.
-set die_side ""
+# the outline frozen at release 1.0; the 256x32 banks fit it at 61% of the L core
+set die_side 2842.56
 set core_utilization 0.62
 # a placed design is held between these. The floor allows for rounding the
 # side up to the grid, the ceiling leaves room for the tree and hold buffers.
@@ -120,8 +119,10 @@ set port_buffer_cell sg13g2_buf_4
 set synchronizer_pattern {(^|\.)u_(reset_)?sync[a-z_]*\.stage\\?\[|^spare_}
 
 # macros
-set macro_channel_height 150.0
-set macro_pair_gap 9.6
+# a column of six macros in each arm: accumulator channels between the two
+# banks of a channel, one history channel between the arm's two histories
+set acc_channel_height 100.0
+set history_channel_height 130.0
 set macro_stack_gap 7.56
 set macro_halo 10.0
 # cells in the logic channel and its mouth are held to this share of the area
@@ -149,6 +150,19 @@ set macro_metal5_pitch 20.16
 set macro_metal5_offset 5.0
 
 # placement
+# guides of the read crossing: its sample-side registers and the answer's
+# multiplexer in a square centred on the diagonal of the south-west
+# quadrant, where both pairs of history macros are 1,870 um away by the
+# routing, each history's read data registers along its macro's pins. The
+# square keeps clear of the notch corner, where the correlator clusters of
+# both head modules meet, and stays nearer the bus slave.
+set crossing_register_pattern {^u_cdc_read\.(request_seen|owed|outstanding|issue|channel|read_select|read_entry|acknowledge_toggle|hold_data|hold_error|u_sync_request)}
+set crossing_answer_pattern {^u_cdc_read\.hold_(data|error)}
+set history_read_pattern {^g_channel\\?\[([0-3])\\?\]\.u_channel\.u_history\.read_data}
+set crossing_guide_centre 1000.0
+set crossing_guide_size 160.0
+set crossing_fanout_limit 64
+set history_guide_depth 30.0
 set place_threads 8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 set place_density_margin 0.10
@@ -225,19 +239,26 @@ set trunk_cell sg13g2_buf_16
 set trunk_segments 2
 set trunk_layers Metal4-Metal5
 set gate_buffer_cell sg13g2_buf_4
+# A sg13g2_buf_2 takes about half the internal energy of a sg13g2_buf_4 and
+# reaches 104 ps at 47 fF at the typical corner, where the sg13g2_buf_4
+# reaches 107 ps at 94 fF. Eight register clock pins and the wire of a
+# cluster under 60 um stay below 45 fF, so such gates take the smaller cell.
+set gate_buffer_small_cell sg13g2_buf_2
+set gate_buffer_small_span 60.0
 set gate_tree_span 200.0
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 set gated_tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 set gated_tree_leaf_cell sg13g2_buf_4
-# the 512x16 read port's clock, whose branch moves up until the macro is
-# clocked, late, the lead before its capture registers, early. The read
-# takes 6.71 ns with the derate, 0.31 ns of setup and 0.24 ns of uncertainty,
-# 7.26 ns against the period of 7.142 ns, so 0.12 ns of lead meets it and
-# 0.35 ns keeps 0.23 ns. The macro's inputs give the lead up from more
-# than 4 ns of setup slack and gain it on hold.
-set read_macro_master RM_IHPSG13_2P_512x16_c2_bm_bist
-set read_macro_clock_pin A_CLK
-set read_macro_lead 0.35
+# the accumulator read port, whose paths make read-port-paths reports. The
+# 256x32 read keeps about 0.76 ns at 7.142 ns with no lead, so its clock is
+# an ordinary sink of the tree.
+set read_macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
+# the builder balances each arm below its tap on its own. An arm whose mean
+# register arrival comes earlier than the latest arm's gets that difference
+# in buffers ahead of its tap, rounded to whole buffers, each about 0.15 ns
+# at the slow corner there.
+set arm_delay_cell sg13g2_buf_2
+set arm_delay_step 0.15
 set max_fanout 8
 
 # timing repair

@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 CHANNEL_INDEX = re.compile(r"chan[a-z_]*\\?\[?(\d+)", re.IGNORECASE)
+BANK_INDEX = re.compile(r"u_bank([01])")
 ORIENTATIONS = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "E": "R270", "W": "R90",
                 "FE": "MX90", "FW": "MY90"}
 
@@ -25,7 +26,7 @@ def read_settings(path):
              "die_side", "die_grid", "core_margin_x", "core_margin_y", "site_width",
              "row_height", "outline_limit_um2", "utilization_floor",
              "utilization_ceiling", "notch_layers", "notch_clearance", "signal_layers",
-             "clock_layers", "scan_twins", "macro_channel_height", "macro_pair_gap",
+             "clock_layers", "scan_twins", "acc_channel_height", "history_channel_height",
              "macro_stack_gap", "pins_west", "pins_south", "pins_notch_west",
              "pins_notch_south", "sample_clock_port", "pin_corner_clearance",
              "notch_pin_inset"]
@@ -245,66 +246,64 @@ def check(def_path, settings_path):
     special_in_notch = [box for box in design["special_boxes"] if in_notch(*box[1:])]
     checker.expect(not special_in_notch, "notch", f"no supply wire in the notch ({len(special_in_notch)} found)")
 
-    # macro groups
+    # macro columns
     history_master = settings["history_master"][0]
     accumulator_master = settings["accumulator_master"][0]
-    groups = {}
+    macros = {}
     for name, (master, place) in design["components"].items():
         if master not in (history_master, accumulator_master) or place is None:
             continue
         match = CHANNEL_INDEX.search(name)
-        if not match:
-            checker.expect(False, "macros", f"{name} has no channel index")
+        bank = BANK_INDEX.search(name)
+        if not match or (master == accumulator_master and not bank):
+            checker.expect(False, "macros", f"{name} has no channel or bank index")
             continue
         width, height = (round(v * dbu) for v in sizes[master])
         box = (place[0], place[1], place[0] + width, place[1] + height)
-        role = "history" if master == history_master else "accumulator"
-        groups.setdefault(int(match.group(1)), {"history": [], "accumulator": []})[role].append(
-            (name, box, ORIENTATIONS.get(place[2], place[2])))
-    checker.expect(sorted(groups) == [0, 1, 2, 3], "macros", f"groups for channels {sorted(groups)}")
+        role = "history" if master == history_master else f"bank{bank.group(1)}"
+        key = (int(match.group(1)), role)
+        checker.expect(key not in macros, "macros", f"one {role} macro in channel {key[0]}")
+        macros[key] = (name, box, ORIENTATIONS.get(place[2], place[2]))
+    wanted_keys = {(channel, role) for channel in range(4) for role in ("bank0", "bank1", "history")}
+    checker.expect(set(macros) == wanted_keys, "macros",
+                   f"channels 0 to 3 each have a history and banks 0 and 1 ({len(macros)} macros found)")
     row = round(scalar(settings, "row_height") * dbu)
     site = round(scalar(settings, "site_width") * dbu)
     tolerance = 2 * row
-    boxes = {}
-    for channel, group in sorted(groups.items()):
-        counts = (len(group["history"]), len(group["accumulator"]))
-        checker.expect(counts == (1, 2), "macros", f"channel {channel} has one history and two accumulator macros")
-        if counts != (1, 2):
-            continue
-        history_name, history_box, history_orient = group["history"][0]
-        checker.expect(history_orient == "MX", "macros", f"channel {channel} history is MX ({history_orient})")
-        for name, box, orient in group["accumulator"]:
-            checker.expect(orient == "R0", "macros", f"channel {channel} accumulator {name} is R0 ({orient})")
-        for name, box, orient in group["history"] + group["accumulator"]:
-            on_grid = (box[0] - core[0]) % site == 0 and (box[1] - core[1]) % row == 0 and box[0] % 5 == 0
-            checker.expect(on_grid, "macros", f"{name} on the site and row grid")
-            checker.expect(core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3],
-                           "macros", f"{name} inside the core")
-        pair = sorted(box for _, box, _ in group["accumulator"])
-        gap = pair[1][0] - pair[0][2]
-        checker.expect(pair[0][1] == pair[1][1] and 0 <= gap <= round(scalar(settings, "macro_pair_gap") * dbu) + site,
-                       "macros", f"channel {channel} accumulator pair side by side, {gap / dbu:.2f} um apart")
-        channel_height = pair[0][1] - history_box[3]
-        wanted = round(scalar(settings, "macro_channel_height") * dbu)
-        checker.expect(wanted <= channel_height <= wanted + tolerance, "macros",
-                       f"channel {channel} logic channel {channel_height / dbu:.2f} um between history pins and accumulator pins")
-        group_box = (min(pair[0][0], history_box[0]), history_box[1], max(pair[1][2], history_box[2]), pair[0][3])
-        west = channel in (0, 1)
-        aligned = history_box[0] == group_box[0] if west else history_box[2] >= group_box[2] - site
-        checker.expect(aligned, "macros",
-                       f"channel {channel} closed against the {'west' if west else 'east'} edge, open to the {'east' if west else 'west'}")
-        boxes[channel] = group_box
-    if sorted(boxes) == [0, 1, 2, 3]:
-        stack_gap = round(scalar(settings, "macro_stack_gap") * dbu) + tolerance
-        checker.expect(boxes[1][0] - core[0] < site and core[3] - boxes[1][3] <= tolerance, "macros",
-                       "channel 1 in the northwest corner")
-        checker.expect(boxes[0][0] - core[0] < site and 0 <= boxes[1][1] - boxes[0][3] <= stack_gap, "macros",
-                       "channel 0 directly below channel 1, back to back")
-        checker.expect(core[2] - boxes[3][2] < site and boxes[3][1] - core[1] <= tolerance, "macros",
-                       "channel 3 in the southeast corner")
-        checker.expect(core[2] - boxes[2][2] < site and 0 <= boxes[2][1] - boxes[3][3] <= stack_gap, "macros",
-                       "channel 2 directly above channel 3, back to back")
-        all_boxes = [box for group in groups.values() for _, box, _ in group["history"] + group["accumulator"]]
+    for name, box, orient in macros.values():
+        on_grid = (box[0] - core[0]) % site == 0 and (box[1] - core[1]) % row == 0 and box[0] % 5 == 0
+        checker.expect(on_grid, "macros", f"{name} on the site and row grid")
+        checker.expect(core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3],
+                       "macros", f"{name} inside the core")
+    if set(macros) == wanted_keys:
+        # each column from its outer corner inward: macro, orientation in the
+        # NW column, and the space to the next one
+        column = [(1, "bank1", "R0", "acc_channel_height"), (1, "bank0", "MX", "macro_stack_gap"),
+                  (1, "history", "R0", "history_channel_height"), (0, "history", "MX", "macro_stack_gap"),
+                  (0, "bank0", "R0", "acc_channel_height"), (0, "bank1", "MX", None)]
+        for arm, offset in (("northwest", 0), ("southeast", 2)):
+            previous = None
+            for channel, role, orient, space in column:
+                name, box, placed = macros[(channel + offset, role)]
+                if offset:
+                    orient = {"R0": "MX", "MX": "R0"}[orient]
+                checker.expect(placed == orient, "macros", f"{name} is {orient} ({placed})")
+                west = offset == 0
+                against = box[0] - core[0] < site if west else core[2] - box[2] < site
+                checker.expect(against, "macros",
+                               f"{name} against the {'west' if west else 'east'} edge, open to the {'east' if west else 'west'}")
+                if previous is None:
+                    corner = core[3] - box[3] if west else box[1] - core[1]
+                    checker.expect(0 <= corner <= tolerance, "macros",
+                                   f"{name} in the {arm} corner")
+                else:
+                    last_box, wanted_space = previous
+                    gap = last_box[1] - box[3] if west else box[1] - last_box[3]
+                    wanted = round(scalar(settings, wanted_space) * dbu)
+                    checker.expect(wanted <= gap <= wanted + tolerance, "macros",
+                                   f"{name} {gap / dbu:.2f} um from the macro before it ({wanted_space})")
+                previous = (box, space)
+        all_boxes = [box for _, box, _ in macros.values()]
         overlaps = sum(1 for i, a in enumerate(all_boxes) for b in all_boxes[i + 1:]
                        if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3])
         checker.expect(overlaps == 0, "macros", f"no macros overlap ({overlaps})")
@@ -356,8 +355,7 @@ def check(def_path, settings_path):
         distance = ports[clock]["box"][1] - half
         checker.expect(distance <= 2 * scalar(settings, "pin_corner_clearance") * dbu, "pins",
                        f"{clock} {distance / dbu:.1f} um from the inner corner")
-    south_east_x = min((box[0] for group in groups.values() for _, box, _ in group["history"] + group["accumulator"]
-                        if box[0] > half), default=side)
+    south_east_x = min((box[0] for _, box, _ in macros.values() if box[0] > half), default=side)
     late = [name for name in signal_ports if wanted_sides.get(name) == "south" and "box" in ports[name]
             and ports[name]["box"][2] > south_east_x]
     checker.expect(not late, "pins", f"south pins west of the south-east macros ({', '.join(late[:5]) or 'all'})")
