@@ -36,6 +36,92 @@ set density [expr {$cell_area / $row_area + $place_density_margin}]
 puts [format "place: cells take %.1f%% of the rows, target density %.2f" \
   [expr {100.0 * $cell_area / $row_area}] $density]
 
+# read crossing guides
+# The sample side of the read crossing and the multiplexer in front of its
+# answer register stand on the diagonal of the south-west quadrant, where
+# the history macros of both arms are equally far, so the channel select
+# stays beside the multiplexer. Each channel's history read data registers are held at
+# their macro's pins, so that the first guide cannot pull them away.
+proc guide {name box insts} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "place: guide %s, %d cells in %.1f %.1f %.1f %.1f" $name [llength $insts] {*}$box]
+}
+
+set crossing {}
+set answer {}
+set history_registers {0 {} 1 {} 2 {} 3 {}}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $crossing_register_pattern $name]} {
+    lappend crossing $inst
+    if {[regexp $crossing_answer_pattern $name]} {
+      lappend answer $inst
+    }
+  } elseif {[regexp $history_read_pattern $name -> channel]} {
+    dict lappend history_registers $channel $inst
+  }
+}
+
+# the answer's multiplexer: the logic in front of the answer registers, back
+# to the registers that feed it
+set seen [dict create]
+set pending $answer
+while {[llength $pending]} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set sequential [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    # a register's data input only, and no net as wide as the scan enable
+    if {($sequential && [[$iterm getMTerm] getName] ne "D") || [llength [$net getITerms]] > $crossing_fanout_limit} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[$master isSequential] || [$master isBlock] || [dict exists $seen [$source getName]]} {
+      continue
+    }
+    dict set seen [$source getName] 1
+    lappend crossing $source
+    lappend pending $source
+  }
+}
+
+set low [expr {$crossing_guide_centre - $crossing_guide_size / 2.0}]
+set high [expr {$crossing_guide_centre + $crossing_guide_size / 2.0}]
+guide read_crossing [list $low $low $high $high] $crossing
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $history_master} {
+    continue
+  }
+  regexp -nocase {chan[a-z_]*\\?\[?([0-9]+)} [$inst getName] -> channel
+  set box [$inst getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  # R0 has its pins on the lower edge, MX on the upper
+  if {[$inst getOrient] eq "R0"} {
+    set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}]
+    set y0 [expr {$y1 - $history_guide_depth}]
+  } else {
+    set y0 [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+    set y1 [expr {$y0 + $history_guide_depth}]
+  }
+  guide history_read_$channel [list $x0 $y0 $x1 $y1] [dict get $history_registers $channel]
+}
+
 # placement
 global_placement -timing_driven -density $density
 
