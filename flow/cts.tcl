@@ -46,6 +46,7 @@ lassign [centre [[lindex [[$block findBTerm $sample_clock_port] getBPins] 0] get
 set port_x [expr {$port_x - 10.0}]
 create_ndr -name clock_trunk -width *2 -spacing *2
 set tap_nets {}
+set tap_buffers {}
 dict for {arm sinks} $arms {
   set centre_x 0.0
   set centre_y 0.0
@@ -81,6 +82,7 @@ dict for {arm sinks} $arms {
     set_net_routing -layers $trunk_layers $output
     if {$step == $trunk_segments} {
       lappend tap_nets $output
+      dict set tap_buffers $arm [get_name $buffer]
     }
     set loads [get_pins [get_name $buffer]/A]
   }
@@ -89,6 +91,7 @@ dict for {arm sinks} $arms {
 # clock gates of both clocks
 set gated_nets {}
 set gate_buffers 0
+set small_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_master} {
     continue
@@ -107,11 +110,16 @@ foreach inst [$block getInsts] {
     set x [expr {$x + $load_x / [llength $loads]}]
     set y [expr {$y + $load_y / [llength $loads]}]
   }
-  insert_buffer -buffer_cell $gate_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+  set cell $gate_buffer_cell
+  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < $gate_buffer_small_span} {
+    set cell $gate_buffer_small_cell
+    incr small_buffers
+  }
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
     -buffer_name clock_gated -net_name clock_gated
   incr gate_buffers
 }
-puts "trunk: $gate_buffers clock gates with one buffer, [llength $gated_nets] with a tree"
+puts "trunk: $gate_buffers clock gates with one buffer ($small_buffers of them $gate_buffer_small_cell), [llength $gated_nets] with a tree"
 detailed_placement
 estimate_parasitics -placement
 
@@ -131,134 +139,66 @@ foreach clock [all_clocks] {
 }
 clock_tree_synthesis -clk_nets [concat $tap_nets $other_clock_nets] {*}$tree_options -buf_list $tree_cells
 
-# macro read clocks
-# The 512x16 read answers 6.7 ns after its clock at the slow corner and
-# is the sample clock's longest path, so the read clock must reach the
-# macro, late, at least the read lead before it reaches its capture
-# registers, early.
-# The builder balances nominal arrivals and hangs the macro at the end
-# of its own branch, which leaves the derates against the read. The
-# buffer that drives the macro pin stays beside it, so the pin keeps a
-# sharp edge; its input moves up the branch to the first net from which
-# the macro is reached in time and that has room under the fanout limit.
-# Buffers left without loads are removed.
-proc clock_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-# the rising clock's early or late arrival at the slow corner, derates included
-proc clock_arrival {iterm edge} {
-  set pin [get_pins [$iterm getName /]]
+# arms of the trunk
+# the rising clock's late arrival at the slow corner, derates included
+proc clock_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-  if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $early]
-      || ![string is double -strict $late]} {
-    error "macro clocks: no clock arrival at [$iterm getName /]"
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $late]} {
+    error "arms: no clock arrival at [get_full_name $pin]"
   }
-  return [set $edge]
+  return $late
 }
-proc branch_buffer {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return "NULL"
+# every 16th register clock pin of each arm, by the arm of the sink that
+# feeds it
+set arm_registers {nw {} sw {} se {}}
+set count 0
+foreach pin [all_registers -clock [get_clocks $sample_clock_port] -clock_pins] {
+  if {[incr count] % 16} {
+    continue
   }
-  set buffer [$driver getInst]
-  if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] || [string match clock_trunk* [$buffer getName]]} {
-    return "NULL"
+  lassign [centre [[sta::sta_to_db_inst [$pin instance]] getBBox]] x y
+  if {$y > $half} {
+    dict lappend arm_registers nw $pin
+  } elseif {$x > $half} {
+    dict lappend arm_registers se $pin
+  } else {
+    dict lappend arm_registers sw $pin
   }
-  return $buffer
+}
+proc arm_means {} {
+  global arm_registers
+  set means {}
+  dict for {arm pins} $arm_registers {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    dict set means $arm [expr {$sum / [llength $pins]}]
+  }
+  return $means
 }
 estimate_parasitics -placement
-set read_macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $read_macro_master} {
-    lappend read_macros $inst
+set means [arm_means]
+puts [format "arms: mean arrivals %s" [join [lmap {arm mean} $means {format "%s %.3f" $arm $mean}] ", "]]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set delays 0
+dict for {arm mean} $means {
+  set count [expr {round(($latest - $mean) / $arm_delay_step)}]
+  set load [get_pins [dict get $tap_buffers $arm]/A]
+  lassign [centre [[sta::sta_to_db_inst [$load instance]] getBBox]] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [insert_buffer -buffer_cell $arm_delay_cell -load_pins $load -location [list $x $y] \
+      -buffer_name clock_arm_$arm -net_name clock_arm_$arm]
+    set load [get_pins [get_name $buffer]/A]
+    incr delays
   }
 }
-set moved_macros 0
-foreach inst $read_macros {
-  set clock_pin [$inst findITerm $read_macro_clock_pin]
-  set capture ""
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if {![$load isInputSignal] || ![[$register getMaster] isSequential]} {
-        continue
-      }
-      foreach register_pin [$register getITerms] {
-        if {[[$register_pin getMTerm] getSigType] eq "CLOCK"} {
-          set arrival [clock_arrival $register_pin early]
-          if {$capture eq "" || $arrival < $capture} {
-            set capture $arrival
-          }
-        }
-      }
-    }
-  }
-  # a buffer on the read data would hide the capture registers, and the
-  # macro would keep its late branch without a word
-  if {$capture eq ""} {
-    error "macro clocks: no capture register found on the outputs of [$inst getName]"
-  }
-  set own [clock_arrival $clock_pin late]
-  set capture [expr {$capture - $read_macro_lead}]
-  if {$own <= $capture} {
-    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers less the lead %.3f ns)" [$inst getName] $own $capture]
-    continue
-  }
-  # a buffer of its own at the pin
-  if {[clock_loads [$clock_pin getNet]] > 1 || [branch_buffer [$clock_pin getNet]] eq "NULL"} {
-    lassign [centre [$clock_pin getBBox]] x y
-    insert_buffer -buffer_cell $gate_buffer_cell -load_pins [get_pins [$clock_pin getName /]] -location [list $x $y] \
-      -buffer_name macro_clock -net_name macro_clock
-    estimate_parasitics -placement
-  }
-  set own_buffer [branch_buffer [$clock_pin getNet]]
-  set own_input [$own_buffer findITerm A]
-  set delay [expr {[clock_arrival $clock_pin late] - [clock_arrival $own_input late]}]
-  # up the branch
-  set from [$own_input getNet]
-  set single [expr {[clock_loads $from] == 1}]
-  set net $from
-  set target "NULL"
-  while {[set buffer [branch_buffer $net]] ne "NULL"} {
-    set load_pin [$buffer findITerm A]
-    set arrival [expr {[clock_arrival $load_pin late] + $delay}]
-    set net [$load_pin getNet]
-    if {$arrival <= $capture && [clock_loads $net] + 1 - $single <= $max_fanout} {
-      set target $net
-      break
-    }
-    set single [expr {$single && [clock_loads $net] == 1}]
-  }
-  if {$target eq "NULL"} {
-    puts [format "macro clocks: %s keeps its branch (%.3f ns, capture registers less the lead %.3f ns), no net above is early enough with room" \
-      [$inst getName] $own $capture]
-    continue
-  }
-  $own_input disconnect
-  $own_input connect $target
-  incr moved_macros
-  puts [format "macro clocks: %s %s: %s takes %s in place of %s, %.3f ns in place of %.3f, capture registers less the lead %.3f ns" \
-    [$inst getName] $read_macro_clock_pin [$own_buffer getName] [$target getName] [$from getName] $arrival $own $capture]
-  set net $from
-  while {$net ne "NULL" && [clock_loads $net] == 0} {
-    set buffer [[$net getFirstOutput] getInst]
-    set next [[$buffer findITerm A] getNet]
-    puts "macro clocks: removed [$buffer getName], its net has no loads"
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $next
-  }
+if {$delays} {
+  estimate_parasitics -placement
+  set means [arm_means]
+  puts [format "arms: mean arrivals %s" [join [lmap {arm mean} $means {format "%s %.3f" $arm $mean}] ", "]]
 }
-puts "macro clocks: $moved_macros read clock branches moved up"
+puts "arms: $delays delay buffers ahead of the taps"
 detailed_placement
 
 # port budgets count from the mean arrival of the built tree

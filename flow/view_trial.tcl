@@ -84,8 +84,8 @@ set_timing_derate -late 1.05 -net_delay
 # which the view does not hold: it gives only the earliest and latest clock
 # pin. The top takes the midpoint of the view's min and max clock tree paths
 # at the slew that reaches the pin, but for smp_clk, whose earliest pins are
-# the 512x16 read clocks, ahead of the registers by design, so that the
-# midpoint lies about 0.1 ns below the mean at the slow corner. For smp_clk
+# the macro clock pins, a branch level above most registers, so that the
+# midpoint lies below the mean at the slow corner. For smp_clk
 # the top counts from the mean of the insertion delay table that the run which
 # wrote the view hands off with it.
 set mean_reference_clocks {smp_clk}
