@@ -2,13 +2,28 @@ CLOCK_GATE ?= sg13g2_slgcp_1
 SYNTH_SDC = constraints/synth.sdc
 SYNTH_SDC_SOURCES = constraints/func.sdc
 PNR_DIR ?= build/pnr
-SIGNOFF_CONFIG = signoff/chert_svo.toml
 
 .DEFAULT_GOAL := place
 
-# the release that make signoff judges: the metal-only revision rev2 of the
-# 1.3 base, or the base itself with REVISION=
-REVISION ?= rev2
+# the part that make builds: the 256x32 derivative, release 2.0. The 512x16
+# part's layout is release 1.3, built from commit 7c8cd0d (its base from
+# 313c4de), so here PART=512x16 serves its sources, bench, coverage and mutants only.
+PART ?= 256x32
+PART_512X16_RELEASE = the 512x16 part's layout is release 1.3: build it from commit 7c8cd0d (git checkout 7c8cd0d, then make signoff)
+ifeq ($(PART),512x16)
+DESIGN_JSON = design.json
+SIGNOFF_CONFIG = signoff/chert_svo.toml
+ifneq ($(filter-out signoff-function cases,$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))),)
+$(error $(PART_512X16_RELEASE))
+endif
+else ifeq ($(PART),256x32)
+DESIGN_JSON = design_256x32.json
+SIGNOFF_CONFIG = signoff/chert_svo_256x32.toml
+else
+$(error PART is 256x32 or 512x16)
+endif
+
+MACRO_DIR = build/macros/$(PART)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -63,7 +78,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py $(PNR_SCRIPTS)
 		|| { rm -f $@; tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 
 # IR-drop feed points where the chip's TopMetal2 straps cross the block's supply pins
-POWER_SOURCES = signoff/chert_svo.power.toml
+POWER_SOURCES = signoff/chert_svo_256x32.power.toml
 $(POWER_SOURCES): $(PNR_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(PNR_DIR)/final.def --out $@
 
@@ -222,6 +237,13 @@ sync-jitter: $(SYNC_JITTER_PASSED)
 check-withdrawn: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	python3 scripts/check_withdrawn.py $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
 
+# the part's macros in its synthesized and routed netlists and its GDS
+MACRO_PLAN = --expect RM_IHPSG13_2P_256x32_c2_bm_bist=8 --expect RM_IHPSG13_1P_256x64_c2_bm_bist=4 \
+	--forbid RM_IHPSG13_2P_512x16 --forbid RM_IHPSG13_2P_512x32
+.PHONY: check-macros
+check-macros: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	$${PYTHON_EXE:-python3} scripts/check_macros.py $(MACRO_PLAN) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+
 # router markers and the flow's own slack after routing
 .PHONY: check-route
 check-route: $(PNR_DIR)/8_route.odb
@@ -293,7 +315,12 @@ xcheck: $(XCHECK_PASSED)
 # sign-off
 .PHONY: signoff-function signoff-early signoff ci
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-$(PART)
+
+# the 512x16 part's bench on these sources, as CI runs it
+.PHONY: bench-512x16
+bench-512x16:
+	signoff run signoff/chert_svo.toml --only lock,design,bench --out build/signoff/bench-512x16
 
 signoff-early: $(PNR_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def --out build/signoff/early
@@ -308,19 +335,15 @@ SIGNOFF_RELEASE ?= --release
 # the clock report takes the parasitics that sign-off extracted
 SIGNOFF_SPEF = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/signoff/full/parasitics/$(corner).spef)
 
-.PHONY: signoff-base signoff-revision
-signoff: $(if $(REVISION),signoff-revision,signoff-base)
-
-signoff-base: final $(POWER_SOURCES) handoff
+signoff: final $(POWER_SOURCES) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) -k -j 4 check-floorplan check-withdrawn check-route equiv xcheck scan-flush sync-jitter check-abstract check-views spare-report \
-		clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) SPEF_FAST=$(word 3,$(SIGNOFF_SPEF)) \
-		|| status=1; \
+	$(MAKE) -k -j 4 check-floorplan check-withdrawn check-macros check-route equiv xcheck scan-flush sync-jitter check-abstract \
+		check-views spare-report clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) \
+		SPEF_FAST=$(word 3,$(SIGNOFF_SPEF)) || status=1; \
 	exit $$status
 
-ci: signoff-function final check-route check-floorplan check-withdrawn equiv sync-jitter signoff-early \
-	$(if $(REVISION),revision-function check-eco revision-equiv)
+ci: signoff-function bench-512x16 final check-route check-floorplan check-withdrawn check-macros equiv sync-jitter signoff-early
 
 # the worst path of every sample clock endpoint below a slack bound, on sign-off's parasitics,
 # grouped by register and split into clock to output, logic, repair buffers, wire and skew
@@ -345,8 +368,8 @@ SPARE_NEEDS ?= eco/rev2/needs.tsv
 spare-report: $(SPARE_DEF) $(SPARE_NEEDS) scripts/spare_report.py
 	python3 scripts/spare_report.py --def $(SPARE_DEF) --needs $(SPARE_NEEDS) --bound $(SPARE_BOUND) --out $(PNR_DIR)/spare_report.tsv
 
-# the 512x16 read ports with their lead: worst setup and hold from the macro outputs to the
-# capture registers and from the registers to the read port's inputs, one corner a run
+# the accumulator read ports: worst setup and hold from the macro outputs to the capture
+# registers and from the registers to the read port's inputs, one corner a run
 READ_CORNER ?= slow
 READ_SPEF ?= build/signoff/full/parasitics/$(if $(filter fast,$(READ_CORNER)),fast_1p32V_m40C,slow_1p08V_125C).spef
 .PHONY: read-port-paths
@@ -357,100 +380,10 @@ read-port-paths: $(PNR_DIR)/final.def scripts/read_port_paths.tcl
 		|| { tail -n 20 $(PNR_DIR)/read_port_paths_$(READ_CORNER).log; exit 1; }
 	@cat $(PNR_DIR)/read_port_paths_$(READ_CORNER).txt
 
-# release 1.3, the first metal-only revision of the 1.3 base
-# The base is built as above from this checkout's RTL, constraints and flow,
-# must be the routed layout of the base's release, and takes the revision's
-# cells on its spares in a stage of its own. REVISION= signs off the base.
-REV_ECO = eco/$(REVISION)
-REV_DIR = build/$(REVISION)
-REV_SRC = $(REV_DIR)/src
-REV_PNR = $(REV_DIR)/pnr
-REV_SYNTH = $(REV_DIR)/synth
-REV_PATCHES = $(REV_ECO)/rtl.patch $(REV_ECO)/bench.patch
-REV_CONFIG = signoff/chert_svo_$(REVISION).toml
-spare_flop_master = sg13g2_sdfrbpq_1
-BENCH_FILES := $(call design_field,["bench"]["files"])
-
-$(REV_SRC)/design.json: $(REV_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) scripts/eco_source.py
-	python3 scripts/eco_source.py --out $(REV_SRC) $(REV_PATCHES)
-
-# the base's routed DEF against the sha256 of the base's release
-$(REV_DIR)/base.checked: $(PNR_DIR)/final.def $(REV_ECO)/base.sha256
-	@mkdir -p $(@D)
-	@built=$$(sha256sum < $(PNR_DIR)/final.def | cut -c1-64); \
-	released=$$(grep -v '^#' $(REV_ECO)/base.sha256 | cut -c1-64); \
-	if [ "$$built" != "$$released" ]; then \
-		echo "base check: FAIL, $(PNR_DIR)/final.def is $$built, the base's release is $$released"; exit 1; fi; \
-	echo "base check: PASS, $(PNR_DIR)/final.def is the base's release ($$built)"
-	touch $@
-
-$(REV_PNR)/final.def $(REV_PNR)/final.odb $(REV_PNR)/final.v &: $(REV_DIR)/base.checked $(PNR_DIR)/final.odb \
-		flow/eco.tcl $(REV_ECO)/mapping.tsv $(PNR_TIMING) $(PNR_SCRIPTS)
-	@mkdir -p $(REV_PNR)
-	$(PNR_ENV) ECO_DIR=$(REV_PNR) ECO_MAPPING=$(REV_ECO)/mapping.tsv $(PNR_RUN) -threads 4 flow/eco.tcl > $(REV_PNR)/eco.log 2>&1 \
-		|| { tail -n 20 $(REV_PNR)/eco.log; exit 1; }
-
-$(REV_PNR)/final.gds: $(REV_PNR)/final.def scripts/merge_gds.py $(PNR_SCRIPTS)
-	$(PNR_ENV) $${PYTHON_EXE:-python3} scripts/merge_gds.py --def $(REV_PNR)/final.def --out $@ > $(REV_PNR)/gds.log 2>&1 \
-		|| { rm -f $@; tail -n 20 $(REV_PNR)/gds.log; exit 1; }
-
-# the chains are the base's, since the spare flip-flops were stitched there
-$(REV_PNR)/scan_chains.txt: $(PNR_DIR)/scan_chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-# the revision's RTL synthesized as the base's was, for equivalence
-.PHONY: revision revision-synth check-eco
-revision-synth: $(REV_SRC)/design.json
-	$(MAKE) synth DESIGN_JSON=$(REV_SRC)/design.json SYNTH_DIR=$(REV_SYNTH)
-
-revision: $(REV_PNR)/final.def $(REV_PNR)/final.gds $(REV_PNR)/scan_chains.txt revision-synth
-
-# router markers and the stage's own slack after the revision
-check-eco: $(REV_PNR)/final.def
-	python3 scripts/check_route.py $(REV_PNR)/eco.log signoff/pending eco
-
-# the RTL name of each spare flip-flop that the revision uses, for equivalence
-$(REV_DIR)/registers.tsv: $(REV_ECO)/mapping.tsv
-	@mkdir -p $(@D)
-	awk -F '\t' '$$2 == "$(spare_flop_master)" && $$4 == "D" { print $$3 "\t" $$1 }' $< > $@
-	test -s $@
-
-# the project's checks on the revision's layout and RTL, with the built files held as they are
-REV_MAKE = $(MAKE) PNR_DIR=$(REV_PNR) SYNTH_DIR=$(REV_SYNTH) DESIGN_JSON=$(REV_SRC)/design.json \
-	HANDOFF_DIR=$(REV_DIR)/handoff EQUIV_DIR=$(REV_DIR)/equiv EQUIV_RENAME=$(REV_DIR)/registers.tsv XCHECK_DIR=$(REV_DIR)/xcheck \
-	SCAN_FLUSH_DIR=$(REV_DIR)/scan_flush ABSTRACT_CHECK_DIR=$(REV_DIR)/abstract SYNC_JITTER_DIR=$(REV_DIR)/sync_jitter \
-	$(foreach file,final.def final.odb final.v final.gds scan_chains.txt,-o $(REV_PNR)/$(file))
-
-REV_SPEF = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/signoff/$(REVISION)/parasitics/$(corner).spef)
-
-# the revision's sign-off, then the project's checks: the spare report and the
-# floorplan on the base, the rest on the revision
-signoff-revision: final $(POWER_SOURCES) revision $(REV_DIR)/registers.tsv
-	$(REV_MAKE) handoff
-	status=0; \
-	signoff run $(REV_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/$(REVISION) || status=1; \
-	$(MAKE) -k check-floorplan spare-report check-eco || status=1; \
-	$(REV_MAKE) -k -j 4 check-withdrawn equiv xcheck scan-flush sync-jitter check-abstract check-views \
-		clock-report SPEF_SLOW=$(word 1,$(REV_SPEF)) SPEF_TYP=$(word 2,$(REV_SPEF)) SPEF_FAST=$(word 3,$(REV_SPEF)) \
-		|| status=1; \
-	exit $$status
-
-# worst setup and hold slack through each cell of the revision's mapping, one corner a run,
-# on sign-off's parasitics of the revision (make signoff first)
-ECO_PATHS_CORNER ?= slow
-ECO_PATHS_SPEF ?= build/signoff/$(REVISION)/parasitics/$(if $(filter fast,$(ECO_PATHS_CORNER)),fast_1p32V_m40C,slow_1p08V_125C).spef
-.PHONY: eco-paths
-eco-paths: $(REV_PNR)/final.def $(REV_ECO)/mapping.tsv scripts/eco_paths.tcl
-	$(PNR_ENV) ECO_PATHS_DESIGN=$(REV_PNR)/final.def ECO_PATHS_SPEF=$(ECO_PATHS_SPEF) ECO_PATHS_CORNER=$(ECO_PATHS_CORNER) \
-		ECO_PATHS_MAPPING=$(REV_ECO)/mapping.tsv ECO_PATHS_REPORT=$(REV_PNR)/eco_paths_$(ECO_PATHS_CORNER).txt \
-		$(PNR_RUN) -threads 2 scripts/eco_paths.tcl > $(REV_PNR)/eco_paths_$(ECO_PATHS_CORNER).log 2>&1 \
-		|| { tail -n 20 $(REV_PNR)/eco_paths_$(ECO_PATHS_CORNER).log; exit 1; }
-	@cat $(REV_PNR)/eco_paths_$(ECO_PATHS_CORNER).txt
-
-.PHONY: revision-function revision-equiv
-revision-function: $(REV_SRC)/design.json
-	signoff run $(REV_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(REVISION)-function
-
-revision-equiv: revision $(REV_DIR)/registers.tsv
-	$(REV_MAKE) equiv
+# release 1.3 is the metal-only revision rev2 of the 1.3 base, whose RTL and
+# bench patches are part of the sources from release 2.0 on. The base and its
+# revision stage are built from the release commit alone.
+REVISION_TARGETS = revision revision-synth check-eco eco-paths revision-function revision-equiv signoff-revision signoff-base
+.PHONY: $(REVISION_TARGETS)
+$(REVISION_TARGETS):
+	@echo "$@: $(PART_512X16_RELEASE)"; exit 1

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 WITHDRAWN = "RM_IHPSG13_2P_512x32"
-USED = ["RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+USED = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 CORNERS = {
     "slow": "slow_1p08V_125C",
     "typ": "typ_1p20V_25C",

@@ -1,7 +1,4 @@
 [[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[mode]]
