@@ -32,6 +32,11 @@ from = ["status", "u_cdc_config.acknowledge", "u_cdc_config.send_toggle", "u_cdc
 reason = "channel state bits and the handshake toggles, each through its own two-stage synchronizer (three on the read acknowledge)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_channel.u_record.lost_flag"]
+reason = "the record-loss flags of the four channels, each through its own two-stage synchronizer in u_sync_lost"
+
+[[crossing]]
 scheme = "reset"
 from = ["fabric_up", "sample_up"]
 reason = "each domain's out-of-reset flag, synchronized into the other domain to clear its half of the handshakes"
