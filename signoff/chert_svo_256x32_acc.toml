@@ -25,14 +25,6 @@ module = "svo_reset_sync"
 reason = "the same in both parts"
 
 [[mutants.keep]]
-module = "svo_clock_gate"
-reason = "the same in both parts"
-
-[[mutants.keep]]
-module = "svo_sram_1p256x64"
-reason = "the same in both parts"
-
-[[mutants.keep]]
 module = "svo_input"
 reason = "the same in both parts"
 
