@@ -127,8 +127,13 @@ estimate_parasitics -placement
 # trees behind the gates come first, so that the branches above them
 # allow for their delay
 set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -load_ratio $cts_load_ratio]
+# the builder takes sg13g2_buf_16 for the roots and leaves of these trees
+# whatever the list says (714 on the first 256x32 layout), so the larger
+# buffers are kept from it here
+set_dont_use $gated_tree_dont_use
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options -no_inverters -buf_list $gated_tree_cells \
   -sink_clustering_buffer $gated_tree_leaf_cell
+unset_dont_use $gated_tree_dont_use
 set other_clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -199,6 +204,44 @@ if {$delays} {
   puts [format "arms: mean arrivals %s" [join [lmap {arm mean} $means {format "%s %.3f" $arm $mean}] ", "]]
 }
 puts "arms: $delays delay buffers ahead of the taps"
+
+# macro clock pins
+# a macro hangs on a branch like a gate, one level above the registers
+# behind the gates, so it is reached early; each pin gets the difference to
+# its arm's mean in buffers of its own
+set macro_delays 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne $history_master && $master ne $accumulator_master} {
+    continue
+  }
+  lassign [centre [$inst getBBox]] x y
+  set arm [expr {$y > $half ? "nw" : ($x > $half ? "se" : "sw")}]
+  foreach iterm [$inst getITerms] {
+    # the BIST clocks are tied off
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"
+        || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set load [get_pins [$iterm getName /]]
+    set arrival [clock_arrival $load]
+    set count [expr {round(([dict get $means $arm] - $arrival) / $macro_delay_step)}]
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -buffer_cell $macro_delay_cell -load_pins $load -location [list $pin_x $pin_y] \
+        -buffer_name macro_clock -net_name macro_clock]
+      set load [get_pins [get_name $buffer]/A]
+      incr macro_delays
+    }
+    if {$count > 0} {
+      estimate_parasitics -placement
+      puts [format "macro clocks: %s %.3f ns, arm %s mean %.3f ns, %d buffers, now %.3f ns" [$iterm getName /] \
+        $arrival $arm [dict get $means $arm] $count [clock_arrival [get_pins [$iterm getName /]]]]
+    }
+  }
+}
+puts "macro clocks: $macro_delays delay buffers"
+detailed_placement
 detailed_placement
 
 # port budgets count from the mean arrival of the built tree

@@ -227,14 +227,17 @@ set eco_layers Metal2-Metal4
 # each gets one buffer at the centre of its registers, and the builder
 # makes the tree behind a gate whose registers lie further apart.
 # Below the trunk the builder takes cells up to sg13g2_buf_4 only, and its
-# slew aim is eased from 84 to 125 ps (a load ratio of 0.9 scales it by
-# 1.5), against sign-off's limit of 150 ps at the typical corner: the tree's
-# buffers switch every cycle, and a sg13g2_buf_8 takes twice the internal
-# energy of a sg13g2_buf_4. Trees behind gates end in sg13g2_buf_4 too,
-# where the builder would pick sg13g2_buf_16.
+# slew aim is eased from 84 to 140 ps (a load ratio of 1.0 scales it by
+# 1/0.6), against sign-off's limit of 150 ps at the typical corner: the
+# tree's buffers switch every cycle, and a sg13g2_buf_8 takes twice the
+# internal energy of a sg13g2_buf_4. On the 256x32 layout the ratio of 0.9
+# of release 1.3 gave 1,406 main branch buffers and 28.65 mW of clock power
+# at the clock tree stage, 1.0 gave 1,265 and 27.65 mW, with 0.102 ns at
+# the worst register clock pin at the typical corner. Trees behind gates end
+# in sg13g2_buf_4 too, where the builder would pick sg13g2_buf_16.
 set cts_cluster_size 8
 set cts_max_skew 0.2
-set cts_load_ratio 0.9
+set cts_load_ratio 1.0
 set trunk_cell sg13g2_buf_16
 set trunk_segments 2
 set trunk_layers Metal4-Metal5
@@ -249,6 +252,7 @@ set gate_tree_span 200.0
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 set gated_tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 set gated_tree_leaf_cell sg13g2_buf_4
+set gated_tree_dont_use {sg13g2_buf_8 sg13g2_buf_16}
 # the accumulator read port, whose paths make read-port-paths reports. The
 # 256x32 read keeps about 0.76 ns at 7.142 ns with no lead, so its clock is
 # an ordinary sink of the tree.
@@ -259,6 +263,10 @@ set read_macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
 # at the slow corner there.
 set arm_delay_cell sg13g2_buf_2
 set arm_delay_step 0.15
+# a macro clock pin loads a buffer with about 4 fF, which a sg13g2_buf_2
+# delays by about 0.1 ns at the slow corner
+set macro_delay_cell sg13g2_buf_2
+set macro_delay_step 0.1
 set max_fanout 8
 
 # timing repair
@@ -270,8 +278,10 @@ set max_fanout 8
 set setup_margin 0.6
 # percent of the slew and capacitance limits that repair on global routes
 # keeps in hand. Sign-off read 12% more load than the router's extraction on
-# a register output near its limit, so the capacitance keeps 20.
-set repair_slew_margin 10
+# a register output near its limit, so the capacitance keeps 20, and on the
+# first 256x32 layout an o21ai_1 on a 204 um net passed with 10 and reached
+# 2.546 ns of slew at sign-off against 2.507, so the slew keeps 20 too.
+set repair_slew_margin 20
 set repair_cap_margin 20
 set hold_margin 0.03
 # hold uncertainty at the SRAM clock pins, so that repair leaves 0.1 ns on
