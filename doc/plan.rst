@@ -1274,15 +1274,23 @@ within 0.05 ns. With no read clock lead, every sink is balanced by the
 builder, the spare flip-flops too: they are clocked from the root before
 the tree is built, so they are sinks of the arms like any register.
 
+The builder hangs each macro clock pin on a branch like a gate, one
+level above the registers behind the gates, so the macros arrive early.
+After the arms are balanced, each macro clock pin gets the difference to
+its arm's mean in ``sg13g2_buf_2`` of its own, about 0.1 ns each at the
+slow corner. The trees behind gates are built without ``sg13g2_buf_8``
+and ``sg13g2_buf_16``, which the builder otherwise takes for their roots
+and leaves, and the builder's slew aim is 140 ps at the registers
+against sign-off's limit of 150 ps at the typical corner. Gates whose
+registers lie within 60 um drive them through a ``sg13g2_buf_2``, the
+others through a ``sg13g2_buf_4``. The attempts behind these settings
+and their figures are in ``runs/layout-2.0.rst``.
+
 The project's aims for the derivative, measured by the clock report on
 sign-off's parasitics and not part of the locked limits, are a skew of
 0.25 ns over the ``smp_clk`` registers and macro clock pins, a latest
 arrival of 1.70 ns, and a clock power of 27.0 mW, 1.0 mW under the
-goal. The 1.3 base reads 27.98 mW. Each gate drives one
-``sg13g2_buf_4``, 2,469 of them taking 4.7 mW in release 1.1, and a
-``sg13g2_buf_2`` takes about half the internal energy, so gates whose
-registers lie close together get a ``sg13g2_buf_2``, where its slew at
-the registers stays under the builder's aim.
+goal. The 1.3 base reads 27.98 mW.
 
 Power
 ~~~~~
@@ -1301,8 +1309,10 @@ independent, so a read, whose enable and read enable are one net, is
 counted with 0.245 squared in place of 0.245. The record run of release
 1.3 gives its twelve macros 3.81 mW, 0.41 mW to each accumulator macro,
 which is what that product gives. The derivative's banks are enabled
-half as often each, so sign-off is expected to count about a quarter of
-their accesses and near 1.3 mW for the twelve macros. By the Liberty
+half as often each (0.123 on channel 0's bank 0 read enable in the
+first sign-off run of the derivative), so sign-off counts about an
+eighth of their accesses: 1.41 mW for the eight banks and 1.94 mW for
+the twelve macros in that run. By the Liberty
 tables with the duty of the enables, release 1.3 comes to about 92 mW
 and the derivative to about 88 mW against the goal of 86.0 mW, which
 the figures of sign-off do not show. The verification notes list this

@@ -576,6 +576,101 @@ in the order of the source.
        ``build_loss_checks`` to window
      - both kinds of loss on every channel, and REC_DROPS at 255
 
+The 256x32 derivative
+---------------------
+
+Both parts share the RTL and the locked testbench, and differ only in
+the accumulator bank module and its SRAM wrapper that their design
+descriptions name (``design.json`` for the 512x16 part,
+``design_256x32.json`` for the 256x32 part). The testbench passes its
+16 runs on each part's sources, and CI runs it on both. Sign-off of the
+256x32 part (``signoff/chert_svo_256x32.toml``) runs the testbench on
+its RTL and netlists, its coverage and a mutant draw over the whole
+design, as for release 1.3.
+
+A whole-design draw can miss a small unit, so a second configuration,
+``signoff/chert_svo_256x32_acc.toml``, keeps every module that the
+derivative leaves unchanged (``[[mutants.keep]]``). Its draw falls on
+``svo_frame_acc``, ``svo_acc_banks`` and ``svo_sram_2p256x32``, and on
+``svo_channel`` and the top, which hold them and which the command does
+not let the configuration keep. With the locked testbench alone it
+caught 20 of 30 mutants and 19 of 20 in control logic. Its survivors
+were single bits of the sync and symbol metrics carried through the
+accumulator, a bit of the forwarded sum, and bits of the channel's read
+data and record, so a testbench of the project's own was added for
+them.
+
+``tests/acc_tb.sv`` instantiates the top as the locked testbench does
+and runs four case folders that ``tests/gen_acc_cases.py`` writes from
+the reference model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic and settings
+     - what it shows
+   * - ``acc_short_first``, ``acc_short_second``
+     - WIN_LEN 2, 3 and 4 on every channel, with and without gaps in
+       ``smp_valid``, over several SCALE and LEAK values, one channel
+       saturating
+     - reads that meet writes in flight on both banks, every bit of the
+       logged sums at both values, through the history contents
+   * - ``acc_servo_first``
+     - the data correlator on azimuth B, SYNC_THRESH on the lowest
+       reference's sync metric, BIAS on one burst's decision
+     - the sync and symbol metrics through the accumulator, bit by bit
+   * - ``acc_servo_second``
+     - SYNC_THRESH one above a data stripe whose class decides its
+       record, BIAS on the falling edge of a decision
+     - the same for the low bits
+
+Each run checks every record, every stamp and COUNTS of every channel
+twice in rotating order, and all 256 history entries. It counts in the
+accumulator configuration as an extra testbench, and not at a release.
+With it the draw caught 25 of 30 and 19 of 20. The survivors, with the
+reason that no port shows them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``u_symbol_b[11]`` inverted and ``u_a[15]`` stuck at 1 on the
+       hold path of their registers, ``update_valid`` stuck at 1 as the
+       enable of ``u_symbol_b``
+     - the ``u_*`` registers are read only while ``u_valid`` is 1, and
+       ``u_valid`` is 1 only after ``update_valid`` loaded them at the
+       same edge
+   * - ``record_push_data[60]`` stuck at 0 in channel 0
+     - bit 60 is the low bit of the record's channel field, always 0 in
+       channel 0
+   * - ``in_marker`` of channel 0 never reset
+     - it is loaded from ``mark`` at every edge, and ``mark`` stays 0
+       after a reset until the marker is armed again
+   * - the STAMP_CAPTURE case of channel 1's local read data stuck at 1
+     - not shown: every stamp and COUNTS read back right in every order,
+       so the mutant most likely acts only in the default arm, whose
+       selects the slave never sends; the mutated netlist was not read
+
+A window length change while a channel runs is not tested. The
+interface leaves the configuration of a running channel to software,
+the model does not follow a change in mid-run, and the edge at which a
+new WIN_LEN takes effect is not fixed, so no exact result could be
+checked.
+
+Sign-off's power check takes the probability of each condition of the
+macro's power tables from its pins as if they were independent. A read
+enables ``A_MEN`` and ``A_REN`` from one net, so a read that the
+workload makes a quarter of the time is counted with a probability of
+one sixteenth. The accumulator accesses of the workload come to about
+12.1 mW in release 1.3 and 8.3 mW in the derivative by the typical
+Liberty tables and the enables' duty, against 3.3 mW and 1.41 mW in
+sign-off's figures (plan, section The 256x32 derivative, and
+``runs/layout-2.0.rst``). This is an
+open weakness of the power figures of both parts, and the power goal is
+judged on sign-off's figure.
+
 Case files
 ----------
 
