@@ -52,6 +52,23 @@ if {$antennas > 0} {
   set antennas [check_antennas -report_file $results_dir/8_antenna.rpt]
 }
 puts "route: $violations router violations, $antennas antenna violations"
+
+# repair on the extracted wires
+# Repair on the global routes judges loads and slews on estimates, and
+# the detailed routes around the macro columns can come out longer. On
+# the second 256x32 layout a write data register drove 1,983 um round a
+# bank, which sign-off read as 328.6 fF against 300 fF. Sign-off also
+# takes the extracted capacitance times 1.12 at the slow corner. The
+# stage repairs only pins over their limits, so the outputs of the
+# weakest register, whose limit is 300 fF, are held to 254 fF here.
+set_max_capacitance $routed_register_cap \
+  [get_pins -of_objects [get_cells -filter "ref_name == $routed_register_cell"] -filter "direction == output"]
+repair_routed_timing -rounds $routed_repair_rounds -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin]
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $results_dir/8_antenna.rpt]
+puts "route: after repair on the extracted wires, $violations router violations, $antennas antenna violations"
 report_wire_length -summary -detailed_route
 
 write_db $results_dir/8_route.odb

@@ -293,6 +293,13 @@ set macro_hold_uncertainty 0.15
 # would swell cells against them
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_threads 8
+# repair on the extracted wires after detailed routing, in percent of the
+# limits: the 12% by which sign-off scales capacitance, and some in hand
+set routed_repair_rounds 3
+set routed_slew_margin 20
+set routed_cap_margin 20
+set routed_register_cell sg13g2_sdfrbpq_1
+set routed_register_cap 0.254
 set antenna_diode sg13g2_antennanp
 set extraction_rules $platform_dir/rcx_patterns.rules
 
