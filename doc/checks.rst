@@ -3,7 +3,7 @@ Project checks
 
 The sign-off command judges the design. The checks below cover what it
 does not: the scan chains, unknown values after reset, the floorplan
-targets, the withdrawn macro, the router's own markers, clock insertion
+targets, the withdrawn macro and the macro count, the router's own markers, clock insertion
 delay, and the crossings under uneven synchronizer delays. Each was seen
 to fail on a bad input before it was relied on. ``make signoff`` runs
 them after the sign-off command, and CI runs those that need no
@@ -226,6 +226,16 @@ key ``route``.
 the synthesized netlist, the routed netlist or the GDS, and on any file
 that it cannot read.
 
+``make check-macros`` counts the SRAM macros of the 256x32 part in the
+synthesized netlist, the routed netlist and the GDS (through every
+level of cells below the top), and fails unless each holds eight
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` and four
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` and no other SRAM, with any
+``RM_IHPSG13_2P_512x16`` or ``RM_IHPSG13_2P_512x32`` named as forbidden,
+and on a file that it cannot read. On the routed netlist and GDS of
+release 1.3 (record run of commit e7a2c34) it failed with four misses:
+no 256x32 in either file and eight 512x16 in each.
+
 Spare cells
 -----------
 
@@ -247,25 +257,13 @@ drivers, it failed on four of the six read data multiplexers (203 to
 Metal-only revision
 -------------------
 
-Before the revision is made, the base's routed DEF is held to the sha256
-of the base's release in ``eco/rev2/base.sha256``, so that the revision
-is never applied to another layout. The check was run once on the
-routed DEF of release 1.2 (sha256 42e41c0a) and stopped make with the
-two sums.
-
-``make check-eco`` reads the revision stage's report as
-``make check-route`` reads the router's: it fails on a router or
-antenna marker, on negative slack in the stage's own timing, and on a
-report line that it cannot read. It was seen to fail on the report of
-an earlier stage whose connection lines it could not read.
-
-The project's equivalence check compares the revision's routed netlist
-with its RTL as for the base. The revision's flip-flops are spare cells
-with names of the base, so in the copy of the netlist that the check
-reads, each takes the name of its register in the RTL
-(``build/rev2/registers.tsv``, from the mapping). Without the names,
-eqcheck left 64 compare points of the new synchronizers undecided after
-600 s.
+The checks of the metal-only revision of release 1.3 (the base's DEF
+held to its release's sha256, the revision stage's report, and the
+equivalence of the revision's netlist under the RTL names of its spare
+flip-flops) are built from commit 7c8cd0d. From release 2.0 on the
+revision's RTL is part of the sources, and those targets stop with the
+commit to build them from. The spare report still reads the first
+revision's needs (``eco/rev2/needs.tsv``) as the yardstick of a fix.
 
 Results
 -------

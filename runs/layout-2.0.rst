@@ -157,12 +157,37 @@ branches fell from 1,406 to 1,265 buffers, and the worst register clock
 pin reached 0.102 ns at the typical corner against sign-off's 0.150 ns.
 The skew limit (A6a) saved 0.13 mW at more skew and was not taken.
 
-A6b is the flow of release 2.0 (commit cf1691e). Its skew over the
+A6b is the clock tree of release 2.0 (commit cf1691e). Its skew over the
 ``smp_clk`` registers and macro clock pins is 0.289 ns and its latest
 arrival 2.149 ns on the flow's extraction, against the project's aims
 of 0.25 ns and 1.70 ns. Its clock power is 27.65 mW at the clock tree
 stage against the aim of 27.0 mW and the goal of 28.0 mW. The figures
 of its sign-off are in ``runs/release-2.0.rst``.
+
+Limits on the extracted wires
+-----------------------------
+
+A6b's first sign-off run with the release bars had its clock power at
+27.35 mW and 81.40 mW in all, and failed one item:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_channel[0].u_channel.u_frame_acc.write_value_a[1]$_DFFE_PP0P_/Q 328.6 fF (at most 300)
+
+The register, a ``sg13g2_sdfrbpq_1`` at (401, 1625) um below channel
+0's column, drove 1,983 um of wire round bank 1 to a hold buffer at the
+bank's pins in the accumulator channel. Repair on the global routes had
+kept it under its 240 fF target, and the detailed route went further
+round the macro. Sign-off takes the extracted capacitance times 1.12 at
+the slow corner. A repair on the extracted wires after detailed routing
+(``repair_routed_timing``), asked for the limits with 20% in hand, did
+not act, because it repairs only pins over their limits, and none was
+over on the flow's nominal extraction. The stage now holds the outputs
+of every ``sg13g2_sdfrbpq_1`` to 254 fF (300 fF / 1.12, less 5%) before
+that repair: three pins were over, 11 buffers were put in and 103 hold
+buffers, and sign-off's electrical check passed on the result (commit
+45b8d92, routed DEF sha256 566b3887).
 
 Not run
 -------
