@@ -185,14 +185,19 @@ set spare_general_group {
   mux 1 sg13g2_mux2_2
 }
 # beside each channel's record queue, and beside the bus slave and the
-# status synchronizers
-set spare_record_anchor {g_channel\\?\[%d\\?\]\.u_channel\.u_record\.}
+# status synchronizers. A fix of the queue changes its control, so its group
+# stands at the drop counter and not at the centre of its 256 data bits,
+# which on the 256x32 layout lay 200 um and more from the counter.
+set spare_record_anchor {g_channel\\?\[%d\\?\]\.u_channel\.u_record\.drops}
 set spare_bus_anchors {
   ahb {^u_ahb\.}
   sync {^u_sync_status\.}
 }
+# eight flip-flops, the two stages of four flags, as the first revision took
+# at the status synchronizers; on the 256x32 layout the general groups with
+# fabric flip-flops lie 250 um from them
 set spare_bus_group {
-  flop 6 sg13g2_sdfrbpq_1
+  flop 8 sg13g2_sdfrbpq_1
   inv 2 sg13g2_inv_2
   nand 2 sg13g2_nand2_2
   nor 2 sg13g2_nor2_2
@@ -242,10 +247,11 @@ set trunk_cell sg13g2_buf_16
 set trunk_segments 2
 set trunk_layers Metal4-Metal5
 set gate_buffer_cell sg13g2_buf_4
-# A sg13g2_buf_2 takes about half the internal energy of a sg13g2_buf_4 and
-# reaches 104 ps at 47 fF at the typical corner, where the sg13g2_buf_4
-# reaches 107 ps at 94 fF. Eight register clock pins and the wire of a
-# cluster under 60 um stay below 45 fF, so such gates take the smaller cell.
+# A sg13g2_buf_2 reaches 104 ps at 47 fF at the typical corner, and eight
+# register clock pins and the wire of a cluster under 60 um stay below
+# 45 fF, so such gates take the smaller cell. It draws no less internal
+# power than a sg13g2_buf_4, but the tree built without it and without the
+# macro clock delays came out 1.6 mW higher (runs/layout-2.0.rst, A5).
 set gate_buffer_small_cell sg13g2_buf_2
 set gate_buffer_small_span 60.0
 set gate_tree_span 200.0

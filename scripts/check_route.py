@@ -22,7 +22,9 @@ if pending_path.is_file():
 violations = None
 slacks = []
 for line in log_path.read_text().splitlines():
-    match = re.match(stage + r": (\d+) router violations, (\d+) antenna violations$", line)
+    # the counts after the repair on the extracted wires, where the stage
+    # has one, follow those of the first detailed route and replace them
+    match = re.match(stage + r": (?:after repair on the extracted wires, )?(\d+) router violations, (\d+) antenna violations$", line)
     if match:
         violations = (int(match.group(1)), int(match.group(2)))
         continue
