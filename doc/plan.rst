@@ -1325,4 +1325,13 @@ The spare set of the 1.3 base (section Spare cells and metal-only
 revisions) is placed by the same stage on the derivative's placement,
 clocked from the root of its domain and stitched into the chains. The
 spare report is held to the same bound of 200 um with the cells of the
-first revision as the needs list.
+first revision as the needs list. On the first derivative layout four
+of those cells found no free spare within the bound: the two NOR2 of
+channel 3's record-loss flag (202 and 206 um), because the centre of
+its record queue's cells lay away from the drop counter, and two of the
+eight status synchronizer flip-flops (252 and 256 um), because the bus
+group holds six and the general groups with fabric flip-flops lie
+further off. Each record queue group therefore stands at its drop
+counter, which a fix of the queue's control joins, and each bus group
+holds eight flip-flops, so the set has 742 cells with 122 flip-flops
+(22 on ``fab_clk``).

@@ -232,17 +232,21 @@ set eco_layers Metal2-Metal4
 # each gets one buffer at the centre of its registers, and the builder
 # makes the tree behind a gate whose registers lie further apart.
 # Below the trunk the builder takes cells up to sg13g2_buf_4 only, and its
-# slew aim is eased from 84 to 140 ps (a load ratio of 1.0 scales it by
-# 1/0.6), against sign-off's limit of 150 ps at the typical corner: the
-# tree's buffers switch every cycle, and a sg13g2_buf_8 takes twice the
-# internal energy of a sg13g2_buf_4. On the 256x32 layout the ratio of 0.9
-# of release 1.3 gave 1,406 main branch buffers and 28.65 mW of clock power
-# at the clock tree stage, 1.0 gave 1,265 and 27.65 mW, with 0.102 ns at
-# the worst register clock pin at the typical corner. Trees behind gates end
-# in sg13g2_buf_4 too, where the builder would pick sg13g2_buf_16.
+# slew aim at the slow corner is eased from 94 to 172 ps (a load ratio of
+# 1.1 scales it by 1.1/0.6), against sign-off's limit of 150 ps at the
+# typical corner, where slews are about 0.7 times those at the slow one:
+# the tree's buffers switch every cycle, and a sg13g2_buf_8 takes twice the
+# internal energy of a sg13g2_buf_4. Leaves drive eight pins at most either
+# way, so the aim moves the branches above them. On the 256x32 layout with
+# the spare groups of release 2.0, ratios of 1.0, 1.1 and 1.2 gave 1,614,
+# 1,286 and 1,544 main branch buffers and 28.73, 27.47 and 28.25 mW of clock
+# power at the clock tree stage, with 0.100 to 0.107 ns at the worst
+# register clock pin at the typical corner (runs/layout-2.0.rst). Trees
+# behind gates end in sg13g2_buf_4 too, where the builder would pick
+# sg13g2_buf_16.
 set cts_cluster_size 8
 set cts_max_skew 0.2
-set cts_load_ratio 1.0
+set cts_load_ratio 1.1
 set trunk_cell sg13g2_buf_16
 set trunk_segments 2
 set trunk_layers Metal4-Metal5
