@@ -2,8 +2,90 @@ Integration notes
 =================
 
 ``chert_svo`` is delivered as one flat hard block for the servo chip
-top. This document gives what the top needs to place, power, clock and
-time it. Behaviour at the ports is specified in :doc:`interface`.
+top, in two parts that differ in the accumulator SRAM: the 512x16 part
+(release 1.3) and the 256x32 part (release 2.0). This document gives
+what the top needs to place, power, clock and time it. Behaviour at the ports is specified in :doc:`interface`.
+
+The 256x32 part
+---------------
+
+Release 2.0 is the part with each frame accumulator on two
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (plan, section The 256x32
+derivative). Its ports, pin positions and sides, outline (a side of
+2842.56 um, an L of 6.060 mm2), supply pins, clocks, resets, port
+budgets and hand-off set are those of the 512x16 part that the rest of
+this document describes, and the figures below replace that part's
+where they differ. ``make handoff`` builds the 256x32 part's views; the
+512x16 part's views are built from commit 7c8cd0d.
+
+.. list-table:: Macros of the 256x32 part
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - place
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 8
+     - 702.83 x 136.97
+     - two a channel, facing each other across the channel's
+       accumulator channel
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 784.5 x 118.8
+     - one a channel, the two of an arm facing one history channel
+
+The macros stand in one column against the west edge of the northwest
+arm (channels 1 and 0, y 1,685.9 to 2,824.6 um) and one against the east
+edge of the southeast arm (channels 3 and 2, y 15.1 to 1,153.8 um). They
+take 1.143 mm2 (1.081 mm2 in the 512x16 part), none is rotated, and
+each obstructs Metal1 to Metal4 over its area. The IR-drop feed points
+are listed in ``signoff/chert_svo_256x32.power.toml``; the grid and its
+feed points are those of the 512x16 part.
+
+.. list-table:: Insertion delay of the 256x32 part, ns (routed DEF sha256 44b1a7c8, sign-off's parasitics)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - all registers, min / mean / max
+     - port registers, min / mean / max
+   * - ``smp_clk``
+     - slow
+     - 1.816 / 1.971 / 2.228
+     - 1.846 / 1.922 / 2.036
+   * - ``smp_clk``
+     - typ
+     - 1.138 / 1.240 / 1.393
+     - 1.157 / 1.209 / 1.277
+   * - ``smp_clk``
+     - fast
+     - 0.748 / 0.822 / 0.935
+     - 0.766 / 0.802 / 0.846
+   * - ``fab_clk``
+     - slow
+     - 1.066 / 1.162 / 1.243
+     - 1.066 / 1.164 / 1.243
+   * - ``fab_clk``
+     - typ
+     - 0.674 / 0.751 / 0.801
+     - 0.674 / 0.752 / 0.801
+   * - ``fab_clk``
+     - fast
+     - 0.447 / 0.514 / 0.545
+     - 0.447 / 0.515 / 0.545
+
+The 256x32 part has no read clock lead. Its macro clock pins arrive at
+1.934 to 2.078 ns at the slow corner, inside the range of the registers.
+A word is read at the edge after the edge that wrote it under the same
+conditions as in the 512x16 part: with WIN_LEN of 4 or less, never with
+5 or more, and never in the servo format's window of 512 samples
+(section Clocks and resets below gives the cases). The two edges are a
+full period apart, less the write clock's lateness against the read
+clock of the same bank, which is at most 0.001 ns on this layout at the
+slow corner without derates (clock report on sign-off's parasitics), so
+the read follows the write by about 7.14 ns, against 6.405 ns in the
+512x16 part of release 1.2.
 
 Outline and placement
 ---------------------

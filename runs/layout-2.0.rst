@@ -157,12 +157,13 @@ branches fell from 1,406 to 1,265 buffers, and the worst register clock
 pin reached 0.102 ns at the typical corner against sign-off's 0.150 ns.
 The skew limit (A6a) saved 0.13 mW at more skew and was not taken.
 
-A6b is the clock tree of release 2.0 (commit cf1691e). Its skew over the
-``smp_clk`` registers and macro clock pins is 0.289 ns and its latest
-arrival 2.149 ns on the flow's extraction, against the project's aims
-of 0.25 ns and 1.70 ns. Its clock power is 27.65 mW at the clock tree
-stage against the aim of 27.0 mW and the goal of 28.0 mW. The figures
-of its sign-off are in ``runs/release-2.0.rst``.
+A6b (commit cf1691e) had a skew over the ``smp_clk`` registers and
+macro clock pins of 0.289 ns and a latest arrival of 2.149 ns on the
+flow's extraction (0.356 and 2.305 ns on sign-off's parasitics),
+against the project's aims of 0.25 ns and 1.70 ns, and 27.65 mW of
+clock power at the clock tree stage (27.35 mW at sign-off) against the
+aim of 27.0 mW and the goal of 28.0 mW. Its slew aim was changed once
+more below, after the spare groups moved.
 
 Limits on the extracted wires
 -----------------------------
@@ -188,6 +189,54 @@ of every ``sg13g2_sdfrbpq_1`` to 254 fF (300 fF / 1.12, less 5%) before
 that repair: three pins were over, 11 buffers were put in and 103 hold
 buffers, and sign-off's electrical check passed on the result (commit
 45b8d92, routed DEF sha256 566b3887).
+
+Spare groups and the slew aim
+-----------------------------
+
+The project checks of that layout found the spare report failing: four
+cells of the first revision had no free spare within 200 um (channel
+3's two NOR2 at 202 and 206 um, two status synchronizer flip-flops at
+252 and 256 um). The record queue groups now stand at each channel's
+drop counter and each bus group holds eight flip-flops, and the report
+passes (plan, section The 256x32 derivative). The route check also
+failed, on the new report line of the repair stage, which it now reads.
+
+Moving 24 spare cells and adding four flip-flops changed the builder's
+tree: the main branches grew from 1,265 to 1,614 buffers and the clock
+power at the tree stage from 27.65 to 28.73 mW, over the goal. The
+builder's leaves drive eight pins at most whatever the slew aim, so the
+aim acts on the branches above them and on how far the builder goes to
+balance them, and its effect is not monotonic:
+
+.. list-table:: Slew aim with the spare groups of release 2.0 (clock tree stage, A1 activity)
+   :header-rows: 1
+
+   * - load ratio (aim at the slow corner)
+     - main branch buffers
+     - clock power (mW)
+     - worst register clock pin, typical (ns)
+     - setup / hold after routing (ns)
+   * - 1.0 (156 ps)
+     - 1,614
+     - 28.73
+     - 0.100
+     - +0.653 / +0.079
+   * - 1.1 (172 ps)
+     - 1,286
+     - 27.47
+     - 0.107
+     - +0.616 / +0.088
+   * - 1.2 (187 ps)
+     - 1,544
+     - 28.25
+     - 0.106
+     - +0.657 / +0.063
+
+The layout with 1.1 is the layout of release 2.0 (commit ffbbea4, routed
+DEF sha256 44b1a7c8). The spread of these figures is as large as the
+goal's margin, so a later change anywhere in the placement can move the
+clock power across the goal, and the clock power is to be checked on
+every new layout.
 
 Not run
 -------
