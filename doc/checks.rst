@@ -268,6 +268,16 @@ revision's needs (``eco/rev2/needs.tsv``) as the yardstick of a fix.
 Results
 -------
 
+The release run of release 2.0 (commit 65892cb, the 256x32 part, routed
+DEF 44b1a7c8) passed every check: floorplan (63.4% of the L core), route,
+withdrawn macro, macro count, equivalence (the Lean checker accepted the
+certificate), four-state reset, scan flush (16 chains over 1,531
+cycles), synchronizer delay (32 of 32 runs, 1,373 releases moved early
+and 1,294 late), abstract, timing views (2,298 port slacks, none beyond
+tolerance), spare report (27 of 27 within 200 um) and clock report
+(``runs/release-2.0.rst``). The tables below are those of the first
+record run of the 512x16 part.
+
 .. list-table:: Record run of commit 6a4d5a6, layout of that commit (``make signoff``)
    :header-rows: 1
 

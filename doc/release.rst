@@ -2,9 +2,50 @@ Releases
 ========
 
 Each release of ``chert_svo`` is named by the commit that its release
-run built. No view is committed: ``make`` rebuilds everything from the
+run built. Releases up to 1.3 are the 512x16 part, release 2.0 the
+256x32 part; each is built from its own commit. No view is committed: ``make`` rebuilds everything from the
 repository. The contents of the hand-off set and the ways to rebuild it
 are the same in every release and are given under release 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 256x32 part of the block: each channel's frame
+accumulator stands on two ``RM_IHPSG13_2P_256x32_c2_bm_bist``, bank 0
+holding the even offsets and bank 1 the odd ones, each word both
+azimuth sums (plan, section The 256x32 derivative). Ports, registers,
+function, outline, pin sides, clocks, latencies and goals are those of
+release 1.3, and ID reads the same (REVISION 0x02). The sources are
+release 1.3's, with the revision 2 patches built into ``rtl/`` and
+``tb/``; the design description ``design_256x32.json`` names the
+part's accumulator bank module and SRAM wrapper. ``make`` builds this
+part, and ``make signoff`` judges it with
+``signoff/chert_svo_256x32.toml`` (name ``chert_svo-256x32``).
+
+The macros stand in one column against the outer edge of each arm, with
+the two banks of a channel facing each other across the accumulator
+logic, the read clock has no lead, the read crossing's sample side is
+guided to the diagonal of the south-west quadrant, and the clock tree
+builds its trees behind gates without the large buffers and balances
+the arms at their taps (``runs/layout-2.0.rst``). The 742 spare cells
+of the 1.3 base's design, with two changes to their groups, are placed,
+clocked and stitched as in the base.
+
+Release 2.0 is commit 65892cb: a release run from a clean checkout of
+that commit rebuilt the layout (routed DEF with sha256 44b1a7c8, the
+one its figures were recorded on at commit ffbbea4) and ended SIGNOFF
+PASS with the release bars: 30 checks passed, the record matched (18 of
+18), and the goals of release 1.2 held (setup +0.597 ns at 7.142 ns,
+hold +0.076 ns, 81.21 mW with 27.17 mW of clock power). Every project
+check passed, the macro count check among them (run record "Sign-off of
+release 2.0, the 256x32 part" in ``runs/``). The kit's extra DRC rules
+were not run on this layout. The scan chains hold 1,455 or 1,456
+flip-flops on ``smp_clk`` and 1,262 on ``fab_clk``.
+
+The hand-off set is the one of release 1.0 below, built by ``make
+handoff`` from this commit. The integration notes give the part's
+macros, insertion delays and the read that follows a write of the same
+word.
 
 Release 1.3
 -----------
@@ -25,7 +66,10 @@ removed, the clock tree is the base's, and only wires and vias of
 Metal1 to Metal4 change (run record "Release 1.3, the metal-only
 revision" in ``runs/``). ``make signoff`` judges the revision with
 ``signoff/chert_svo_rev2.toml``, whose ``[frozen]`` table holds it to
-the base's DEF, and ``make signoff REVISION=`` judges the base.
+the base's DEF, and ``make signoff REVISION=`` judges the base. These
+targets and files are those of commit 7c8cd0d, which builds release
+1.3; from release 2.0 on the revision's patches are part of the
+sources, and the targets stop and name that commit.
 
 Release 1.3 is commit 7c8cd0d: a release run from a clean checkout of
 that commit rebuilt the base, found its DEF equal to the base's

@@ -508,13 +508,14 @@ specification fixes at the ports or in the registers.
   another slave, which AHB-Lite leaves undefined.
 
 The sign-off mutant draw of revision 2 is the one of revision 1 (28 of
-30, 19 of 20, the same three survivors) and puts no mutant into the
+30, 19 of 20, the same three survivors), and so is the whole-design draw
+of the 256x32 part of release 2.0, and puts no mutant into the
 record-loss flags, the new synchronizers or the new STATUS and ID bits;
 a second draw with another seed did not reach them either. Four
-deliberate faults of that logic stand in, each a patch in
-``eco/rev2/faults/`` that the revision's sign-off configuration builds
-into the revision's sources as a ``[[fault]]`` and that must make the
-bench fail:
+deliberate faults of that logic stand in, each a patch that the
+revision's sign-off configuration of commit 7c8cd0d builds into the
+revision's sources as a ``[[fault]]`` and that must make the bench
+fail:
 
 .. list-table::
    :header-rows: 1

@@ -286,3 +286,21 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass, extra rules not run under the release bars)
      - 28 spares used, DEF 1280aad2, 83.66 mW
+   * - :doc:`layout-2.0`
+     - 82eff36 to ffbbea4
+     - routing of the 256x32 part: read crossing guides, clock tree attempts A1 to A6b, repair on the extracted wires, spare groups, slew aim
+     - +0.068 to +0.676 (A1 signed off at +0.068)
+     - 0
+     - +0.055 to +0.088
+     - 
+     - 0 router markers; A1 failed electrical and clock power at sign-off
+     - 122,061 cells, 30.05 to 27.17 mW of clock power
+   * - :doc:`release-2.0`
+     - 65892cb
+     - release run of release 2.0 from a clean checkout (SIGNOFF PASS, release bars, 30 passed, record 18 of 18, every project check passed)
+     - +0.597
+     - 0
+     - +0.076 (fast)
+     - 
+     - 0 (drc pass, extra rules not run under the release bars)
+     - 122,049 cells, 742 spares, DEF 44b1a7c8, 81.21 mW

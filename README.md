@@ -7,24 +7,39 @@ accumulate the correlation profile over frames in two-port SRAM, and
 deliver one 64-bit position and data record per burst over valid/ready.
 Software configures the block and reads its stripe logs over an AHB-Lite
 slave on a second, asynchronous clock. The block is one level,
-`chert_svo`, laid out flat on IHP SG13G2 for 127.5 MHz (slow corner,
-1.08 V, 125 C) in an L-shaped outline with twelve SRAM macros, eight
-two-port 512x16 for the rebanked frame accumulators and four 256x64 for
-the burst histories. Since release 1.2 the same layout signs off with
-the sample clock at 140 MHz (7.142 ns), a faster speed grade that also
-serves the 127.5 MHz part. From the 1.3 base on, the base layers carry
-738 spare cells, so that later fixes can be made in the metal layers
-alone.
+`chert_svo`, laid out flat on IHP SG13G2 in an L-shaped outline with
+twelve SRAM macros, and signs off with the sample clock at 140 MHz
+(7.142 ns, slow corner, 1.08 V, 125 C), a speed grade that also serves
+the 127.5 MHz part.
+
+The block comes in two parts with the same ports, registers, function,
+outline, pin sides, clocks and goals. They differ in the two-port SRAM
+that each channel's frame accumulator is rebanked onto:
+
+| part | accumulator banks | release | commit |
+|---|---|---|---|
+| 512x16 | two `RM_IHPSG13_2P_512x16` a channel, one per azimuth | release 1.3 | 7c8cd0d |
+| 256x32 | two `RM_IHPSG13_2P_256x32` a channel, even and odd offsets, both azimuth sums in a word | release 2.0 | 65892cb |
+
+Both parts share the RTL and the testbench. The design description of
+each part (`design.json`, `design_256x32.json`) names its accumulator
+bank module and SRAM wrapper, and `make` builds the 256x32 part. The
+512x16 part's layout is release 1.3, built from commit 7c8cd0d; from
+this commit on, `make PART=512x16` serves only its sources, testbench,
+coverage and mutants, and every layout target of that part stops and
+names the commit to build it from.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of the 1.3 base, commit bafbccb (routed DEF with
-sha256 89c659dd, built by the record run `runs/signoff-9.rst`, drawn by
-`make layout-picture`): the notch in the northeast, the macro groups of
-channels 1 and 0 in the northwest arm and of channels 3 and 2 in the
-southeast arm.
+The routed layout of release 2.0, commit 65892cb (routed DEF
+with sha256 44b1a7c8, built by the release run `runs/release-2.0.rst`,
+drawn by `make layout-picture`): the notch in the northeast, the macro
+column of channels 1 and 0 against the west edge of the northwest arm,
+and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 1.3, the metal-only revision of the 1.3 base, is signed off: commit 7c8cd0d, SIGNOFF PASS with the release bars from a clean checkout (32 passed, `frozen` and `faults` among them, record 18 of 18 matched, goals 10 of 10, routed DEF sha256 1280aad2), every project check passed (`runs/release-1.3-7c8cd0d.rst`).** Release 1.3 (revision 2: REC_LOST flags in STATUS bits 13:10, REVISION 0x02) rebuilds the base from the checkout, holds it to its release's DEF, and builds the new logic from 28 spare cells with wires on Metal1 to Metal4 only. Its record run at commit e7a2c34 passed with the extra DRC rules (`runs/signoff-11.rst`). `.ci/run` on commit 7c8cd0d ended with status 0.
+**Release 2.0, the 256x32 part, is signed off: commit 65892cb, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 44b1a7c8), every project check passed (`runs/release-2.0.rst`).** Its figures were recorded at commit ffbbea4 by a run of the record's own checks; the kit's extra DRC rules were not run on it. `.ci/run` on 65892cb ended with status 0. The project's clock aims are missed (skew 0.411 ns, latest arrival 2.228 ns, clock power 27.17 mW against 0.25 ns, 1.70 ns and 27.0 mW) and stand in `signoff/pending`.
+
+**Release 1.3, the 512x16 part, is signed off: commit 7c8cd0d, SIGNOFF PASS with the release bars from a clean checkout (32 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 1280aad2), every project check passed (`runs/release-1.3-7c8cd0d.rst`).** Release 1.3 is the metal-only revision 2 of the 1.3 base (REC_LOST flags in STATUS bits 13:10, REVISION 0x02). Its record run at commit e7a2c34 passed with the extra DRC rules (`runs/signoff-11.rst`), and `.ci/run` on 7c8cd0d ended with status 0. From release 2.0 on, its patches are part of `rtl/` and `tb/`, and it is built from commit 7c8cd0d.
 
 **The 1.3 base (release 1.2 with spare cells in the base layers) is signed off: commit 313c4de, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18 matched, goals 10 of 10, routed DEF sha256 89c659dd), every project check passed (`runs/release-1.3-base-313c4de.rst`).** Its record run at commit bafbccb passed with the extra DRC rules (`runs/signoff-9.rst`). `.ci/run` on commit 313c4de ended with status 0.
 
@@ -37,11 +52,55 @@ buildable: `git checkout` its commit, then `make signoff` (or `make
 final` for the layout alone) in a checkout with an empty `build/`. No
 tag marks a release in this repository; each is named by its commit.
 
-**RTL freeze** is at commit 66967d8, the last commit that changed
-`rtl/`. Release 1.2 and the 1.3 base change no RTL. Release 1.3 changes
-it only by the patches in `eco/rev2/`, which make applies to a copy. The
-bench passes on the RTL and on both netlists (sign-off `bench` and
-`gatesim`), in each release.
+**RTL freeze** of the 512x16 part is at commit 66967d8. Release 1.2
+and the 1.3 base change no RTL, and release 1.3 changes it only by the
+patches that its commit applies to a copy. Release 2.0 builds those
+patches into `rtl/` and `tb/` (commit e2b388a) and adds the accumulator
+bank modules and the 256x32 wrapper (commit 82eff36), the last commit
+that changed `rtl/`. The testbench equals the locked one and passes on
+the RTL of both parts and on the 256x32 part's netlists (sign-off
+`bench` and `gatesim`).
+
+## Release 2.0
+
+Release 2.0 is the 256x32 part (`doc/plan.rst`, section The 256x32
+derivative, reviewed before its RTL as cases D-1 to D-7 in
+`doc/design_review.rst`). Offsets are interleaved over the two banks of
+a channel and each word holds both azimuth sums, so a channel makes one
+read and one write a cycle; the read takes 5.29 ns from the macro clock
+at the slow corner against 6.39 ns for the 512x16, so the read clock
+needs no lead. The six macros of each arm stand in one column against
+its outer edge, the two banks of a channel facing each other across
+their accumulator logic and the arm's two histories facing one channel.
+The read crossing's sample side is guided to the diagonal of the
+south-west quadrant, where the history macros of both arms are equally
+far, and each history's read data registers to its macro's pins. The
+clock tree balances the arms at their taps, delays the macro clock pins
+to their arm's mean, and builds the trees behind gates without
+`sg13g2_buf_8` or `sg13g2_buf_16`. Every layout attempt and its figures
+are in `runs/layout-2.0.rst`, the sign-off runs in `runs/release-2.0.rst`.
+
+| figure | 1.3 base (record run of bafbccb, DEF 89c659dd) | release 2.0 (release run of 65892cb, DEF 44b1a7c8) |
+|---|---|---|
+| accumulator macros, all macros | 8 x 2P 512x16, 1.081 mm2 | 8 x 2P 256x32, 1.143 mm2 |
+| utilization of the L core, placed (`make check-floorplan`) | 62.1% | 63.4% |
+| cells (synthesis), spare cells | 121,532, 738 | 122,049, 742 |
+| worst setup at 7.142 ns, slow corner, and its group | +0.245 ns, the loop filter of channel 2 | +0.597 ns, channel 3's accumulator read (bank 0 to `capture_a`) |
+| worst hold, fast corner | +0.046 ns | +0.076 ns |
+| power, workload at 140 MHz (goal 86.0 mW) | 83.66 mW | 81.21 mW |
+| of which clock network (goal 28.0 mW, aim 27.0), sequential cells, macros (sign-off's split) | 27.98, 45.97, 3.81 mW | 27.17, 46.09, 1.94 mW |
+| `smp_clk` skew over registers and macro clock pins, slow corner (aim 0.25 ns) | 0.491 ns over registers, 0.971 ns with the read clocks | 0.411 ns, macros inside the registers' range |
+| `smp_clk` mean / latest arrival, slow corner (aim 1.70 ns) | 2.021 / 2.289 ns | 1.971 / 2.228 ns |
+| read crossing: select to answer, history data to answer (slow) | +0.225 ns at the answer in release 1.2 | +2.057 ns, +1.903 ns |
+| routed wire | 7.59 m | 8.00 m |
+| IR drop at the assumed chip straps | 0.055% | 0.106% (1.27 mV) |
+| first revision's cells with a free spare within 200 um (`make spare-report`) | 27 of 27 | 27 of 27 |
+
+The power figures are sign-off's. By the macro's power tables and the
+duty of its enables in the workload, the accumulator accesses take about
+12.1 mW in release 1.3 and 8.3 mW in release 2.0, where sign-off counts
+3.3 and 1.4 mW, because it takes the enable and read enable of a read,
+which are one net, as independent pins (`doc/verification.rst`).
 
 ## Release 1.3
 
@@ -54,7 +113,8 @@ the base's sha256, and maps 12 flip-flops, 8 NOR2, 6 MUX2, an inverter
 and a tie cell onto spares by `eco/rev2/mapping.tsv`; 51 nets change, 0
 router markers. `make signoff` judges the revision with
 `signoff/chert_svo_rev2.toml` (`[frozen]` on the base's DEF);
-`make signoff REVISION=` judges the base.
+`make signoff REVISION=` judges the base. These files and targets are
+those of commit 7c8cd0d, from which release 1.3 is built.
 
 | figure | release 1.2 (264dbae) | 1.3 base (bafbccb) | release 1.3 (e7a2c34, 7c8cd0d) |
 |---|---|---|---|
@@ -140,42 +200,41 @@ the plan holds in reserve, each of which changes a latency.
 
 ## Targets and results
 
-Figures come from the record run of release 1.3 (the metal-only
-revision of the 1.3 base) in a clean checkout of commit e7a2c34
-(`runs/signoff-11.rst`; routed DEF sha256 1280aad2, the base shown
-above with the revision's wires), unless a row says otherwise. The
-release run of commit 7c8cd0d built the same DEF and matched every
-recorded figure. Run records are in `runs/`.
+Figures of release 2.0, the 256x32 part, come from its sign-off runs on
+the routed DEF with sha256 44b1a7c8 (`runs/release-2.0.rst`: the record
+run of the figures at commit ffbbea4 and the release run of commit 65892cb from a clean checkout), unless a row
+says otherwise. Release 1.3's are in the sections above and in
+`runs/signoff-11.rst`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.245 ns at 7.142 ns (`func`, loop filter of channel 2) | sign-off, slack |
-| hold, both modes, fast corner | slack >= 0 | +0.046 ns (`shift`), +0.046 ns (`func`) | sign-off, slack |
-| power, workload run at 140 MHz | <= 86.0 mW, clock network <= 28.0 mW (release 1.2 goals) | 83.66 mW (clock network 27.98 mW) | sign-off, power |
-| sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | bench, workload and speeds runs |
-| sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | bench, workload and speeds runs |
-| records per burst, lowest channel | >= 1.0 | 1.000 | bench, workload run |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.055% (0.66 mV) at 532 assumed TopMetal2 crossings a net; on the release 1.2 layout 0.36% (4.35 mV) with chip straps 900 um apart (`runs/ir-bound.rst`) | sign-off, ir |
+| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.597 ns at 7.142 ns (`func`, channel 3's accumulator read) | sign-off, slack |
+| hold, both modes, fast corner | slack >= 0 | +0.076 ns (`func` and `shift`) | sign-off, slack |
+| power, workload run at 140 MHz | <= 86.0 mW, clock network <= 28.0 mW (release 1.2 goals) | 81.21 mW (clock network 27.17 mW) | sign-off, power |
+| sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | testbench |
+| sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | testbench |
+| records per burst, lowest channel | >= 1.0 | 1.000 | testbench, workload run |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.106% (1.27 mV) at 532 assumed TopMetal2 crossings a net | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
+| macros in netlists and GDS | eight 256x32, four 256x64, no 512x16 | as planned in the synthesized and routed netlists and the GDS | `make check-macros` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
-| cells | about 110,000 planned, ceiling 220,000 | 121,532 at CORRELATORS = 3 (synthesis of the base; 117,909 logic cells) and 738 spare cells in the layout; 121,520 for the revision's RTL resynthesized | sign-off, size; `runs/sizing.rst`, `runs/clock-gating.rst` |
-| clock gating | throughout | 2,469 gates, at most eight registers each, both domains (synthesis of the base) | synthesis log |
+| cells | about 110,000 planned, ceiling 220,000 | 122,049 at CORRELATORS = 3 (synthesis), 742 spare cells in the layout | sign-off, size |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
-| DRC and LVS, PDK decks | no marker | pass (main and extra rules; density not checked); LVS pass | sign-off, drc and lvs |
-| equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) against the revision's RTL | `make equiv`, sign-off equiv and rtl |
-| metal-only revision | base layers, pins, outline, ports, clock tree, Metal5, TopMetal1 and their vias as in the base | 0 changes in each; 54 nets rerouted | sign-off, frozen |
-| scan chains | 16, no domain crossed | 16 flushed over 1,530 cycles: 15 of 1,454 or 1,455 on `smp_clk`, 1 of 1,248 on `fab_clk` | `make scan-flush` |
-| clock insertion and skew, slow corner | see Release 1.2 | `smp_clk` 1.798 / 2.021 / 2.289 ns (skew 0.491 ns over the registers; 0.971 ns with the 512x16 read clocks on the base, whose tree the revision keeps, `signoff/pending`), `fab_clk` 0.932 to 1.156 (0.224) ns | `make clock-report` |
-| abstract in a chip routing context | no top wire inside the L below TopMetal2, no violation | none, none; 16 pins and 8 passing nets routed | `make check-abstract` |
-| timing views against sign-off | port slacks within the stated tolerance | 2,298 of 2,298 (largest difference 0.142 ns against 0.216 ns allowed), `smp_clk` counted from the mean of the hand-off insertion files | `make check-views` |
-| coverage of lines and branches | >= 90% | 99.24% / 98.43% | sign-off, coverage |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (the draw reaches none of the revision's new logic; four faults stand in) | sign-off, mutants and faults |
+| DRC and LVS, PDK decks | no marker | pass, main rules (the extra rules not run, see below); LVS pass | sign-off, drc and lvs |
+| equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) | `make equiv`, sign-off equiv |
+| scan chains | 16, no domain crossed | 16 flushed over 1,531 cycles: 15 of 1,455 or 1,456 on `smp_clk`, 1 of 1,262 on `fab_clk` | `make scan-flush` |
+| clock insertion and skew, slow corner (aims 1.70 and 0.25 ns) | see Release 2.0 | `smp_clk` 1.816 / 1.971 / 2.228 ns, skew 0.411 ns with the macro pins inside (`signoff/pending`); `fab_clk` 1.066 to 1.243 ns | `make clock-report` on sign-off's parasitics |
+| abstract in a chip routing context, timing views | no top wire inside the L below TopMetal2; port slacks within tolerance | none, none; 2,298 of 2,298 port slacks within tolerance | `make check-abstract`, `make check-views` |
+| coverage of lines and branches | >= 90% | 99.25% / 98.45% | sign-off, coverage |
+| mutants, whole design / control | 26 of 30 / 14 of 20 (release 1.3: 28 and 19) | 28 of 30 / 19 of 20, the three survivors of release 1.3 | sign-off, mutants |
+| mutants held to the accumulator (`signoff/chert_svo_256x32_acc.toml`) | recorded | 20 of 30 and 19 of 20 with the locked testbench, 25 of 30 and 19 of 20 with the accumulator testbench; six survivors with reasons | `doc/verification.rst` |
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 2.0, the 256x32 part: its plan section with the bank organization, latency, read budget, macro column, read crossing, clock tree and power, reviewed before its RTL (cases D-1 to D-7); one RTL for both parts, chosen by the design description; the locked testbench passing on both parts (CI runs both); the column floorplan, read crossing guides, clock tree and routing repair of `runs/layout-2.0.rst`; the macro count check, seen failing on the release 1.3 layout; the accumulator mutant draw with its own testbench (`doc/verification.rst`); SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit 65892cb, every project check passed, and `.ci/run` on that commit ended with status 0 (16 minutes).
 - Specification (`doc/interface.rst`), plan, review table with both review rounds, the review of the 140 MHz grade and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
 - Synthesis with clock gating in both domains, L floorplan within the outline goal, scan swap and stitching of 16 chains, the planned clock distribution, routing, fill and GDS in a few minutes (`make final`).
 - The 140 MHz grade: the release 1.1 layout timed at the new period and every group under 0.2 ns given a fix in the plan; the read clock lead, the repair margins and the port buffer repair, each from the paths of a layout that failed (`runs/grade-140.rst`); sign-off at 7.142 ns with every release 1.2 goal met (record run of 264dbae).
@@ -196,21 +255,24 @@ Closed:
 
 Open or limited, each with its reason:
 
-- The revision's `frozen` check counts one cell added where the stage adds none; by sign-off's own files it is most likely the spare tiehi that changes from no connection to one, which was not confirmed in the command (`runs/revision-1.3.rst`).
-- The sign-off mutant draw does not reach the revision's new logic; four deliberate faults stand in, and a fault at REC_DROPS 255 cannot be seen at any port (`doc/verification.rst`).
-
-- The release 1.1 clock aims stay missed, each in `signoff/pending` with its figure on the 1.3 base layout: `smp_clk` latest arrival 2.289 ns (aim 1.70; 1.2: 2.083) and skew 0.491 ns over the registers, 0.971 ns with the 512x16 read clocks (aim 0.25 over both; 1.2: 0.441 and 0.978). The read clocks lead their capture registers by design, branches of `sg13g2_buf_2` and `sg13g2_buf_4` are slower than larger cells, and the clock power of the base (27.98 mW) leaves no room under the limit of 28.0 mW at 140 MHz for larger ones. The growth of release 1.2 came from a southeast arm built one branch level shallower, since the tree builder balances each trunk arm on its own; a trunk buffer to even the arms was tried once and failed setup, and was not taken (`runs/base-1.3.rst`).
-- The clock power of the 1.3 base keeps 0.02 mW under its goal of 28.0 mW.
+- Release 2.0's clock aims are missed, each in `signoff/pending` with its figure: skew 0.411 ns over the `smp_clk` registers and macro clock pins (aim 0.25), latest arrival 2.228 ns (aim 1.70), clock power 27.17 mW (aim 27.0, goal 28.0 met). The builder's trees and their clock power move by up to 1.3 mW between layouts that differ only in a few spare cells or in the slew aim, so the clock power must be checked on every new layout (`runs/layout-2.0.rst`).
+- Sign-off's power figure counts the macros' read and write energies as if enable and read or write enable were independent pins. By the macro's tables and the workload's enable duty, the accumulators take about 8.3 mW in release 2.0 (sign-off 1.4 mW) and 12.1 mW in release 1.3 (sign-off 3.3 mW), which would bring release 1.3 to about 92 mW and release 2.0 to about 88 mW against the goal of 86.0 mW (`doc/verification.rst`).
+- The accumulator mutant draw catches 25 of 30 with the project's accumulator testbench, under the command's bar of 26 for a whole-design draw; five survivors have written reasons why no port shows them, and one (a read select of channel 1's local data) is likely but not shown. The draw also falls on `svo_channel` and the top, which the configuration cannot keep. A window length change while a channel runs is not tested.
+- The spare set of the 1.3 base changed in two places for release 2.0 (record queue groups at the drop counters, eight flip-flops in each bus group), so it is not the base's set unchanged.
+- Release 1.3: the revision's `frozen` check counts one cell added where the stage adds none; by sign-off's own files it is most likely the spare tiehi that changes from no connection to one, which was not confirmed in the command (`runs/revision-1.3.rst`).
+- Release 1.3: the sign-off mutant draw does not reach the revision's new logic; four deliberate faults stand in, and a fault at REC_DROPS 255 cannot be seen at any port (`doc/verification.rst`).
+- Release 1.3: the release 1.1 clock aims stay missed, with the figures of the 1.3 base layout: `smp_clk` latest arrival 2.289 ns (aim 1.70; 1.2: 2.083) and skew 0.491 ns over the registers, 0.971 ns with the 512x16 read clocks (aim 0.25 over both; 1.2: 0.441 and 0.978). The read clocks lead their capture registers by design, branches of `sg13g2_buf_2` and `sg13g2_buf_4` are slower than larger cells, and the clock power of the base (27.98 mW) leaves no room under the limit of 28.0 mW at 140 MHz for larger ones. The growth of release 1.2 came from a southeast arm built one branch level shallower, since the tree builder balances each trunk arm on its own; a trunk buffer to even the arms was tried once and failed setup, and was not taken (`runs/base-1.3.rst`).
+- The clock power of the 1.3 base (and release 1.3) keeps 0.02 mW under its goal of 28.0 mW.
 - The loop filter bounds the grade at +0.213 ns. A faster grade needs the RTL changes that the plan holds in reserve, each of which changes a latency.
 - The time from a write of a 512x16 address to a read of it one cycle later is 6.405 ns at worst at the slow corner, where release 1.1 had 7.509 ns. The kit's model of the macro gives no figure to check it against (review case G-5).
 - Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`); not taken again at 7.142 ns.
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net, bounded at 900 um). It must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
-- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record run (plain full check) ran them (`runs/signoff-8.rst`).
+- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record runs of releases 1.2 to 1.3 (plain full check) ran them (`runs/signoff-8.rst`, `runs/signoff-11.rst`). Release 2.0 did not run them: its record was written by a run of the record's own checks.
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
-- Size: 121,532 cells against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
-- Three mutants survive in the draw, each with a written reason why no port or register shows it (`doc/verification.rst`).
+- Size: 122,049 cells in release 2.0 and 121,532 in release 1.3 against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
+- Three mutants survive in the whole-design draw of both parts, the same three with the same written reasons why no port or register shows them (`doc/verification.rst`).
 - The synchronizer delay models make no glitch and may delay a change that came long before the clock edge (`doc/checks.rst`).
 - The clock power estimates at the clock tree stage (`make tree-power`) are estimates on the placement's wires; only sign-off's figures count.
 
@@ -243,16 +305,18 @@ as signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants; the flow through routing to GDS; the route, floorplan and withdrawn-macro checks; equivalence of the routed netlist; the synchronizer delay check; the early sign-off of the placed design |
-| `make final` | synthesis to the routed database, DEF, netlist and GDS in `build/pnr/` (a few minutes) |
+| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants of the 256x32 part and of lock, design and bench of the 512x16 part; the flow through routing to GDS; the route, floorplan, withdrawn-macro and macro count checks; equivalence of the routed netlist; the synchronizer delay check; the early sign-off of the placed design |
+| `make final` | synthesis to the routed database, DEF, netlist and GDS of the 256x32 part in `build/pnr/` (a few minutes) |
 | `make handoff` | the hand-off set in `build/handoff/` |
-| `make signoff` | `make final`, the hand-off set, the sign-off command with the release bars (nothing may be open), and every project check (about 90 minutes) |
+| `make signoff` | `make final`, the hand-off set, the sign-off command on `signoff/chert_svo_256x32.toml` with the release bars (nothing may be open), and every project check |
 | `make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record` | the plain full check, extra DRC rules included, which renews `runs/signoff.csv` |
 | `make clock-report`, `make clock-tree-levels` | insertion delay and skew at three corners; the clock tree depth by depth |
 | `make endpoint-split` | every `smp_clk` endpoint under a slack bound on sign-off's parasitics, grouped by register, with the worst path of each group split into clock to output, logic, repair buffers, wire, setup and skew |
 | `make tree-power` | clock power of the clock tree stage's database with a sign-off run's workload activity (`POWER_ACTIVITY`) |
 | `make spare-report` | each cell of the first metal-only revision against its nearest free spare cell of the layout, within 200 um |
-| `make read-port-paths READ_CORNER=slow` (or `fast`) | worst setup and hold of the 512x16 read ports on sign-off's parasitics, read side and input side |
+| `make read-port-paths READ_CORNER=slow` (or `fast`) | worst setup and hold of the accumulator read ports on sign-off's parasitics, read side and input side |
+| `make check-macros` | the part's SRAM macros in the synthesized and routed netlists and the GDS |
+| `make bench-512x16`, `make PART=512x16 signoff-function` | the 512x16 part's testbench, and its coverage and mutants, on these sources; its layout targets stop and name commit 7c8cd0d |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Every result goes to `build/`, and nothing in it is committed.
