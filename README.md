@@ -282,14 +282,15 @@ The four team tools and the step each runs are listed in `tools/README.rst`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `chert_svo` |
-| `tb/` | self-checking top-level testbench (12 runs) |
+| `rtl/` | SystemVerilog, one module per file, top `chert_svo`; `svo_acc_banks` in one file for each part |
+| `tb/` | self-checking top-level testbench (12 runs), equal to the locked one |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | case generator (`tests/gen_cases.py`), the cases it writes (`tests/cases/`), benches and models of the project's own checks |
+| `tests/` | case generators (`tests/gen_cases.py`, `tests/gen_acc_cases.py`), the cases they write (`tests/cases/`), the accumulator testbench (`tests/acc_tb.sv`), benches and models of the project's own checks |
 | `constraints/` | `func.sdc` and `shift.sdc`, and `synth.sdc`, the functional mode as synthesis reads it |
 | `flow/` | floorplan, scan, macro, pin, grid, placement, stitch, clock tree, routing and finishing stages, and the hand-off views |
 | `scripts/` | the project's own checks, the GDS merge, the IR-drop feed points, the hand-off constraints and manifest |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both parts and of the accumulator mutant draw, the locked limits and the pending list |
+| `eco/rev2/` | the cells of the first metal-only revision, which the spare report takes as its yardstick |
 | `doc/` | specification (`interface.rst`), plan, verification plan, project checks, review table, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | synthesis, place and route, simulation and equivalence tools: versions, make includes, synthesis script |
