@@ -25,15 +25,16 @@ Both parts share the RTL and the testbench. The design description of
 each part (`design.json`, `design_256x32.json`) names its accumulator
 bank module and SRAM wrapper, and `make` builds the 256x32 part. The
 512x16 part's layout is release 1.3, built from commit 7c8cd0d; from
-this commit on, `make PART=512x16` serves only its sources, testbench,
+release 2.0 on, `make PART=512x16` serves only its sources, testbench,
 coverage and mutants, and every layout target of that part stops and
 names the commit to build it from.
 
 ![routed layout](doc/layout.png)
 
 The routed layout of release 2.0, commit 65892cb (routed DEF
-with sha256 44b1a7c8, built by the release run `runs/release-2.0.rst`,
-drawn by `make layout-picture`): the notch in the northeast, the macro
+with sha256 44b1a7c8, the one that the release run in
+`runs/release-2.0.rst` built, drawn by `make layout-picture` from a
+build of the same DEF): the notch in the northeast, the macro
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
