@@ -235,7 +235,7 @@ says otherwise. Release 1.3's are in the sections above and in
 
 Closed:
 
-- Release 2.0, the 256x32 part: its plan section with the bank organization, latency, read budget, macro column, read crossing, clock tree and power, reviewed before its RTL (cases D-1 to D-7); one RTL for both parts, chosen by the design description; the locked testbench passing on both parts (CI runs both); the column floorplan, read crossing guides, clock tree and routing repair of `runs/layout-2.0.rst`; the macro count check, seen failing on the release 1.3 layout; the accumulator mutant draw with its own testbench (`doc/verification.rst`); SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit 65892cb, every project check passed, and `.ci/run` on that commit ended with status 0 (16 minutes).
+- Release 2.0, the 256x32 part: its plan section with the bank organization, latency, read budget, macro column, read crossing, clock tree and power, reviewed before its RTL (cases D-1 to D-7); one RTL for both parts, chosen by the design description; the locked testbench passing on both parts (CI runs both); the column floorplan, read crossing guides, clock tree and routing repair of `runs/layout-2.0.rst`; the macro count check, seen failing on the release 1.3 layout; the accumulator mutant draw with its own testbench (`doc/verification.rst`); SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit 65892cb, every project check passed, and `.ci/run` on that commit and on b9cd71c (the commits after it change only `README.md`, `doc/` and `runs/`) ended with status 0 (16 and 15 minutes).
 - Specification (`doc/interface.rst`), plan, review table with both review rounds, the review of the 140 MHz grade and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
 - Synthesis with clock gating in both domains, L floorplan within the outline goal, scan swap and stitching of 16 chains, the planned clock distribution, routing, fill and GDS in a few minutes (`make final`).
 - The 140 MHz grade: the release 1.1 layout timed at the new period and every group under 0.2 ns given a fix in the plan; the read clock lead, the repair margins and the port buffer repair, each from the paths of a layout that failed (`runs/grade-140.rst`); sign-off at 7.142 ns with every release 1.2 goal met (record run of 264dbae).
