@@ -458,6 +458,119 @@ not worked.
        in release 1.3, and the plan says so.
      - locked bench, runs gaps and speeds (skipped cycles)
 
+Power recovery of release 2.1
+-----------------------------
+
+The plan's section Power recovery was reviewed before its RTL landed, by
+a reviewer who had only the requirements, the interface and the plan.
+A gate closed in the cycle in which its registers must load was worked
+for every measure, with a channel enabled or disabled mid-window, a
+sample reset and a fabric reset in each cycle of a configuration
+transfer, scan shift and capture through the new gates, and an
+accumulator read and write of one offset in adjacent cycles. The copy
+and shadow enables of the crossing, the setting copies, the trellis
+metrics and held metric, the capture data, a write followed by a read
+of its offset, a channel turned on or off with the write one cycle
+later, CONFIG_BUSY, a sample reset in any cycle, and scan shift and
+capture held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P-1
+     - The first saturating update of a burst reaches a saturation delay
+       whose stages all hold 0. Worded as "shifts only while it holds a
+       one", the gate stays closed, the bit is lost and the record's
+       saturated bit is never set.
+     - serious as worded
+     - The delay shifts while its input or any stage is 1, as the RTL
+       has it, and the plan says so.
+     - gate assertion on the whole delay in every cycle
+       (``tests/gate_checks.sv``); locked bench run fullscale
+   * - P-2
+     - A fabric reset seen in the cycle between a message's copy and its
+       shadow write: the plan did not say whether a CTRL message with
+       ENABLE set, or a LAT_ARM event, is then written.
+     - serious
+     - The interface (section Crossings) and the plan define it. A
+       message is delivered when it is copied. In the write cycle the
+       reset clears the ENABLE bits, so such a CTRL message sets none,
+       and every other message is written.
+     - locked bench runs crossings with the fabric reset swept over the
+       transfer; gate assertions model the write one cycle after arrival
+       with the reset's clear of ENABLE
+   * - P-3
+     - The changed modules are also the 512x16 part's sources, so a
+       rebuild of release 1.3 from them would add gates that its base
+       does not have, and the interface now gives the extra cycle for
+       every part.
+     - none as built
+     - Releases 1.3 and 2.0 are built from their own commits (the
+       Makefile refuses a 512x16 layout and names commit 7c8cd0d), and
+       the sources on the main line serve both parts from release 2.1
+       on. The plan says so, and the release and integration notes give
+       the extra cycle of a configuration write for release 2.1.
+     - locked bench on both parts from the main line; release runs of
+       1.3 and 2.0 from their commits
+   * - P-4
+     - WIN_LEN 2 with a gap before a read, or a channel turned off with
+       reads in flight: if the capture group held the registers that
+       track writes in flight, their frozen values would be forwarded.
+     - none as built
+     - The group is the capture stage only (``capture_a``,
+       ``capture_b``, ``capture_offset``, ``forward``, ``older_a``,
+       ``older_b``). The write and output stages that the match reads
+       load with their own valid bits as before, and the plan lists the
+       group.
+     - accumulator testbench (short windows with gaps, window change);
+       gate assertions on the stage whenever the write stage takes it
+   * - P-5
+     - "Behind the stage's valid bit" read as the stage's own valid
+       bit loads the next, invalid, contents, and gating the valid bits
+       repeats a stripe. A latency marker carried in a gated slot could
+       be lost.
+     - minor
+     - The plan says the registers load on the valid bit of the stage
+       that feeds them and that the valid bits load in every cycle. The
+       marker is held in the slot registers, which load on a found
+       stripe as in release 2.0, so its path is unchanged.
+     - gate assertions on every stage; locked bench latency figures
+   * - P-6
+     - A register whose enable compares it with its source, without a
+       reset, stays unknown in a four-state simulation.
+     - none as built
+     - Every gated register keeps its asynchronous reset, and the plan
+       says so.
+     - four-state reset check of the synthesized netlist
+   * - P-7
+     - "Compare ... in every cycle" fails on correct RTL, since a stage
+       whose valid bit has dropped keeps its old value.
+     - minor
+     - The plan says each group is compared in the cycles in which it
+       is used.
+     - gate assertions
+   * - P-8
+     - The expected savings did not follow from the section's own
+       rules: 8.4, 4.8, 2.9 and 1.3 mW in place of 8.9, 5.6, 3.1 and
+       1.4, about 20 mW in all, and the class table sums to 88.4 mW.
+     - minor
+     - Figures corrected in the plan.
+     - power-only sign-off runs in ``runs/power-2.1.rst``
+   * - P-9
+     - "Every measure changes only when registers load" does not hold
+       for the crossing's extra cycle, and an accumulator access with a
+       zero metric and a sum below 2^LEAK leaves its sum unchanged.
+     - minor
+     - Both statements corrected. The delay line's bound is the split's
+       figure for idle clocks at its shift duty of 28%.
+     - none needed
+
 Found in verification
 ---------------------
 

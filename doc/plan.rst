@@ -1335,3 +1335,196 @@ further off. Each record queue group therefore stands at its drop
 counter, which a fix of the queue's control joins, and each bus group
 holds eight flip-flops, so the set has 742 cells with 122 flip-flops
 (22 on ``fab_clk``).
+
+Power recovery
+--------------
+
+Release 2.1 of the 256x32 part takes power out of the block with its
+ports, registers, function, clocks, outline, pin sides and macros
+unchanged. Its power is judged with the macro accesses counted in full.
+
+Power counted in full
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check takes the probability of each condition in a
+macro's power table from its pins as if they were independent
+(section The 256x32 derivative, Power). Its ``[power]`` settings add a
+fixed figure to each instance of a macro kind, so the access power that
+it leaves out is added there. ``scripts/macro_power.py`` gives that
+figure. A simulation of the workload run on the RTL counts, at each
+rising edge of each macro port clock, how often each combination of
+the port's ``MEN``, ``WEN`` and ``REN`` pins occurs. Each combination
+takes the energy of every condition of the clock pin's tables in the
+kit's typical Liberty that it meets, rise and fall together. The other
+input pins add their toggle rate in sign-off's activity times their
+highest energy, which bounds them from above. The part's setting is the
+highest difference over the instances of a kind between this figure and
+the internal power that sign-off gives the instance.
+``signoff/chert_svo_256x32.macro_power.toml`` is written by the script
+and included by the part's sign-off configuration.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_split.py`` splits a sign-off power run by unit and by
+class. On release 2.0, with the full count, the block draws 88.4 mW in
+the workload at 140 MHz (``runs/power-2.1.rst``).
+
+.. list-table:: Release 2.0 with the full macro count, workload at 140 MHz, mW
+   :header-rows: 1
+
+   * - class
+     - instances
+     - power
+   * - clock tree buffers
+     - 4,070
+     - 20.7
+   * - clock gates
+     - 2,468
+     - 6.4
+   * - flip-flops behind a gate
+     - 18,935
+     - 22.6
+   * - flip-flops without a gate
+     - 4,157
+     - 23.5
+   * - combinational
+     - 319,185 with fill
+     - 6.0
+   * - macros (sign-off's figure and the accesses it leaves out)
+     - 12
+     - 1.9 and 7.3
+   * - total
+     -
+     - 88.4
+
+Flip-flops without a gate draw as much as those behind one, although
+there are a fifth as many, and in 99.4% of their clocked cycles their
+data does not change. They are registers that load in every cycle
+because their RTL gives them no enable, or whose enable synthesis could
+not gate. Four groups hold nearly all of them.
+
+.. list-table:: Flip-flops clocked in every cycle, release 2.0, all four channels
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flip-flops
+     - power (mW)
+   * - ``svo_peak``
+     - divider and slot pipeline of the sub-sample offset, edges 11 to 18
+     - 1,808
+     - 9.95
+   * - ``svo_cdc_config``
+     - shadow registers, whose write enable comes from the fabric
+       domain's held message and so is not timed
+     - 1,011
+     - 6.05
+   * - ``svo_tracker``, ``svo_trellis``
+     - copies of the loop settings and window lengths, saturation delay,
+       trellis metrics, held metric
+     - 592
+     - 3.43
+   * - ``svo_frame_acc``
+     - capture stage at the macro pins
+     - 328
+     - 2.06
+
+Measures
+~~~~~~~~
+
+Each measure gives a register group an enable that is the condition
+under which its value is used, so synthesis puts the group behind clock
+gates. A gate costs about 2.6 uW in every cycle at its clock pin, and a
+register behind a closed gate about a tenth of one clocked in every
+cycle. The savings below are taken from the release 2.0 split.
+
+.. list-table:: Power recovery measures of release 2.1
+   :header-rows: 1
+
+   * - measure
+     - expected saving
+     - cost
+     - test that shows the function unchanged
+   * - ``svo_peak``: each divider stage and its slot load only when the
+       stage that feeds them holds a stripe (its valid bit is set), the
+       offset when edge 17's is set; the valid bits load in every cycle
+     - 8.4 mW (9.95 less about 245 gates and what the gated registers
+       still draw)
+     - none in timing or area beyond the gates; the gates join the
+       chains' scan enable like every gate
+     - locked testbench on both parts; gate assertions
+       (``tests/gate_checks.sv``) that each stage equals the ungated
+       pipeline whenever its valid bit is set
+   * - ``svo_cdc_config``: a message is copied into sample-domain
+       registers when it arrives and written into the shadow registers
+       one cycle later, so their enables are timed
+     - 4.8 mW (6.05 less about 130 gates, the 43 new flip-flops and
+       the ROLE bits, which are too few for a gate)
+     - 43 flip-flops; a register write takes effect one sample clock
+       later (see the interface, section Crossings)
+     - locked testbench, crossings runs with the fabric reset swept over
+       the handshake; gate assertions against a model that writes each
+       message one cycle after it arrives
+   * - ``svo_tracker``: setting copies and window lengths load when
+       their source differs, the saturation delay shifts while its input
+       or any of its stages is 1, the trellis metrics load with their
+       valid bit; ``svo_trellis``: the held metric loads when it changes
+     - 2.9 mW
+     - comparators of 31 and 32 bits
+     - locked testbench; gate assertions that each copy follows its
+       source one cycle later and that each metric and the held value
+       equal the ungated registers whenever they are used
+   * - ``svo_frame_acc``: the capture stage (``capture_a``,
+       ``capture_b``, ``capture_offset``, ``forward``, ``older_a``,
+       ``older_b``) loads only in the cycle after a read, and the
+       forwarding match is taken in that cycle as before
+     - 1.3 mW (2.06 less the read duty of about a quarter and 44 gates)
+     - one flip-flop a channel
+     - locked testbench, accumulator testbench; gate assertions that
+       the stage equals the ungated one whenever the write stage takes
+       it, and that a write stage input is always one cycle after a read
+   * - clock tree: 3,700 sinks move behind about 470 gates
+     - about 3 mW of switching and branch buffers
+     - none
+     - as above
+
+The measures together are expected to take about 20 mW off the full
+count of 88.4 mW, against the project's aim of 10%, which is 8.8 mW.
+Apart from the configuration crossing, which writes a register one
+sample clock later, every measure changes only when registers load, so
+the function at the ports and registers stays as specified. Every
+gated register keeps its asynchronous reset, so a four-state
+simulation starts from known values. The gate assertions compare each
+gated group with its ungated behaviour in every cycle in which the
+group is used, in six runs of the locked testbench, and fail when a
+gate is forced closed.
+
+The configuration crossing delivers a message when the sample domain
+copies it, which is also when the acknowledge toggles. A fabric reset
+seen in the next cycle clears the ENABLE bits at once, as it does in
+any cycle, and a CTRL message written in that cycle does not set them
+again. Every other register and a LAT_ARM event are written as they
+would be without the reset. These sources serve both parts from
+release 2.1 on. The releases 1.3 and 2.0 are built from their own
+commits and write a message in the cycle in which it arrives.
+
+Candidates not taken
+~~~~~~~~~~~~~~~~~~~~
+
+The delay line shifts its 1,331 bits a channel at every valid sample,
+which is 28% of the cycles in the workload, and in 56% of their
+clocked cycles their data does not change. The split gives those idle
+clocks 8.3 mW, an upper bound of what gating can save. A line kept as four phases, each shifted at the chip
+rate, would clock a quarter of the bits, but the 341 taps would then
+pass a four-to-one multiplexer ahead of the correlators, about 0.4 ns
+and 5,000 um2 on paths that already bind. It is left for a later
+release. The workload keeps all four channels running, so a coarse gate
+for a disabled or idle channel saves nothing in it and is not counted.
+The correlator and metric datapaths take their operands from registers
+that load only with a valid sample, so operand isolation would save
+little of their 6.0 mW of combinational power. An accumulator access
+leaves its sum unchanged only when the metric is 0 and the sum is below
+2^LEAK, and that is known only once the sum is read, so no access can
+be skipped. More registers behind one gate would need a tree behind it,
+since one buffer may drive eight.
