@@ -490,6 +490,48 @@ counters SAMPLE_COUNT, SAT_COUNT, REC_DROPS and the
 reference count, HIST_PTR and the stamps start from 0 (the stamps from
 all ones) when the channel starts clearing.
 
+Window length change
+~~~~~~~~~~~~~~~~~~~~
+
+WIN_LEN of a running channel is changed by turning the channel off and
+on again:
+
+1. Write CTRL with the channel's ENABLE bit cleared and the other bits
+   unchanged.
+2. Read STATUS until the channel's RUNNING and CLEARING bits both read 0.
+   CTRL must not be written again before this, because a CTRL write that
+   has not yet been sent is replaced by the next one, and the channel
+   would then never turn off.
+3. Write WINDOW, and any other register of the channel that is to change
+   with it.
+4. Write CTRL with the ENABLE bit set. CTRL is sent after every other
+   register (see Crossings), so the channel starts clearing with the new
+   WIN_LEN.
+5. Read STATUS until RUNNING reads 1 and CLEARING 0. The channel runs
+   again when its clear ends.
+
+The channel ignores its samples from the arrival of the first CTRL
+write until it runs again. As at any turn-off, the records that it has
+queued stay queued and are delivered ahead of the new ones, while a
+record still being built (see Records) and the stripes in the pipeline
+are dropped without being counted.
+
+After step 4 the channel starts as at its first enable. The clear
+writes 0 to both profiles and to the history, the counters, HIST_PTR
+and the stamps start again, REC_LOST is cleared and SAMPLE_COUNT
+numbers the samples from 0. The timing loop starts again from
+``S = NOM_STEP`` and ``P = 0``, so the step that it had reached is not
+kept. The first reference stripe after the clear makes no record, so
+the first new record describes the burst between the first two
+reference stripes after the clear, and its period error is taken
+against the new WIN_LEN.
+
+A write of WINDOW while the channel is not off, as STATUS shows it in
+step 2, has no defined result. The write can reach the sample domain
+ahead of a CTRL write made before it, and it takes effect at a sample
+clock edge that the crossing decides, while the profile still holds the
+sums of the old offsets.
+
 Registers
 ---------
 
@@ -703,7 +745,13 @@ Crossings
 Register writes reach the sample domain one at a time. Each write marks
 its register, and a sender passes marked registers, lowest address
 first but CTRL after all others, over a toggle handshake into shadow registers of the sample
-domain. After a reset of either domain every configuration register is
+domain. The sample domain copies a message in the cycle in which its
+request toggle is seen, which delivers it, and writes the shadow
+register one cycle later. A fabric reset seen in that later cycle
+clears the ENABLE bits as in any cycle, so a CTRL message written then
+sets none of them. Any other message, a LAT_ARM event included, is
+written as without the reset.
+After a reset of either domain every configuration register is
 marked and sent again, so a channel enabled in CTRL starts
 clearing only after its whole configuration has arrived. A write of
 LAT_ARM is passed as an event: it arms the marker when it arrives, and

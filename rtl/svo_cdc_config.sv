@@ -186,9 +186,6 @@ module svo_cdc_config #(
   );
 
   assign arrived = ~fabric_reset & (request_sync != acknowledge);
-  assign channel_message = (message_address[11:8] != 4'h0);
-  assign channel = message_address[9:8] - 2'd1;
-  assign offset = message_address[7:2];
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
@@ -199,6 +196,31 @@ module svo_cdc_config #(
       acknowledge <= request_sync;
     end
   end
+
+  // The message is copied on arrival and applied one cycle later, so the
+  // write enables of the shadow registers come from this clock's own
+  // registers and synthesis can gate their clocks.
+  logic        apply;
+  logic [11:2] apply_address;
+  logic [31:0] apply_data;
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      apply <= 1'b0;
+      apply_address <= '0;
+      apply_data <= '0;
+    end else begin
+      apply <= arrived;
+      if (arrived) begin
+        apply_address <= message_address;
+        apply_data <= message_data;
+      end
+    end
+  end
+
+  assign channel_message = (apply_address[11:8] != 4'h0);
+  assign channel = apply_address[9:8] - 2'd1;
+  assign offset = apply_address[7:2];
 
   // shadow registers
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
@@ -224,57 +246,57 @@ module svo_cdc_config #(
       end
     end else begin
       cfg_lat_arm <= '0;
-      // A fabric reset turns the channels off at once, because the resend
-      // delivers CTRL last.
-      if (fabric_reset) begin
-        cfg_enable <= '0;
-      end
-      if (arrived) begin
-        if (message_address == 10'h001) begin
-          cfg_enable <= message_data[3:0];
+      if (apply) begin
+        if (apply_address == 10'h001) begin
+          cfg_enable <= apply_data[3:0];
         end
         for (int c = 0; c < 4; c++) begin
           if (channel_message && (channel == 2'(c))) begin
             case (offset)
               6'h00: begin
-                cfg_scale[c] <= message_data[2:0];
-                cfg_leak[c] <= message_data[6:4];
-                cfg_dc_shift[c] <= message_data[11:8];
+                cfg_scale[c] <= apply_data[2:0];
+                cfg_leak[c] <= apply_data[6:4];
+                cfg_dc_shift[c] <= apply_data[11:8];
               end
               6'h01: begin
-                cfg_peak_thresh[c] <= message_data[15:0];
-                cfg_sync_thresh[c] <= message_data[31:16];
+                cfg_peak_thresh[c] <= apply_data[15:0];
+                cfg_sync_thresh[c] <= apply_data[31:16];
               end
               6'h02: begin
-                cfg_win_len[c] <= message_data[9:0];
+                cfg_win_len[c] <= apply_data[9:0];
               end
               6'h03: begin
-                cfg_nom_step[c] <= message_data[15:0];
-                cfg_min_step[c] <= message_data[31:16];
+                cfg_nom_step[c] <= apply_data[15:0];
+                cfg_min_step[c] <= apply_data[31:16];
               end
               6'h04: begin
-                cfg_kp[c] <= message_data[7:0];
-                cfg_ki[c] <= message_data[15:8];
-                cfg_bias[c] <= message_data[31:16];
+                cfg_kp[c] <= apply_data[7:0];
+                cfg_ki[c] <= apply_data[15:8];
+                cfg_bias[c] <= apply_data[31:16];
               end
               6'h05: begin
                 cfg_lat_arm[c] <= 1'b1;
-                cfg_lat_arm_sample[c] <= message_data;
+                cfg_lat_arm_sample[c] <= apply_data;
               end
               default: begin
               end
             endcase
             for (int k = 0; k < CORRELATORS; k++) begin
               if (offset == 6'(16 + k)) begin
-                cfg_template[c][k] <= message_data[30:0];
+                cfg_template[c][k] <= apply_data[30:0];
               end
               if (offset == 6'(32 + k)) begin
-                cfg_az[c][k] <= message_data[0];
-                cfg_role[c][k] <= message_data[2:1];
+                cfg_az[c][k] <= apply_data[0];
+                cfg_role[c][k] <= apply_data[2:1];
               end
             end
           end
         end
+      end
+      // A fabric reset turns the channels off at once, because the resend
+      // delivers CTRL last. It wins over a CTRL write applied in the same cycle.
+      if (fabric_reset) begin
+        cfg_enable <= '0;
       end
     end
   end

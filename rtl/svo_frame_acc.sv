@@ -119,12 +119,23 @@ module svo_frame_acc (
   assign hit_middle = update_valid && (write_address == read_offset);
   assign hit_oldest = u_valid && (u_offset == read_offset);
 
-  // stage 8: capture at the macro pins
+  // stage 8: capture at the macro pins, only behind a read, since the
+  // write stage takes these registers only when its input is valid
+  logic read_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= pre_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_a <= '0;
       capture_b <= '0;
-    end else begin
+    end else if (read_pending) begin
       capture_a <= read_data_a;
       capture_b <= read_data_b;
     end
@@ -136,7 +147,7 @@ module svo_frame_acc (
       forward <= 1'b0;
       older_a <= '0;
       older_b <= '0;
-    end else begin
+    end else if (read_pending) begin
       capture_offset <= read_offset;
       forward <= hit_middle || hit_oldest;
       older_a <= hit_middle ? write_value_a : u_a;

@@ -173,19 +173,33 @@ module svo_peak (
     end
 
     // stage valid and slot, edges 11 to 18
+    // The slot and divider registers load only behind a valid stage, since
+    // nothing reads them in between, so their clocks stay gated.
     logic [18:11]      stage_valid;
     logic [18:11][1:0] stage_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stage_valid <= '0;
-        stage_slot <= '0;
       end else if (clear) begin
         stage_valid <= '0;
-        stage_slot <= '0;
       end else begin
         stage_valid <= {stage_valid[17:11], found};
-        stage_slot <= {stage_slot[17:11], write_slot};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_slot <= '0;
+      end else begin
+        if (found) begin
+          stage_slot[11] <= write_slot;
+        end
+        for (int stage = 12; stage <= 18; stage++) begin
+          if (stage_valid[stage - 1]) begin
+            stage_slot[stage] <= stage_slot[stage - 1];
+          end
+        end
       end
     end
 
@@ -231,16 +245,39 @@ module svo_peak (
         quotient_16 <= '0;
         quotient_17 <= '0;
       end else begin
-        negative <= {negative[16:12], near_right < near_left};
-        remainder[12] <= near_right < near_left ? {1'b0, near_left - near_right} : {1'b0, near_right - near_left};
-        divisor[12] <= denominator;
-        remainder[16:13] <= remainder_next[16:13];
-        divisor[16:13] <= divisor[15:12];
-        quotient_13 <= quotient_bit[13];
-        quotient_14 <= {quotient_13, quotient_bit[14]};
-        quotient_15 <= {quotient_14, quotient_bit[15]};
-        quotient_16 <= {quotient_15, quotient_bit[16]};
-        quotient_17 <= {quotient_16, quotient_bit[17]};
+        if (stage_valid[11]) begin
+          negative[12] <= near_right < near_left;
+          remainder[12] <= near_right < near_left ? {1'b0, near_left - near_right} : {1'b0, near_right - near_left};
+          divisor[12] <= denominator;
+        end
+        if (stage_valid[12]) begin
+          negative[13] <= negative[12];
+          remainder[13] <= remainder_next[13];
+          divisor[13] <= divisor[12];
+          quotient_13 <= quotient_bit[13];
+        end
+        if (stage_valid[13]) begin
+          negative[14] <= negative[13];
+          remainder[14] <= remainder_next[14];
+          divisor[14] <= divisor[13];
+          quotient_14 <= {quotient_13, quotient_bit[14]};
+        end
+        if (stage_valid[14]) begin
+          negative[15] <= negative[14];
+          remainder[15] <= remainder_next[15];
+          divisor[15] <= divisor[14];
+          quotient_15 <= {quotient_14, quotient_bit[15]};
+        end
+        if (stage_valid[15]) begin
+          negative[16] <= negative[15];
+          remainder[16] <= remainder_next[16];
+          divisor[16] <= divisor[15];
+          quotient_16 <= {quotient_15, quotient_bit[16]};
+        end
+        if (stage_valid[16]) begin
+          negative[17] <= negative[16];
+          quotient_17 <= {quotient_16, quotient_bit[17]};
+        end
       end
     end
 
@@ -250,7 +287,7 @@ module svo_peak (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fraction <= '0;
-      end else begin
+      end else if (stage_valid[17]) begin
         fraction <= negative[17] ? -{1'b0, quotient_17} : {1'b0, quotient_17};
       end
     end

@@ -50,7 +50,7 @@ module svo_tracker #(
       loop_kp <= '0;
       loop_ki <= '0;
       loop_min_step <= '0;
-    end else begin
+    end else if ({kp, ki, min_step} != {loop_kp, loop_ki, loop_min_step}) begin
       loop_kp <= kp;
       loop_ki <= ki;
       loop_min_step <= min_step;
@@ -60,20 +60,31 @@ module svo_tracker #(
   // window length limited to 2..512, as 32 and 64 times that
   logic [14:0] half_window;
   logic [15:0] full_window;
+  logic [14:0] half_window_next;
+  logic [15:0] full_window_next;
 
+  always_comb begin
+    if (win_len < 10'd2) begin
+      half_window_next = 15'd64;
+      full_window_next = 16'd128;
+    end else if (win_len > 10'd512) begin
+      half_window_next = 15'd16384;
+      full_window_next = 16'd32768;
+    end else begin
+      half_window_next = {win_len, 5'd0};
+      full_window_next = {win_len, 6'd0};
+    end
+  end
+
+  // The copies of the configuration load only when it differs, so their
+  // clocks stay gated while the configuration holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_window <= 15'd16384;
       full_window <= 16'd32768;
-    end else if (win_len < 10'd2) begin
-      half_window <= 15'd64;
-      full_window <= 16'd128;
-    end else if (win_len > 10'd512) begin
-      half_window <= 15'd16384;
-      full_window <= 16'd32768;
-    end else begin
-      half_window <= {win_len, 5'd0};
-      full_window <= {win_len, 6'd0};
+    end else if ({half_window_next, full_window_next} != {half_window, full_window}) begin
+      half_window <= half_window_next;
+      full_window <= full_window_next;
     end
   end
 
@@ -85,7 +96,7 @@ module svo_tracker #(
       saturate_delay <= '0;
     end else if (clear) begin
       saturate_delay <= '0;
-    end else begin
+    end else if (saturate || (saturate_delay != '0)) begin
       saturate_delay <= {saturate_delay[7:0], saturate};
     end
   end
@@ -204,9 +215,13 @@ module svo_tracker #(
       // trellis inputs, data stripe metrics less the bias
       trellis_restart <= is_reference;
       trellis_first_valid <= stripe_a_valid && !stripe_a_sync;
-      trellis_first_metric <= {stripe_a_symbol[15], stripe_a_symbol} - {bias[15], bias};
       trellis_second_valid <= stripe_b_valid && !stripe_b_sync;
-      trellis_second_metric <= {stripe_b_symbol[15], stripe_b_symbol} - {bias[15], bias};
+      if (stripe_a_valid && !stripe_a_sync) begin
+        trellis_first_metric <= {stripe_a_symbol[15], stripe_a_symbol} - {bias[15], bias};
+      end
+      if (stripe_b_valid && !stripe_b_sync) begin
+        trellis_second_metric <= {stripe_b_symbol[15], stripe_b_symbol} - {bias[15], bias};
+      end
     end
   end
 

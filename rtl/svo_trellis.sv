@@ -18,6 +18,7 @@ module svo_trellis (
   logic [16:0] held;
   logic [4:0]  count_next;
   logic [16:0] held_next;
+  logic        held_load;
   logic        pair_found;
   logic [16:0] pair_first;
   logic [16:0] pair_second;
@@ -26,6 +27,7 @@ module svo_trellis (
   always_comb begin
     count_next = restart ? 5'd0 : count;
     held_next = held;
+    held_load = 1'b0;
     pair_found = 1'b0;
     pair_first = held;
     pair_second = first_metric;
@@ -35,6 +37,7 @@ module svo_trellis (
         pair_found = 1'b1;
       end else begin
         held_next = first_metric;
+        held_load = 1'b1;
       end
       count_next = count_next + 5'd1;
     end
@@ -46,6 +49,7 @@ module svo_trellis (
         pair_index = count_next[3:1];
       end else begin
         held_next = second_metric;
+        held_load = 1'b1;
       end
       count_next = count_next + 5'd1;
     end
@@ -80,7 +84,9 @@ module svo_trellis (
       count_0 <= '0;
     end else begin
       count <= count_next;
-      held <= held_next;
+      if (held_load) begin
+        held <= held_next;
+      end
       step_valid <= pair_found;
       if (pair_found) begin
         step_index <= pair_index;
