@@ -13,7 +13,7 @@ PART_512X16_RELEASE = the 512x16 part's layout is release 1.3: build it from com
 ifeq ($(PART),512x16)
 DESIGN_JSON = design.json
 SIGNOFF_CONFIG = signoff/chert_svo.toml
-ifneq ($(filter-out signoff-function cases,$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))),)
+ifneq ($(filter-out signoff-function cases macro-duty macro-power gate-checks gate-checks-closed,$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))),)
 $(error $(PART_512X16_RELEASE))
 endif
 else ifeq ($(PART),256x32)
@@ -28,6 +28,9 @@ MACRO_DIR = build/macros/$(PART)
 include tools/tools.mk
 include tools/sim.mk
 include tools/sync_jitter.mk
+include tools/acc_bench.mk
+include tools/macro_duty.mk
+include tools/gate_checks.mk
 
 # test cases from the reference model
 .PHONY: cases
@@ -306,6 +309,41 @@ tree-power: $(POWER_DESIGN) scripts/tree_power.tcl
 		|| { tail -n 20 $(POWER_DESIGN:.odb=_power.log); exit 1; }
 	@sed -n '/^tree power/,$$p' $(POWER_DESIGN:.odb=_power.log)
 
+# power of a sign-off run by unit and class, the clock gates, idle register clocks
+# and the clock trees by level and arm; POWER_SPLIT_MACROS adds the macro accesses
+# that sign-off leaves out ([power] macro_mw rows), and is left out if the file is absent
+POWER_SPLIT_RUN ?= build/signoff/full
+POWER_SPLIT_DEF ?= $(POWER_SPLIT_RUN)/layout/final.def
+POWER_SPLIT_MACROS ?= $(wildcard $(SIGNOFF_CONFIG:.toml=.macro_power.toml))
+POWER_SPLIT_DIR ?= build/power_split
+.PHONY: power-split
+power-split: scripts/power_split.py
+	@mkdir -p $(POWER_SPLIT_DIR)
+	python3 scripts/power_split.py $(POWER_SPLIT_RUN) --def $(POWER_SPLIT_DEF) \
+		$(if $(POWER_SPLIT_MACROS),--macro-power $(POWER_SPLIT_MACROS)) --out $(POWER_SPLIT_DIR)/power_split.rst
+	@cat $(POWER_SPLIT_DIR)/power_split.rst
+
+# macro access power that sign-off's power check leaves out, from the duty of each
+# port's enables in the workload run, written as the part's [power] setting
+MACRO_POWER_RUN ?= build/signoff/full
+MACRO_POWER_SETTING = $(SIGNOFF_CONFIG:.toml=.macro_power.toml)
+.PHONY: macro-power
+macro-power: $(MACRO_DUTY_LOG) scripts/macro_power.py
+	python3 scripts/macro_power.py --duty $(MACRO_DUTY_LOG) --run $(MACRO_POWER_RUN) --macros $(MACRO_NAMES) \
+		--liberty-dir $(MACRO_KIT)/lib --out $(MACRO_POWER_SETTING) > $(MACRO_DUTY_DIR)/macro_power.txt; \
+		status=$$?; cat $(MACRO_DUTY_DIR)/macro_power.txt; exit $$status
+
+# the committed setting against the one that the last sign-off run gives
+.PHONY: check-macro-power
+check-macro-power: $(MACRO_DUTY_LOG) scripts/macro_power.py
+	python3 scripts/macro_power.py --duty $(MACRO_DUTY_LOG) --run $(MACRO_POWER_RUN) --macros $(MACRO_NAMES) \
+		--liberty-dir $(MACRO_KIT)/lib --out $(MACRO_DUTY_DIR)/setting.toml > $(MACRO_DUTY_DIR)/check.txt \
+		|| { cat $(MACRO_DUTY_DIR)/check.txt; exit 1; }
+	grep -v '^#' $(MACRO_DUTY_DIR)/setting.toml > $(MACRO_DUTY_DIR)/setting.rows
+	grep -v '^#' $(MACRO_POWER_SETTING) > $(MACRO_DUTY_DIR)/committed.rows
+	diff $(MACRO_DUTY_DIR)/committed.rows $(MACRO_DUTY_DIR)/setting.rows \
+		&& echo "macro power: $(MACRO_POWER_SETTING) matches $(MACRO_POWER_RUN)"
+
 # the routed netlist against the RTL, with scan held off
 equiv: $(EQUIV_PASSED)
 
@@ -339,7 +377,7 @@ signoff: final $(POWER_SOURCES) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k -j 4 check-floorplan check-withdrawn check-macros check-route equiv xcheck scan-flush sync-jitter check-abstract \
-		check-views spare-report clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) \
+		check-views spare-report check-macro-power gate-checks acc-bench clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) \
 		SPEF_FAST=$(word 3,$(SIGNOFF_SPEF)) || status=1; \
 	exit $$status
 

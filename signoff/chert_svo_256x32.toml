@@ -1,4 +1,4 @@
-include = ["signoff/chert_svo.limits.toml", "signoff/chert_svo_256x32.power.toml", "signoff/chert_svo.common.toml"]
+include = ["signoff/chert_svo.limits.toml", "signoff/chert_svo_256x32.power.toml", "signoff/chert_svo_256x32.macro_power.toml", "signoff/chert_svo.common.toml"]
 name = "chert_svo-256x32"
 design = "design_256x32.json"
 patience = 4
