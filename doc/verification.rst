@@ -602,7 +602,7 @@ data and record, so a testbench of the project's own was added for
 them.
 
 ``tests/acc_tb.sv`` instantiates the top as the locked testbench does
-and runs four case folders that ``tests/gen_acc_cases.py`` writes from
+and runs five case folders that ``tests/gen_acc_cases.py`` writes from
 the reference model:
 
 .. list-table::
@@ -625,12 +625,18 @@ the reference model:
      - SYNC_THRESH one above a data stripe whose class decides its
        record, BIAS on the falling edge of a decision
      - the same for the low bits
+   * - ``acc_window_change``
+     - servo traffic on every channel, channel 1 turned off, given
+       WIN_LEN 510 in place of 512 and enabled again in mid-traffic
+     - the window length change of the interface, below
 
 Each run checks every record, every stamp and COUNTS of every channel
-twice in rotating order, and all 256 history entries. It counts in the
-accumulator configuration as an extra testbench, and not at a release.
-With it the draw caught 25 of 30 and 19 of 20. The survivors, with the
-reason that no port shows them:
+twice in rotating order, and all 256 history entries.
+``make acc-bench`` runs the five on the RTL with the simulator. The
+first four count in the accumulator configuration as an extra
+testbench, and not at a release. With them the draw caught 25 of 30 and 19 of 20. The
+survivors, with the reason that no check of what the specification
+fixes at the ports can show them:
 
 .. list-table::
    :header-rows: 1
@@ -650,15 +656,42 @@ reason that no port shows them:
      - it is loaded from ``mark`` at every edge, and ``mark`` stays 0
        after a reset until the marker is armed again
    * - the STAMP_CAPTURE case of channel 1's local read data stuck at 1
-     - not shown: every stamp and COUNTS read back right in every order,
-       so the mutant most likely acts only in the default arm, whose
-       selects the slave never sends; the mutated netlist was not read
+     - the case is the first of a chain of multiplexers, in which the
+       mutant puts STAMP_CAPTURE where the default arm puts 0, for read
+       selects 4 to 7. Of these the slave sends only 4, a history read,
+       which the channel answers from the history macro unless it is
+       clearing. A low-word history read of channel 1 while it clears
+       then shows STAMP_CAPTURE, which is all ones during the clear,
+       instead of 0 on ``ahb_hrdata`` in its wait states and ERROR
+       response, and in the wait states of the next fetch. AHB-Lite gives HRDATA no meaning in these cycles, and the
+       interface fixes none.
 
-A window length change while a channel runs is not tested. The
-interface leaves the configuration of a running channel to software,
-the model does not follow a change in mid-run, and the edge at which a
-new WIN_LEN takes effect is not fixed, so no exact result could be
-checked.
+The last row rests on the mutated netlist of the draw and on two runs.
+The draw's run of the mutant was repeated from its command file in a
+build of its own, and all five runs above pass with the mutant on. A
+probe testbench, which is not kept, read channel 1's history during its
+clear in that build. Without the mutant the ERROR response of the
+low-word read carries 0, and with it 0xFFFFFFFF, while every read that
+ends OKAY returns the same data in both.
+
+A window length change is tested in ``acc_window_change`` by the
+sequence of the interface (Chert-SVO interface and behaviour, section
+Window length change), on channel 1 while channels 0, 2 and 3 run on.
+Channel 1 runs with WIN_LEN 512 and gets no samples from line 5600. At
+line 5856 the testbench turns it off, waits until STATUS shows it off,
+writes WIN_LEN 510, enables it again and waits until it runs. It must
+read CLEARING on the way and run again before its samples resume at line
+6880 (on the RTL the testbench sees it run at line 6425). The model
+needs no change for this, since a channel that turns off keeps nothing
+of its run but its queued records. The generator runs it once over the
+traffic before the change and once, as a channel that starts with
+WIN_LEN 510, over the traffic from line 6880. Channel 1 delivers the 8
+records of the first run and then the 7 of the second, whose period
+errors fall from 100 to about 10 while the loop takes the step from
+61581 to 61424. Its history, COUNTS and stamps are those of the second
+run. Given the records of WIN_LEN 512 after the change, the run fails at
+channel 1's record 8. A WIN_LEN change of a running channel without the
+sequence is not tested, since its result is not defined.
 
 Sign-off's power check takes the probability of each condition of the
 macro's power tables from its pins as if they were independent. A read
@@ -701,6 +734,10 @@ All files are hexadecimal and are read with ``$readmemh``.
    * - ``enable.hex``
      - acquire only: for each channel the traffic line at which its
        ENABLE bit is set, or ``ffffffff``
+   * - ``change.hex``
+     - ``acc_window_change`` only: the channel, the traffic line at
+       which the window length change starts, the line from which the
+       channel has samples again, and the WIN_LEN that the change writes
 
 .. list-table:: meta.hex
    :header-rows: 1
@@ -724,7 +761,9 @@ All files are hexadecimal and are read with ``$readmemh``.
        and the last reference stripe of a channel that sends records
    * - 26
      - run flags: bit 0 holds ``rec_ready`` low during traffic, bit 1
-       enables the channels at the lines of ``enable.hex``
+       enables the channels at the lines of ``enable.hex``, bit 2
+       changes a window length as ``change.hex`` gives (accumulator
+       testbench only)
    * - 27
      - REC_LOST of channels 0 to 3 after traffic, STATUS bits 13:10
        shifted to bits 3:0

@@ -4,6 +4,7 @@ module acc_tb;
 
   localparam logic [15:0] CTRL = 16'h0004;
   localparam logic [15:0] STATUS = 16'h0008;
+  localparam logic [7:0] WINDOW = 8'h08;
   localparam logic [7:0] LAT_ARM = 8'h14;
   localparam logic [7:0] STAMP_CAPTURE = 8'h18;
   localparam logic [7:0] STAMP_ACC = 8'h1C;
@@ -174,7 +175,18 @@ module acc_tb;
   logic [64:0] expected_records [4 * MAX_RECORDS];
   logic [64:0] expected_history [4 * ENTRIES];
   logic [32:0] meta [32];
+  logic [32:0] change_words [4];
   int          line_count;
+  logic [31:0] run_flags;
+
+  function automatic bit file_exists(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
 
   task automatic load_case();
     string folder;
@@ -189,6 +201,8 @@ module acc_tb;
       expected_history[i] = {1'b1, 64'h0};
     foreach (meta[i])
       meta[i] = {1'b1, 32'h0};
+    foreach (change_words[i])
+      change_words[i] = {1'b1, 32'h0};
 
     $readmemh({folder, "meta.hex"}, meta);
     $readmemh({folder, "writes.hex"}, writes_mem);
@@ -204,6 +218,14 @@ module acc_tb;
     if (meta[28][31:0] != 32'(REVISION))
       fail($sformatf("case %s is written for revision %0d", case_name, meta[28][31:0]));
     line_count = int'(meta[0][31:0]);
+    run_flags = meta[26][31:0];
+    if (run_flags[2]) begin
+      if (file_exists({folder, "change.hex"}))
+        $readmemh({folder, "change.hex"}, change_words);
+      foreach (change_words[i])
+        if (change_words[i][32])
+          fail($sformatf("change.hex of %s has no word %0d", case_name, i));
+    end
     if (line_count > MAX_LINES || samples_mem[line_count - 1][36])
       fail($sformatf("samples.hex of %s does not hold %0d lines", case_name, line_count));
     for (int c = 0; c < 4; c++) begin
@@ -284,6 +306,7 @@ module acc_tb;
 
   // traffic, with a controller that is not always ready
   bit traffic_done = 1'b0;
+  int current_line = -1;
 
   always begin
     @(posedge smp_clk);
@@ -298,6 +321,7 @@ module acc_tb;
     for (int line = 0; line < line_count; line++) begin
       @(posedge smp_clk);
       #(SKEW);
+      current_line = line;
       line_word = samples_mem[line];
       noise = random_word();
       for (int c = 0; c < 4; c++)
@@ -311,6 +335,42 @@ module acc_tb;
     smp_valid = 4'h0;
     traffic_done = 1'b1;
     repeat (400) @(posedge smp_clk);
+  endtask
+
+  // window length change: off, WINDOW, on again
+  // The case gives the channel no samples from before the sequence until
+  // after it runs again, so its result does not depend on the crossing.
+  task automatic change_window();
+    int          channel;
+    int          resume_line;
+    bit          cleared;
+    logic [31:0] status;
+    channel = int'(change_words[0][1:0]);
+    resume_line = int'(change_words[2][31:0]);
+    wait (current_line >= int'(change_words[1][31:0]));
+    phase = "window change";
+
+    write_register(CTRL, {28'h0, channels & ~(4'h1 << channel)});
+    wait_status(32'h11 << channel, 32'h0, "changed channel off");
+
+    write_register(channel_register(channel, WINDOW), change_words[3][31:0]);
+    write_register(CTRL, {28'h0, channels});
+
+    cleared = 1'b0;
+    status = '0;
+    for (int i = 0; i < POLL_LIMIT && !(status[4 + channel] && !status[channel]); i++) begin
+      read_register(STATUS, status);
+      cleared |= status[channel];
+    end
+    if (!cleared)
+      fail($sformatf("channel %0d never read CLEARING after it was enabled again", channel));
+    if (!(status[4 + channel] && !status[channel]))
+      fail($sformatf("channel %0d never ran again, STATUS %08h", channel, status));
+    else if (current_line >= resume_line)
+      fail($sformatf("channel %0d ran again at line %0d, after its samples resumed at line %0d", channel,
+                     current_line, resume_line));
+    $display("channel %0d WIN_LEN %0d, running again at line %0d of %0d", channel, change_words[3][31:0],
+             current_line, resume_line);
   endtask
 
   // results
@@ -383,7 +443,13 @@ module acc_tb;
     void'($value$plusargs("case=%s", case_name));
     load_case();
     start_case();
-    drive_traffic();
+    if (run_flags[2])
+      fork
+        drive_traffic();
+        change_window();
+      join
+    else
+      drive_traffic();
     phase = "read-back";
     check_records();
     check_local_registers(0);
