@@ -320,7 +320,8 @@ POWER_SPLIT_DIR ?= build/power_split
 power-split: scripts/power_split.py
 	@mkdir -p $(POWER_SPLIT_DIR)
 	python3 scripts/power_split.py $(POWER_SPLIT_RUN) --def $(POWER_SPLIT_DEF) \
-		$(if $(POWER_SPLIT_MACROS),--macro-power $(POWER_SPLIT_MACROS)) --out $(POWER_SPLIT_DIR)/power_split.rst
+		$(if $(POWER_SPLIT_MACROS),--macro-power $(POWER_SPLIT_MACROS)) $(if $(POWER_SPLIT_TITLE),--title "$(POWER_SPLIT_TITLE)") \
+		--out $(POWER_SPLIT_DIR)/power_split.rst
 	@cat $(POWER_SPLIT_DIR)/power_split.rst
 
 # macro access power that sign-off's power check leaves out, from the duty of each
@@ -381,7 +382,7 @@ signoff: final $(POWER_SOURCES) handoff
 		SPEF_FAST=$(word 3,$(SIGNOFF_SPEF)) || status=1; \
 	exit $$status
 
-ci: signoff-function bench-512x16 final check-route check-floorplan check-withdrawn check-macros equiv sync-jitter signoff-early
+ci: signoff-function bench-512x16 gate-checks acc-bench final check-route check-floorplan check-withdrawn check-macros equiv sync-jitter signoff-early
 
 # the worst path of every sample clock endpoint below a slack bound, on sign-off's parasitics,
 # grouped by register and split into clock to output, logic, repair buffers, wire and skew
