@@ -1,5 +1,5 @@
 ACC_BENCH_DIR ?= build/acc_bench
-ACC_BENCH_CASES ?= acc_short_first acc_short_second acc_servo_first acc_servo_second acc_window_change
+ACC_BENCH_CASES ?= acc_short_first acc_short_second acc_servo_first acc_servo_second acc_window_change acc_pull_in
 ACC_BENCH_FILES = tb/tb_ahb_master.sv tb/tb_record_monitor.sv tests/acc_tb.sv
 ACC_BENCH_PERIOD := $(call design_field,["clocks"][0]["period_ns"])
 ACC_BENCH_LOGS = $(foreach case,$(ACC_BENCH_CASES),$(ACC_BENCH_DIR)/$(case).log)
