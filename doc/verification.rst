@@ -602,7 +602,7 @@ data and record, so a testbench of the project's own was added for
 them.
 
 ``tests/acc_tb.sv`` instantiates the top as the locked testbench does
-and runs five case folders that ``tests/gen_acc_cases.py`` writes from
+and runs six case folders that ``tests/gen_acc_cases.py`` writes from
 the reference model:
 
 .. list-table::
@@ -629,14 +629,22 @@ the reference model:
      - servo traffic on every channel, channel 1 turned off, given
        WIN_LEN 510 in place of 512 and enabled again in mid-traffic
      - the window length change of the interface, below
+   * - ``acc_pull_in``
+     - servo traffic on every channel with the tape 0.4% off NOM_STEP,
+       slow on channels 0 and 2 and fast on 1 and 3, and a marker
+       between two references
+     - the phase correction C at both limits, and STAMP_PHASE of a
+       marker that decides no reference (see Clock gating of release
+       2.1)
 
 Each run checks every record, every stamp and COUNTS of every channel
 twice in rotating order, and all 256 history entries.
-``make acc-bench`` runs the five on the RTL with the simulator. The
-first four count in the accumulator configuration as an extra
-testbench, and not at a release. With them the draw caught 25 of 30 and 19 of 20. The
-survivors, with the reason that no check of what the specification
-fixes at the ports can show them:
+``make acc-bench`` runs the six on the RTL with the simulator. All six
+count as an extra testbench in the accumulator configuration and in the
+gating configuration below, and not at a release. With the first four
+the accumulator draw caught 25 of 30 and 19 of 20. The survivors, with
+the reason that no check of what the specification fixes at the ports
+can show them:
 
 .. list-table::
    :header-rows: 1
@@ -704,6 +712,92 @@ sign-off's figures (plan, section The 256x32 derivative, and
 ``runs/layout-2.0.rst``). This is an
 open weakness of the power figures of both parts, and the power goal is
 judged on sign-off's figure.
+
+Clock gating of release 2.1
+---------------------------
+
+The clock enables of release 2.1 (plan, section Power recovery) have a
+mutant draw of their own, ``signoff/chert_svo_256x32_gating.toml``. It
+keeps every module that the release leaves unchanged, so its mutants
+fall on ``svo_peak``, ``svo_cdc_config``, ``svo_tracker``,
+``svo_trellis`` and ``svo_frame_acc``, and on the channel and the top.
+It runs the locked testbench, four of its runs again with the gate
+checks, and the accumulator testbench. Before ``acc_pull_in`` was added
+the draw caught 27 of 30 and 19 of 20, with these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect at the ports and registers
+     - answer
+   * - ``out_marker[0]`` of channel 1's peak search stuck at 1
+     - every azimuth A stripe carries the marker, so STAMP_PHASE is
+       loaded at the first loop update after the marked sample, also
+       when that sample decides no reference
+     - ``acc_pull_in`` fails with ``channel 1 register 0x20 reads
+       000016e5, expected ffffffff``
+   * - the STAMP_CAPTURE case of channel 1's local read data stuck at 1
+     - the mutant of the accumulator draw above
+     - no port shows it (above)
+   * - ``phase_product[23:11] != 13'd0`` stuck at 0 in channel 2's
+       tracker
+     - a product e * KP above 2047 is not limited, and C takes its low
+       12 bits times 16 in place of 0x7FFF
+     - ``acc_pull_in`` fails with ``channel 2 record 1 is
+       2000f010008a0000, expected 2000f03200680000``
+   * - ``job_decided`` stuck at 0 in ``job_free`` of channel 0's
+       tracker
+     - the record job counts as busy in the one cycle in which it is
+       finished, so a reference whose update falls in that cycle is
+       counted in REC_DROPS and starts no record
+     - no check of what the specification fixes can show it (below)
+
+``acc_pull_in`` runs servo traffic for 18 frames with NOM_STEP at the
+nominal speed, while the tapes of channels 0 and 2 run 0.4% slow and
+those of channels 1 and 3 0.4% fast. The open-loop profile of such a
+tape has no peak margin, so the generator calibrates the thresholds with
+NOM_STEP at the tape speed and then runs the model from the nominal
+step. The first two period errors come to 57 to 104 on the slow tapes
+and -96 to -133 on the fast ones, so e * KP at KP 0x20 lies outside
+-2048 to 2047 in one or two updates of every channel, and C is limited
+to 0x7FFF or 0x8000. The generator fails unless every channel has such
+an update, and it applies the checks of every servo run (a reference in
+every frame, decoding, and position, period error and step after
+settling). Each channel's marker is armed at a sample whose first
+interpolated sample comes 64, 104, 144 or 184 interpolated samples after
+the one that decides the reference of its seventh record, and at least
+328 before the next reference, so no reference stripe carries it.
+STAMP_ACC must then read STAMP_CAPTURE + 10, and STAMP_PHASE all ones.
+
+In the mutated design of the last row the stuck bit enters only
+``job_free`` (``rtl/svo_tracker.sv``, line 320). The record push and the
+record data (lines 432 and 433) and the return to ``JOB_IDLE`` (line
+404) read ``job_decided`` itself, so every record is made with the same
+content in the same cycle. ``job_free`` differs only while the job is in
+``JOB_FINISH`` with ``job_decided`` set, which lasts one cycle and comes
+4, 18 or 50 cycles after the update of the reference that started the
+job (no valid position, 16 or 48 quotient steps). An update in that
+cycle starts a record on the RTL (lines 358 and 410), and with the
+mutant it sets ``record_lost`` (line 438) instead. The interface gives
+the record build time only as up to about 60 cycles, and lets a
+reference that comes while the previous record is still being built make
+no record, so both outcomes meet it. References of a channel are about
+WIN_LEN / 2 cycles apart or more, so only a WIN_LEN of about 100 or less
+can put one in that cycle, and the window run's check that every
+reference gives a record or a count in REC_DROPS holds for both. The
+model takes the build time as 60 cycles (Reference model), and no case
+can depend on the exact cycle.
+
+The draw's runs of the three open survivors, repeated from their command
+files, pass. The accumulator testbench was then built again on the
+draw's mutated design in a folder of its own and run with each mutant
+on. The two mutants answered by ``acc_pull_in`` fail it at the lines in
+the table and pass the other five runs, and the mutant of ``job_free``
+passes all six. With no mutant on, all six pass in that build and in
+``make acc-bench``. The whole draw was not run again with
+``acc_pull_in``, so its new figures are expected to be 29 of 30 and 19
+of 20 and are not yet measured.
 
 Case files
 ----------

@@ -79,4 +79,4 @@ reason = "the same in both parts"
 [[extra_bench]]
 top = "acc_tb"
 files = ["tb/tb_ahb_master.sv", "tb/tb_record_monitor.sv", "tests/acc_tb.sv"]
-plusargs = ["+case=acc_short_first", "+case=acc_short_second", "+case=acc_servo_first", "+case=acc_servo_second", "+case=acc_window_change"]
+plusargs = ["+case=acc_short_first", "+case=acc_short_second", "+case=acc_servo_first", "+case=acc_servo_second", "+case=acc_window_change", "+case=acc_pull_in"]

@@ -494,7 +494,74 @@ def window_changed():
     return window_change("acc_window_change", 1, 510, 1500)
 
 
-RUNS = (short_first, short_second, servo_first, servo_second, window_changed)
+# pull-in at the correction limits, markers between references
+
+# interpolated samples over which one correlation reaches back
+CORRELATION_SPAN = 124
+
+
+def marker_between(result, record_index, lead):
+    """An accepted sample lead interpolated samples after a reference.
+
+    The next reference must come more than a correlation span later, so
+    that the marked contribution reaches no reference stripe.
+    """
+    decided = [record.decided for record in result.records]
+    for index in range(record_index, len(decided) - 1):
+        target = decided[index] + lead
+        if decided[index + 1] - target > CORRELATION_SPAN and target not in result.reference_decisions:
+            return result.interp_sample[target]
+    raise CheckFailed(f"no room for a marker after record {record_index}")
+
+
+def pull_in(name, speeds, seed):
+    """Servo traffic with every tape off NOM_STEP.
+
+    Channels 0 and 2 run slow and channels 1 and 3 fast, so that e * KP of
+    the first updates lies outside the range that C holds, above it on the
+    slow tapes and below it on the fast ones. The thresholds are calibrated
+    with NOM_STEP at the tape speed, because the open-loop profile of a tape
+    this far off has no peak margin, and the run then starts from the
+    nominal step. Each marker is placed between two references, where it
+    gives STAMP_ACC and no STAMP_PHASE.
+    """
+    lines = frames_to_lines(18.4)
+    run = Run(name, lines, {})
+    outcomes = {}
+    for channel, speed in enumerate(speeds):
+        slow = speed < 1.0
+        tape = Tape(speed=speed, wobble=0.0002, cross_chips=gen_cases.LAYOUT.crosses[channel],
+                    phase_chips=43.0 * channel + 17.0, seed=seed + channel)
+        matched = servo_config(tape, commanded=speed)
+        run_channel(run, channel, Channel(tape, matched, marker=None))
+        config = copy.copy(matched)
+        config.nom_step = servo_config(tape, commanded=1.0).nom_step
+        spec = Channel(tape, config, marker=None, calibrate=False)
+        outcome = run_channel(run, channel, spec)
+        check_channel(run, outcome)
+        result = outcome.result
+        label = f"{name} channel {channel}"
+
+        products = [record.error * config.kp for record in result.records if record.decided in result.update_edges]
+        limited = [product for product in products if (product > 2047 if slow else product < -2048)]
+        check(limited, f"{label}: no phase correction at its limit, e * KP from {min(products)} to {max(products)}")
+
+        spec.marker = "plain"
+        spec.marker_sample = marker_between(result, 6, 64 + 40 * channel)
+        outcome.marker = pick_marker(run, outcome)
+        outcome.stamps = result.stamps(outcome.marker)
+        check_latency(run, outcome)
+        outcome.summary.update(limited_corrections=len(limited),
+                               first_errors=[record.error for record in result.records[:4]], marker=outcome.marker)
+        outcomes[channel] = outcome
+    return outcomes, run
+
+
+def pulled_in():
+    return pull_in("acc_pull_in", (0.996, 1.004, 0.996, 1.004), 1600)
+
+
+RUNS = (short_first, short_second, servo_first, servo_second, window_changed, pulled_in)
 
 
 def main():
