@@ -795,9 +795,13 @@ draw's mutated design in a folder of its own and run with each mutant
 on. The two mutants answered by ``acc_pull_in`` fail it at the lines in
 the table and pass the other five runs, and the mutant of ``job_free``
 passes all six. With no mutant on, all six pass in that build and in
-``make acc-bench``. The whole draw was not run again with
-``acc_pull_in``, so its new figures are expected to be 29 of 30 and 19
-of 20 and are not yet measured.
+``make acc-bench``. The whole draw was then run again with
+``acc_pull_in`` (``signoff run signoff/chert_svo_256x32_gating.toml
+--only design,mutants``): it caught 29 of 30 and 19 of 20, with three
+and three mutants replaced as proved equivalent, and the STAMP_CAPTURE
+case and the ``job_free`` mutant above as its survivors. By the locked
+testbench alone, which binds at a release, it catches 25 of 30 and
+18 of 20.
 
 Case files
 ----------
