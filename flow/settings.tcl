@@ -187,11 +187,14 @@ set spare_general_group {
 # beside each channel's record queue, and beside the bus slave and the
 # status synchronizers. A fix of the queue changes its control, so its group
 # stands at the drop counter and not at the centre of its 256 data bits,
-# which on the 256x32 layout lay 200 um and more from the counter.
+# which on the 256x32 layout lay 200 um and more from the counter. The
+# synchronizer group stands at the spare report's anchor, the first stage
+# of the first status bit, since the stages spread over 250 um on the
+# release 2.1 layout.
 set spare_record_anchor {g_channel\\?\[%d\\?\]\.u_channel\.u_record\.drops}
 set spare_bus_anchors {
   ahb {^u_ahb\.}
-  sync {^u_sync_status\.}
+  sync {^u_sync_status\.stage\\?\[0\\?\]}
 }
 # eight flip-flops, the two stages of four flags, as the first revision took
 # at the status synchronizers; on the 256x32 layout the general groups with
