@@ -4,7 +4,8 @@ Project checks
 The sign-off command judges the design. The checks below cover what it
 does not: the scan chains, unknown values after reset, the floorplan
 targets, the withdrawn macro and the macro count, the router's own markers, clock insertion
-delay, and the crossings under uneven synchronizer delays. Each was seen
+delay, the crossings under uneven synchronizer delays, the registers
+behind the clock enables of release 2.1, and the macro power setting. Each was seen
 to fail on a bad input before it was relied on. ``make signoff`` runs
 them after the sign-off command, and CI runs those that need no
 simulation of the routed netlist.
@@ -253,6 +254,41 @@ has no spares, it failed on all 27 needs of the first revision. On the
 first base layout with spares, which had no group at the read data
 drivers, it failed on four of the six read data multiplexers (203 to
 271 um), and the read data group was added.
+
+Clock enables and macro power
+-----------------------------
+
+``make gate-checks`` runs six runs of the locked testbench on the RTL
+(workload, window, acquire, gaps, resets and crossings with the fabric
+sweep) with ``tests/gate_checks.sv`` bound into the five modules whose
+registers release 2.1 put behind new enables. Each checker keeps a
+shadow of its registers as they would load in every cycle and compares
+them in the cycles in which they are used: the divider and slot stages
+of the peak search whenever their valid bit is set, the configuration
+shadow registers against a model that writes each message one cycle
+after it arrives, the tracker's copies and saturation delay in every
+cycle, the trellis metrics and held value, and the accumulator's
+capture stage whenever the write stage takes it. A run fails on any
+checker error, and also when one of the five groups reports no compare,
+so a checker that is not bound cannot pass. ``make gate-checks-closed``
+forces one register of each group to hold its value from 60 us on, and
+passes only when every group's checker then fails: the peak offset,
+the configuration copy, a trellis metric of the tracker, the held
+metric and the accumulator capture register each failed at its first
+use.
+
+``make acc-bench`` runs the accumulator testbench on the RTL, one run
+for each accumulator case (short windows, servo traffic, the window
+length change and the pull-in case), each passing only with BENCH PASS
+as its last line.
+
+``make check-macro-power`` remakes the macro power setting from the last
+sign-off run and fails when its rows differ from the committed
+``signoff/chert_svo_256x32.macro_power.toml``. With the bank's row
+changed to 0.910 mW it failed on the difference. The setting script
+itself fails on a missing Liberty table, an unparsed condition, an
+instance that the duty log or the power table lacks, or a port with no
+counts, and failed on a duty log with one history macro left out.
 
 Metal-only revision
 -------------------

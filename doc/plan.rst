@@ -1491,6 +1491,8 @@ cycle. The savings below are taken from the release 2.0 split.
 
 The measures together are expected to take about 20 mW off the full
 count of 88.4 mW, against the project's aim of 10%, which is 8.8 mW.
+The release 2.1 layout measured 22.1 mW less, 66.4 mW
+(``runs/power-2.1.rst``).
 Apart from the configuration crossing, which writes a register one
 sample clock later, every measure changes only when registers load, so
 the function at the ports and registers stays as specified. Every

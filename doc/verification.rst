@@ -507,6 +507,10 @@ specification fixes at the ports or in the registers.
   the data phase of an IDLE or BUSY transfer or of a transfer to
   another slave, which AHB-Lite leaves undefined.
 
+The whole-design draw of release 2.1 catches 29 of 30 and 19 of 20. Its
+survivors are the first and third above, ``owed`` kept through a fabric
+reset and the data-phase address loaded without a transfer.
+
 The sign-off mutant draw of revision 2 is the one of revision 1 (28 of
 30, 19 of 20, the same three survivors), and so is the whole-design draw
 of the 256x32 part of release 2.0, and puts no mutant into the

@@ -164,98 +164,25 @@ The RTL of commit 99a73b3 gives the four groups enables (plan, section
 Power recovery). Synthesis then gated 22,459 bits with 2,948 gates, 38
 of them keeping a multiplexer, and reported no bit with an untimed
 enable (release 2.0: 18,935 bits, 2,468 gates, 1,000 untimed). The
-flow of release 2.0 laid it out unchanged and routed it with no router
-or antenna marker. A sign-off run of the power, IR, timing, clock and
-electrical checks on that layout, with the setting included, gave
-65.81 mW, and ``make power-split`` on it gives
-:doc:`power-2.1-split-2.1`.
+flow of release 2.0 laid it out twice, and both layouts routed with no
+router or antenna marker.
 
-.. list-table:: Power by unit, full count, mW
-   :header-rows: 1
-
-   * - unit
-     - release 2.0
-     - attempt 1
-     - change
-   * - ``svo_peak`` (four channels)
-     - 16.85
-     - 6.05
-     - -10.80
-   * - ``svo_cdc_config``
-     - 7.04
-     - 0.86
-     - -6.17
-   * - ``svo_tracker`` and ``svo_trellis``
-     - 5.24
-     - 2.44
-     - -2.80
-   * - ``svo_frame_acc`` (with its macros)
-     - 14.80
-     - 13.63
-     - -1.18
-   * - clock network shared
-     - 8.90
-     - 7.43
-     - -1.47
-   * - every other unit
-     - 35.64
-     - 35.40
-     - -0.24
-   * - total
-     - 88.47
-     - 65.81
-     - -22.66
-
-The saving is 25.6% of the baseline against the aim of 10%, and more
-than the plan expected (about 20 mW), because the gated groups also
-took their share of the branches with them: the clock tree buffers
-draw 16.04 mW against 20.75 mW, while the clock gates draw 7.44 mW
-against 6.42 mW. Flip-flops without a gate now draw 3.67 mW. Clock
-power is 23.48 mW (goal 28.0 mW, aim 27.0 mW).
-
-.. list-table:: Attempt 1 against release 2.0
-   :header-rows: 1
-
-   * - figure
-     - release 2.0
-     - attempt 1
-   * - power, full count (mW)
-     - 88.47
-     - 65.81
-   * - clock power (mW)
-     - 27.17
-     - 23.48
-   * - setup slack, slow (ns)
-     - +0.597
-     - +0.297
-   * - hold slack, fast (ns)
-     - +0.076
-     - +0.059
-   * - clock skew over the registers, slow (ns)
-     - 0.411
-     - 0.489
-   * - latest register clock arrival, slow (ns)
-     - 2.228
-     - 2.335
-   * - IR drop (%)
-     - 0.106
-     - 0.079
-
-
-The plain full sign-off of that layout with the record written
-(``make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record`` at commit
-acbfa2b, whose flow inputs equal those of the layout) ended SIGNOFF
-PASS with 29 checks passed, the kit's extra DRC rules included (the
-``drc`` check took 5,079 s):
+Layout 1 (routed DEF 7be7f12e) had the flow of release 2.0 unchanged. A
+run of the power, IR, timing, clock and electrical checks, with the
+setting included, gave 65.81 mW, and the plain full sign-off of it with
+the record written (``make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record``
+at commit acbfa2b, whose flow inputs equal those of the layout) ended
+SIGNOFF PASS with 29 checks passed, the kit's extra DRC rules included
+(the ``drc`` check took 5,079 s):
 
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 5079 s
    PASS  goals        10 of 10 items passed, 0 s
-   figures: ... synth_cells=1.2044e+05 ... wire_length_um=7.84e+06 power_mw=65.808 period_ns=7.142 setup_slack_ns=0.29682 hold_slack_ns=0.058661 ...
+   figures: ... synth_cells=1.2044e+05 ... power_mw=65.808 period_ns=7.142 setup_slack_ns=0.29682 hold_slack_ns=0.058661 ...
    SIGNOFF PASS chert_svo-256x32: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The whole-design mutant draw caught 29 of 30 and 19 of 20 (release 2.0:
+Its whole-design mutant draw caught 29 of 30 and 19 of 20 (release 2.0:
 28 and 19), and coverage reached 99.47% of lines and 98.73% of branches.
 One project check failed, the spare report:
 
@@ -269,14 +196,134 @@ their 16 flip-flops, as in release 2.0. On this layout those flip-flops
 spread from y 669 to 915 um, the centre came 184 um from the first
 stage of the first status bit, which is the anchor of the first
 revision's new synchronizer flip-flops, and the eighth of them found no
-free spare within 200 um. The layout was not used and its record not
-committed.
+free spare within 200 um. The layout was not released and its record
+was not committed.
 
-Layout 2: spare group at the anchor
------------------------------------
+Layout 2 (routed DEF daa993dd) puts that group at the spare report's
+anchor (``flow/settings.tcl``, commit cb19ef9), and the flow rebuilt the
+layout from the floorplan. The spare report gives 27 of 27 needs a free
+spare within 200 um. The record run of the record's own checks
+(``signoff run signoff/chert_svo_256x32.toml --only
+bench,size,placement,routing,power,slack,exceptions,constrained
+--record``) wrote the figures of commit a72f073, and a run of the
+electrical, clock and IR checks passed on it. ``make power-split`` on
+the record run gives :doc:`power-2.1-split-2.1`. The per-gate lists,
+with each gate's registers and enable duty, are
+``runs/power-2.1-gates-2.0.csv`` and ``runs/power-2.1-gates-2.1.csv``,
+written by the same script.
 
-The synchronizer group now stands at the spare report's anchor
-(``flow/settings.tcl``, commit cb19ef9). The flow rebuilt the layout
-from the floorplan (routed DEF daa993dd) with no router or antenna
-marker, and the spare report gave 27 of 27 needs a free spare within
-200 um.
+.. list-table:: Power by unit, full count, mW
+   :header-rows: 1
+
+   * - unit
+     - release 2.0
+     - layout 1
+     - layout 2
+     - change (layout 2)
+   * - ``svo_peak`` (four channels)
+     - 16.85
+     - 6.05
+     - 6.01
+     - -10.84
+   * - ``svo_cdc_config``
+     - 7.04
+     - 0.86
+     - 0.89
+     - -6.14
+   * - ``svo_tracker`` and ``svo_trellis``
+     - 5.24
+     - 2.44
+     - 2.47
+     - -2.77
+   * - ``svo_frame_acc`` (with its macros)
+     - 14.80
+     - 13.63
+     - 13.67
+     - -1.13
+   * - clock network shared
+     - 8.90
+     - 7.43
+     - 7.85
+     - -1.05
+   * - every other unit
+     - 35.64
+     - 35.40
+     - 35.48
+     - -0.16
+   * - total
+     - 88.47
+     - 65.81
+     - 66.37
+     - -22.09
+
+The saving of layout 2 is 25.0% of the baseline against the aim of
+10%, and more than the plan expected (about 20 mW), because the gated
+groups took their share of the branches with them: the clock tree
+buffers draw 16.61 mW against 20.75 mW, while the clock gates draw
+7.44 mW against 6.42 mW. Flip-flops without a gate now draw 3.66 mW
+(680 of them). The two layouts differ by 0.57 mW, most of it in the
+shared clock network.
+
+.. list-table:: Layouts of release 2.1 against release 2.0 (clock figures from the clock report on sign-off's parasitics, slow corner)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (DEF 44b1a7c8)
+     - layout 1 (DEF 7be7f12e)
+     - layout 2 (DEF daa993dd)
+   * - power, sign-off's count (mW)
+     - 81.21
+     - 58.55
+     - 59.12
+   * - power, full count (mW)
+     - 88.47
+     - 65.81
+     - 66.37
+   * - clock power (mW)
+     - 27.17
+     - 23.48
+     - 24.05
+   * - setup slack, slow (ns)
+     - +0.597
+     - +0.297
+     - +0.032
+   * - hold slack, fast (ns)
+     - +0.076
+     - +0.059
+     - +0.069
+   * - ``smp_clk`` skew over the registers (ns), aim 0.25
+     - 0.411
+     - 0.489
+     - 0.291
+   * - ``smp_clk`` mean and latest arrival (ns), aim 1.70 latest
+     - 1.971, 2.228
+     - 1.979, 2.335
+     - 2.114, 2.279
+   * - macro clock pins (ns)
+     - 1.934 to 2.078
+     - 1.970 to 2.207
+     - 2.106 to 2.235
+   * - cells, synthesis (placed, as sign-off counts them)
+     - 122,049
+     - 120,445 (144,583)
+     - 120,445 (143,450)
+   * - routed wire (m)
+     - 7.99
+     - 7.84
+     - 7.84
+   * - IR drop (%)
+     - 0.106
+     - 0.079
+     - 0.071
+
+The worst setup path of layout 2 runs from channel 2's ``clear`` to
+bit 56 of its history macro's write data, through a repair chain whose
+inverters drive 167 and 179 fF with slews of 1.05 and 1.24 ns, where
+layout 1's worst path had +0.297 ns. The slack holds at +0.032 ns, and
+the electrical check passes, so layout 2 was released as it is:
+
+.. code-block:: text
+
+   6  167.4855    1.0496    0.7653    5.1464 ^ rebuffer32859/Y (sg13g2_inv_1)
+   1  179.4426    1.2393    1.4672    8.7041 ^ rebuffer21740/Y (sg13g2_inv_1)
+                                       0.0322   slack (MET)
