@@ -304,3 +304,21 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass, extra rules not run under the release bars)
      - 122,049 cells, 742 spares, DEF 44b1a7c8, 81.21 mW
+   * - :doc:`power-2.1`
+     - 99a73b3 to a72f073
+     - power of the 256x32 part with the macro accesses counted in full: releases 2.0 and 1.3 judged again (88.47 and 92.59 mW), clock enables, layout 1 (DEF 7be7f12e, plain full sign-off PASS with the extra DRC rules, spare report failed) and layout 2 (DEF daa993dd)
+     - +0.297 (layout 1), +0.032 (layout 2)
+     - 0
+     - +0.059, +0.069
+     - 
+     - 0 router markers; drc pass with the extra rules on layout 1
+     - 120,445 cells; 65.81 and 66.37 mW by the full count
+   * - :doc:`power-2.1`
+     - a72f073
+     - release run of release 2.1 from a clean checkout (SIGNOFF PASS, release bars, macro setting included, 30 passed, record 18 of 18, every project check passed)
+     - +0.032
+     - 0
+     - +0.069 (fast)
+     - 
+     - 0 (drc pass, extra rules not run under the release bars)
+     - 120,445 cells, 742 spares, DEF daa993dd, 66.37 mW (full count)

@@ -327,3 +327,39 @@ the electrical check passes, so layout 2 was released as it is:
    6  167.4855    1.0496    0.7653    5.1464 ^ rebuffer32859/Y (sg13g2_inv_1)
    1  179.4426    1.2393    1.4672    8.7041 ^ rebuffer21740/Y (sg13g2_inv_1)
                                        0.0322   slack (MET)
+
+Release run
+-----------
+
+The release run, ``make signoff`` from a clean checkout of commit
+a72f073 with an empty ``build/``, rebuilt the layout to the same routed
+DEF (daa993dd), judged it with the release bars and the macro setting
+included, and ran every project check. It ended with make status 0
+after 57 minutes:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=1.2044e+05 ... wire_length_um=7.8363e+06 power_mw=66.374 period_ns=7.142 setup_slack_ns=0.03223 hold_slack_ns=0.068521 ...
+   SIGNOFF PASS chert_svo-256x32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   macro power: signoff/chert_svo_256x32.macro_power.toml matches build/signoff/full
+   scan flush: PASS, 16 chains over 1534 cycles
+   spare report: PASS
+   check views: 2298 port slacks compared, 0 failures
+   make status 0 after 57 min
+
+The whole-design mutant draw caught 29 of 30 and 19 of 20, and coverage
+reached 99.47% of lines and 98.73% of branches. Every project check
+passed: floorplan (63.4% of the L core), route, withdrawn macro, macro
+count, equivalence, four-state reset, scan flush, synchronizer delay,
+abstract, timing views, spare report (27 of 27 within 200 um), macro
+power setting, gate checks (6 runs, 5 groups), accumulator testbench
+(6 cases) and clock report. ``.ci/run`` on a72f073 with an empty HOME
+ended with status 0 after 15 minutes.
+
+The release bars leave out the kit's extra DRC rules. They passed in
+the plain full check of layout 1, which has the same RTL and flow but
+for the spare group's place. The plain full check of the release layout
+(``make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"`` at
+commit 2188224, whose flow inputs equal those of a72f073) had not ended
+at the commit of this record.

@@ -19,7 +19,7 @@ that each channel's frame accumulator is rebanked onto:
 | part | accumulator banks | release | commit |
 |---|---|---|---|
 | 512x16 | two `RM_IHPSG13_2P_512x16` a channel, one per azimuth | release 1.3 | 7c8cd0d |
-| 256x32 | two `RM_IHPSG13_2P_256x32` a channel, even and odd offsets, both azimuth sums in a word | release 2.0 | 65892cb |
+| 256x32 | two `RM_IHPSG13_2P_256x32` a channel, even and odd offsets, both azimuth sums in a word | release 2.1 (release 2.0: 65892cb) | a72f073 |
 
 Both parts share the RTL and the testbench. The design description of
 each part (`design.json`, `design_256x32.json`) names its accumulator
@@ -27,20 +27,23 @@ bank module and SRAM wrapper, and `make` builds the 256x32 part. The
 512x16 part's layout is release 1.3, built from commit 7c8cd0d; from
 release 2.0 on, `make PART=512x16` serves only its sources, testbench,
 coverage and mutants, and every layout target of that part stops and
-names the commit to build it from.
+names the commit to build it from. The clock enables of release 2.1
+are in the sources of both parts.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 2.0, commit 65892cb (routed DEF
-with sha256 44b1a7c8, the one that the release run in
-`runs/release-2.0.rst` built, drawn by `make layout-picture` from a
-build of the same DEF): the notch in the northeast, the macro
+The routed layout of release 2.1, commit a72f073 (routed DEF
+with sha256 daa993dd, the one that the release run in
+`runs/power-2.1.rst` built, drawn by `make layout-picture` from a
+build of the same DEF at commit a72f073): the notch in the northeast, the macro
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 2.0, the 256x32 part, is signed off: commit 65892cb, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 44b1a7c8), every project check passed (`runs/release-2.0.rst`).** Its figures were recorded at commit ffbbea4 by a run of the record's own checks; the kit's extra DRC rules were not run on it. `.ci/run` on 65892cb ended with status 0. The project's clock aims are missed (skew 0.411 ns, latest arrival 2.228 ns, clock power 27.17 mW against 0.25 ns, 1.70 ns and 27.0 mW) and stand in `signoff/pending`.
+**Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes). The kit's extra DRC rules passed in a plain full check of the first layout of the same RTL (DEF 7be7f12e); the plain full check of the release layout with those rules had not ended at this commit. The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
-**Release 1.3, the 512x16 part, is signed off: commit 7c8cd0d, SIGNOFF PASS with the release bars from a clean checkout (32 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 1280aad2), every project check passed (`runs/release-1.3-7c8cd0d.rst`).** Release 1.3 is the metal-only revision 2 of the 1.3 base (REC_LOST flags in STATUS bits 13:10, REVISION 0x02). Its record run at commit e7a2c34 passed with the extra DRC rules (`runs/signoff-11.rst`), and `.ci/run` on 7c8cd0d ended with status 0. From release 2.0 on, its patches are part of `rtl/` and `tb/`, and it is built from commit 7c8cd0d.
+**Release 2.0, the 256x32 part, is signed off: commit 65892cb, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 44b1a7c8), every project check passed (`runs/release-2.0.rst`).** Its figures were recorded at commit ffbbea4 by a run of the record's own checks; the kit's extra DRC rules were not run on it. `.ci/run` on 65892cb ended with status 0. Its power goal of 86.0 mW holds only by sign-off's count (81.21 mW): with the macro accesses counted in full, as from release 2.1 on, release 2.0 draws 88.47 mW and misses it (`runs/power-2.1.rst`). Its clock aims were missed (skew 0.411 ns, latest arrival 2.228 ns, clock power 27.17 mW against 0.25 ns, 1.70 ns and 27.0 mW).
+
+**Release 1.3, the 512x16 part, is signed off: commit 7c8cd0d, SIGNOFF PASS with the release bars from a clean checkout (32 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 1280aad2), every project check passed (`runs/release-1.3-7c8cd0d.rst`).** Release 1.3 is the metal-only revision 2 of the 1.3 base (REC_LOST flags in STATUS bits 13:10, REVISION 0x02). Its record run at commit e7a2c34 passed with the extra DRC rules (`runs/signoff-11.rst`), and `.ci/run` on 7c8cd0d ended with status 0. With the macro accesses counted in full its layout draws 92.59 mW (83.66 mW by sign-off's count), over the power goal of 86.0 mW (`runs/power-2.1.rst`). From release 2.0 on, its patches are part of `rtl/` and `tb/`, and it is built from commit 7c8cd0d.
 
 **The 1.3 base (release 1.2 with spare cells in the base layers) is signed off: commit 313c4de, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18 matched, goals 10 of 10, routed DEF sha256 89c659dd), every project check passed (`runs/release-1.3-base-313c4de.rst`).** Its record run at commit bafbccb passed with the extra DRC rules (`runs/signoff-9.rst`). `.ci/run` on commit 313c4de ended with status 0.
 
@@ -57,10 +60,47 @@ tag marks a release in this repository; each is named by its commit.
 and the 1.3 base change no RTL, and release 1.3 changes it only by the
 patches that its commit applies to a copy. Release 2.0 builds those
 patches into `rtl/` and `tb/` (commit e2b388a) and adds the accumulator
-bank modules and the 256x32 wrapper (commit 82eff36), the last commit
-that changed `rtl/`. The testbench equals the locked one and passes on
+bank modules and the 256x32 wrapper (commit 82eff36). Release 2.1
+adds the clock enables of the plan's section Power recovery (commit
+99a73b3), the last commit that changed `rtl/`. The testbench equals the locked one and passes on
 the RTL of both parts and on the 256x32 part's netlists (sign-off
 `bench` and `gatesim`).
+
+## Release 2.1
+
+Release 2.1 is the 256x32 part with less power (`doc/plan.rst`, section
+Power recovery, reviewed before its RTL as cases P-1 to P-9 in
+`doc/design_review.rst`). Its power is judged with the macro accesses
+counted in full: `scripts/macro_power.py` counts, from the workload run,
+how often each macro port's enables take each combination at its clock
+edge, weighs them with the kit's typical Liberty tables, and writes the
+access power that sign-off's own count leaves out as the part's
+`[power]` setting (`signoff/chert_svo_256x32.macro_power.toml`, 0.901 mW
+for each 256x32 bank and 0.012 mW for each history). By the full count
+release 2.0 draws 88.47 mW in the workload, over the power goal of
+86.0 mW, which it met only by sign-off's count (81.21 mW); release 1.3
+draws 92.59 mW (83.66 mW by sign-off's count). Registers that loaded in
+every cycle while their data did not change (the divider pipeline of the
+peak search, the configuration shadow registers, the tracker's copies
+and delays, the accumulator's capture stage) now load only when their
+value is used, so synthesis puts them behind clock gates: 22,459 bits
+behind 2,948 gates against 18,935 behind 2,468. A configuration write
+takes effect one sample clock later than in release 2.0. The power
+records are in `runs/power-2.1.rst`.
+
+| figure | release 2.0 (release run of 65892cb, DEF 44b1a7c8) | release 2.1 (release run of a72f073, DEF daa993dd) |
+|---|---|---|
+| power, workload at 140 MHz, sign-off's count (goal 86.0 mW) | 81.21 mW | 59.12 mW |
+| power, macro accesses counted in full (goal 86.0 mW, project aim 10% below 88.47 mW) | 88.47 mW (power-only run with the setting) | 66.37 mW, 25.0% below |
+| clock network (goal 28.0 mW, aim 27.0 mW), sequential cells, macros (full count) | 27.17, 46.09, 9.20 mW | 24.05, 27.07, 9.20 mW |
+| flip-flops without a clock gate, and their power (`make power-split`) | 4,157, 23.52 mW | 680, 3.66 mW |
+| worst setup at 7.142 ns, slow corner | +0.597 ns, channel 3's accumulator read | +0.032 ns, channel 2's clear to its history write data |
+| worst hold, fast corner | +0.076 ns | +0.069 ns |
+| `smp_clk` skew over registers, macro pins inside (aim 0.25 ns) | 0.411 ns | 0.291 ns |
+| `smp_clk` mean / latest arrival, slow corner (aim 1.70 ns) | 1.971 / 2.228 ns | 2.114 / 2.279 ns |
+| cells (synthesis), spare cells | 122,049, 742 | 120,445, 742 |
+| routed wire | 7.99 m | 7.84 m |
+| IR drop at the assumed chip straps | 0.106% | 0.071% (0.85 mV) |
 
 ## Release 2.0
 
@@ -201,40 +241,45 @@ the plan holds in reserve, each of which changes a latency.
 
 ## Targets and results
 
-Figures of release 2.0, the 256x32 part, come from its sign-off runs on
-the routed DEF with sha256 44b1a7c8 (`runs/release-2.0.rst`: the record
-run of the figures at commit ffbbea4 and the release run of commit 65892cb from a clean checkout), unless a row
-says otherwise. Release 1.3's are in the sections above and in
+Figures of release 2.1, the 256x32 part, come from its sign-off runs on
+the routed DEF with sha256 daa993dd (`runs/power-2.1.rst`: the record
+run of the figures at commit cb19ef9 and the release run of commit
+a72f073 from a clean checkout), unless a row says otherwise. The
+power figures count the macro accesses in full. Release 2.0's are in the
+section above and in `runs/release-2.0.rst`, release 1.3's in
 `runs/signoff-11.rst`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.597 ns at 7.142 ns (`func`, channel 3's accumulator read) | sign-off, slack |
-| hold, both modes, fast corner | slack >= 0 | +0.076 ns (`func` and `shift`) | sign-off, slack |
-| power, workload run at 140 MHz | <= 86.0 mW, clock network <= 28.0 mW (release 1.2 goals) | 81.21 mW (clock network 27.17 mW) | sign-off, power |
+| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.032 ns at 7.142 ns (`func`, channel 2's clear to its history write data) | sign-off, slack |
+| hold, both modes, fast corner | slack >= 0 | +0.069 ns | sign-off, slack |
+| power, workload run at 140 MHz, macro accesses counted in full | <= 86.0 mW, clock network <= 28.0 mW (release 1.2 goals); project aim 10% below release 2.0's 88.47 mW | 66.37 mW, 25.0% below (clock network 24.05 mW); 59.12 mW by sign-off's own count | sign-off, power, with `signoff/chert_svo_256x32.macro_power.toml` |
 | sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | testbench |
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | testbench |
 | records per burst, lowest channel | >= 1.0 | 1.000 | testbench, workload run |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.106% (1.27 mV) at 532 assumed TopMetal2 crossings a net | sign-off, ir |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.071% (0.85 mV) at 532 assumed TopMetal2 crossings a net | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
 | macros in netlists and GDS | eight 256x32, four 256x64, no 512x16 | as planned in the synthesized and routed netlists and the GDS | `make check-macros` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
-| cells | about 110,000 planned, ceiling 220,000 | 122,049 at CORRELATORS = 3 (synthesis), 742 spare cells in the layout | sign-off, size |
+| cells | about 110,000 planned, ceiling 220,000 | 120,445 at CORRELATORS = 3 (synthesis), 742 spare cells in the layout | sign-off, size |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
-| DRC and LVS, PDK decks | no marker | pass, main rules (the extra rules not run, see below); LVS pass | sign-off, drc and lvs |
+| DRC and LVS, PDK decks | no marker | pass, main rules (release run); extra rules pass on the first layout of the same RTL, not yet ended on the release layout; LVS pass | sign-off, drc and lvs |
 | equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) | `make equiv`, sign-off equiv |
-| scan chains | 16, no domain crossed | 16 flushed over 1,531 cycles: 15 of 1,455 or 1,456 on `smp_clk`, 1 of 1,262 on `fab_clk` | `make scan-flush` |
-| clock insertion and skew, slow corner (aims 1.70 and 0.25 ns) | see Release 2.0 | `smp_clk` 1.816 / 1.971 / 2.228 ns, skew 0.411 ns with the macro pins inside (`signoff/pending`); `fab_clk` 1.066 to 1.243 ns | `make clock-report` on sign-off's parasitics |
+| scan chains | 16, no domain crossed | 16 flushed over 1,534 cycles: 15 of 1,458 or 1,459 on `smp_clk`, 1 of 1,260 on `fab_clk` | `make scan-flush` |
+| clock insertion and skew, slow corner (aims 1.70 and 0.25 ns) | see Release 2.1 | `smp_clk` 1.987 / 2.114 / 2.279 ns, skew 0.291 ns with the macro pins inside (`signoff/pending`); `fab_clk` 1.080 to 1.254 ns | `make clock-report` on sign-off's parasitics |
 | abstract in a chip routing context, timing views | no top wire inside the L below TopMetal2; port slacks within tolerance | none, none; 2,298 of 2,298 port slacks within tolerance | `make check-abstract`, `make check-views` |
-| coverage of lines and branches | >= 90% | 99.25% / 98.45% | sign-off, coverage |
-| mutants, whole design / control | 26 of 30 / 14 of 20 (release 1.3: 28 and 19) | 28 of 30 / 19 of 20, the three survivors of release 1.3 | sign-off, mutants |
-| mutants held to the accumulator (`signoff/chert_svo_256x32_acc.toml`) | recorded | 20 of 30 and 19 of 20 with the locked testbench, 25 of 30 and 19 of 20 with the accumulator testbench; six survivors with reasons | `doc/verification.rst` |
+| registers behind the clock enables of release 2.1 | equal to their ungated values whenever used | 6 runs pass, 5 groups compared; each group fails with a gate held closed | `make gate-checks`, `make gate-checks-closed` |
+| coverage of lines and branches | >= 90% | 99.47% / 98.73% | sign-off, coverage |
+| mutants, whole design / control | 26 of 30 / 14 of 20 (release 2.0: 28 and 19) | 29 of 30 / 19 of 20, two survivors with written reasons | sign-off, mutants (record run of layout 1, same RTL) |
+| mutants held to the modules that release 2.1 changes (`signoff/chert_svo_256x32_gating.toml`) | recorded | 29 of 30 and 19 of 20 with the gate checks and the accumulator testbench (25 and 18 with the locked testbench alone); two survivors with reasons | `doc/verification.rst` |
+| mutants held to the accumulator (`signoff/chert_svo_256x32_acc.toml`, release 2.0) | recorded | 20 of 30 and 19 of 20 with the locked testbench, 25 of 30 and 19 of 20 with the accumulator testbench; survivors with reasons | `doc/verification.rst` |
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 2.1, the 256x32 part with less power: the macro accesses counted in full by a generated `[power]` setting (`scripts/macro_power.py`, `make check-macro-power`, each seen failing on a bad input), release 2.0 and release 1.3 judged again on power alone by that count (88.47 and 92.59 mW), the power split by unit, class, gate, idle clocks and tree (`scripts/power_split.py`), the plan section Power recovery reviewed before its RTL (cases P-1 to P-9), the clock enables of four register groups, the gate checks of every new enable (each seen failing on a gate held closed), the mutant draw held to the changed modules (29 of 30 and 19 of 20, two survivors with reasons, the new case `acc_pull_in` written for two others), the WIN_LEN change sequence in the interface and run against the model (`acc_window_change`), the STAMP_CAPTURE survivor read in the mutated design, the spare group of the status synchronizers moved to its report's anchor, SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit a72f073 (30 passed, record 18 of 18, goals 10 of 10, DEF daa993dd), every project check passed (the gate checks, the accumulator testbench and the macro power check among them), and `.ci/run` on that commit ended with status 0 (15 minutes).
 - Release 2.0, the 256x32 part: its plan section with the bank organization, latency, read budget, macro column, read crossing, clock tree and power, reviewed before its RTL (cases D-1 to D-7); one RTL for both parts, chosen by the design description; the locked testbench passing on both parts (CI runs both); the column floorplan, read crossing guides, clock tree and routing repair of `runs/layout-2.0.rst`; the macro count check, seen failing on the release 1.3 layout; the accumulator mutant draw with its own testbench (`doc/verification.rst`); SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit 65892cb, every project check passed, and `.ci/run` on that commit and on b9cd71c (the commits after it change only `README.md`, `doc/` and `runs/`) ended with status 0 (16 and 15 minutes).
 - Specification (`doc/interface.rst`), plan, review table with both review rounds, the review of the 140 MHz grade and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
 - Synthesis with clock gating in both domains, L floorplan within the outline goal, scan swap and stitching of 16 chains, the planned clock distribution, routing, fill and GDS in a few minutes (`make final`).
@@ -256,9 +301,12 @@ Closed:
 
 Open or limited, each with its reason:
 
-- Release 2.0's clock aims are missed, each in `signoff/pending` with its figure: skew 0.411 ns over the `smp_clk` registers and macro clock pins (aim 0.25), latest arrival 2.228 ns (aim 1.70), clock power 27.17 mW (aim 27.0, goal 28.0 met). The builder's trees and their clock power move by up to 1.3 mW between layouts that differ only in a few spare cells or in the slew aim, so the clock power must be checked on every new layout (`runs/layout-2.0.rst`).
-- Sign-off's power figure counts the macros' read and write energies as if enable and read or write enable were independent pins. By the macro's tables and the workload's enable duty, the accumulators take about 8.3 mW in release 2.0 (sign-off 1.4 mW) and 12.1 mW in release 1.3 (sign-off 3.3 mW), which would bring release 1.3 to about 92 mW and release 2.0 to about 88 mW against the goal of 86.0 mW (`doc/verification.rst`).
-- The accumulator mutant draw catches 25 of 30 with the project's accumulator testbench, under the command's bar of 26 for a whole-design draw; five survivors have written reasons why no port shows them, and one (a read select of channel 1's local data) is likely but not shown. The draw also falls on `svo_channel` and the top, which the configuration cannot keep. A window length change while a channel runs is not tested.
+- Release 2.1's clock aims are missed, each in `signoff/pending` with its figure: skew 0.291 ns over the `smp_clk` registers with the macro clock pins inside (aim 0.25; release 2.0 0.411), latest arrival 2.279 ns (aim 1.70; release 2.0 2.228). The clock power aim of 27.0 mW is met (24.05 mW). The builder's trees move between layouts that differ only in a few cells: release 2.1's first layout read 0.489 ns and 2.335 ns (`runs/power-2.1.rst`).
+- Release 2.1's setup slack is +0.032 ns, against +0.297 ns on its first layout with the same RTL: the worst path, from channel 2's `clear` to its history macro's write data, passes a repair chain whose inverters drive 167 and 179 fF at slews of 1.05 and 1.24 ns. It was released as it is, since it passes and the electrical check passes.
+- Sign-off's own power figure counts the macros' accesses as if enable and read or write enable were independent pins, so release 2.1 adds the difference by a setting that the project's script derives; sign-off's count alone gives 59.12 mW. The setting bounds the macros' other input pins from above and uses the whole workload run as its window.
+- A configuration register takes its new value one sample clock later in release 2.1 than in release 2.0 (`doc/interface.rst`, Crossings).
+- The accumulator mutant draw of release 2.0 catches 25 of 30 with the project's accumulator testbench, under the command's bar of 26 for a whole-design draw; its survivors have written reasons (the STAMP_CAPTURE one now read in the mutated design, where it shows only in read data that the specification leaves undefined). It was not run again with the cases `acc_window_change` and `acc_pull_in`. The gating draw of release 2.1 leaves the tracker's `job_free` mutant, which no check of what the specification fixes can show.
+- The delay line, whose idle register clocks bound a further saving at 8.3 mW, was left as it is (plan, section Power recovery, Candidates not taken).
 - The spare set of the 1.3 base changed in two places for release 2.0 (record queue groups at the drop counters, eight flip-flops in each bus group), so it is not the base's set unchanged.
 - Release 1.3: the revision's `frozen` check counts one cell added where the stage adds none; by sign-off's own files it is most likely the spare tiehi that changes from no connection to one, which was not confirmed in the command (`runs/revision-1.3.rst`).
 - Release 1.3: the sign-off mutant draw does not reach the revision's new logic; four deliberate faults stand in, and a fault at REC_DROPS 255 cannot be seen at any port (`doc/verification.rst`).
@@ -269,11 +317,11 @@ Open or limited, each with its reason:
 - Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`); not taken again at 7.142 ns.
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net, bounded at 900 um). It must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
-- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record runs of releases 1.2 to 1.3 (plain full check) ran them (`runs/signoff-8.rst`, `runs/signoff-11.rst`). Release 2.0 did not run them: its record was written by a run of the record's own checks.
+- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record runs of releases 1.2 to 1.3 (plain full check) ran them (`runs/signoff-8.rst`, `runs/signoff-11.rst`). Release 2.0 did not run them: its record was written by a run of the record's own checks. The first layout of release 2.1 (DEF 7be7f12e) passed them in a plain full check; the plain full check of the release layout had not ended at this commit.
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
-- Size: 122,049 cells in release 2.0 and 121,532 in release 1.3 against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
-- Three mutants survive in the whole-design draw of both parts, the same three with the same written reasons why no port or register shows them (`doc/verification.rst`).
+- Size: 120,445 cells in release 2.1, 122,049 in release 2.0 and 121,532 in release 1.3 against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
+- Two mutants survive in the whole-design draw of release 2.1 (29 of 30, 19 of 20), two of the three of releases 1.3 and 2.0, with the same written reasons why no port or register shows them (`doc/verification.rst`).
 - The synchronizer delay models make no glitch and may delay a change that came long before the clock edge (`doc/checks.rst`).
 - The clock power estimates at the clock tree stage (`make tree-power`) are estimates on the placement's wires; only sign-off's figures count.
 
@@ -286,11 +334,11 @@ The four team tools and the step each runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog, one module per file, top `chert_svo`; `svo_acc_banks` in one file for each part |
 | `tb/` | self-checking top-level testbench (12 runs), equal to the locked one |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | case generators (`tests/gen_cases.py`, `tests/gen_acc_cases.py`), the cases they write (`tests/cases/`), the accumulator testbench (`tests/acc_tb.sv`), benches and models of the project's own checks |
+| `tests/` | case generators (`tests/gen_cases.py`, `tests/gen_acc_cases.py`), the cases they write (`tests/cases/`), the accumulator testbench (`tests/acc_tb.sv`), the gate checks (`tests/gate_checks.sv`), the macro port counter (`tests/macro_duty.sv`), benches and models of the project's own checks |
 | `constraints/` | `func.sdc` and `shift.sdc`, and `synth.sdc`, the functional mode as synthesis reads it |
 | `flow/` | floorplan, scan, macro, pin, grid, placement, stitch, clock tree, routing and finishing stages, and the hand-off views |
-| `scripts/` | the project's own checks, the GDS merge, the IR-drop feed points, the hand-off constraints and manifest |
-| `signoff/` | sign-off configurations of both parts and of the accumulator mutant draw, the locked limits and the pending list |
+| `scripts/` | the project's own checks, the GDS merge, the IR-drop feed points, the macro power setting (`macro_power.py`), the power split (`power_split.py`), the hand-off constraints and manifest |
+| `signoff/` | sign-off configurations of both parts and of the accumulator and gating mutant draws, the generated macro power setting, the locked limits and the pending list |
 | `eco/rev2/` | the cells of the first metal-only revision, which the spare report takes as its yardstick |
 | `doc/` | specification (`interface.rst`), plan, verification plan, project checks, review table, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -307,7 +355,7 @@ as signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants of the 256x32 part and of lock, design and bench of the 512x16 part; the flow through routing to GDS; the route, floorplan, withdrawn-macro and macro count checks; equivalence of the routed netlist; the synchronizer delay check; the early sign-off of the placed design |
+| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants of the 256x32 part and of lock, design and bench of the 512x16 part; the gate checks and the accumulator testbench; the flow through routing to GDS; the route, floorplan, withdrawn-macro and macro count checks; equivalence of the routed netlist; the synchronizer delay check; the early sign-off of the placed design |
 | `make final` | synthesis to the routed database, DEF, netlist and GDS of the 256x32 part in `build/pnr/` (a few minutes) |
 | `make handoff` | the hand-off set in `build/handoff/` |
 | `make signoff` | `make final`, the hand-off set, the sign-off command on `signoff/chert_svo_256x32.toml` with the release bars (nothing may be open), and every project check |
@@ -319,6 +367,10 @@ as signed off.
 | `make read-port-paths READ_CORNER=slow` (or `fast`) | worst setup and hold of the accumulator read ports on sign-off's parasitics, read side and input side |
 | `make check-macros` | the part's SRAM macros in the synthesized and routed netlists and the GDS |
 | `make bench-512x16`, `make PART=512x16 signoff-function` | the 512x16 part's testbench, and its coverage and mutants, on these sources; its layout targets stop and name commit 7c8cd0d |
+| `make macro-power MACRO_POWER_RUN=build/signoff/full`, `make check-macro-power` | the macro access power that sign-off leaves out, from the workload's per-edge enable counts, written as the part's `[power]` setting; and the committed setting held to the last sign-off run |
+| `make power-split POWER_SPLIT_RUN=build/signoff/full` | a sign-off power run split by unit and class, with every clock gate's registers and duty, the idle register clocks and the clock trees by level and arm |
+| `make gate-checks`, `make gate-checks-closed` | the registers behind the clock enables against their ungated values in six runs of the testbench; and each group's check seen failing with a gate held closed |
+| `make acc-bench` | the accumulator testbench's runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Every result goes to `build/`, and nothing in it is committed.
