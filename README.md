@@ -34,8 +34,8 @@ are in the sources of both parts.
 
 The routed layout of release 2.1, commit a72f073 (routed DEF
 with sha256 daa993dd, the one that the release run in
-`runs/power-2.1.rst` built, drawn by `make layout-picture` from a
-build of the same DEF at commit a72f073): the notch in the northeast, the macro
+`runs/power-2.1.rst` built, drawn by `make layout-picture` from the
+same DEF as built at commit cb19ef9 for the record run): the notch in the northeast, the macro
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
