@@ -2,7 +2,7 @@ Power of release 2.1, the 256x32 part
 =====================================
 
 Release 2.1 judges the 256x32 part's power with the macro accesses
-counted in full and takes 22.7 mW out of it by clock enables, with the
+counted in full and takes 22.1 mW out of it by clock enables, with the
 ports, registers, function, clocks, outline, pin sides and macros of
 release 2.0 (plan, section Power recovery).
 
