@@ -39,7 +39,7 @@ same DEF as built at commit cb19ef9 for the record run): the notch in the northe
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes). The kit's extra DRC rules passed in a plain full check of the first layout of the same RTL (DEF 7be7f12e); the plain full check of the release layout with those rules had not ended at this commit. The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
+**Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in a plain full check of the first layout of the same RTL (DEF 7be7f12e); the plain full check of the release layout with those rules had not ended at this commit. The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
 **Release 2.0, the 256x32 part, is signed off: commit 65892cb, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 44b1a7c8), every project check passed (`runs/release-2.0.rst`).** Its figures were recorded at commit ffbbea4 by a run of the record's own checks; the kit's extra DRC rules were not run on it. `.ci/run` on 65892cb ended with status 0. Its power goal of 86.0 mW holds only by sign-off's count (81.21 mW): with the macro accesses counted in full, as from release 2.1 on, release 2.0 draws 88.47 mW and misses it (`runs/power-2.1.rst`). Its clock aims were missed (skew 0.411 ns, latest arrival 2.228 ns, clock power 27.17 mW against 0.25 ns, 1.70 ns and 27.0 mW).
 
