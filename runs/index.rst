@@ -320,5 +320,5 @@ sample clock at the slow corner, hold at the fast corner.
      - 0
      - +0.069 (fast)
      - 
-     - 0 (drc pass, extra rules not run under the release bars)
+     - 0 (drc pass; extra rules pass in the plain full check at 2188224)
      - 120,445 cells, 742 spares, DEF daa993dd, 66.37 mW (full count)

@@ -357,9 +357,16 @@ power setting, gate checks (6 runs, 5 groups), accumulator testbench
 (6 cases) and clock report. ``.ci/run`` on a72f073 with an empty HOME
 ended with status 0 after 15 minutes.
 
-The release bars leave out the kit's extra DRC rules. They passed in
-the plain full check of layout 1, which has the same RTL and flow but
-for the spare group's place. The plain full check of the release layout
-(``make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"`` at
-commit 2188224, whose flow inputs equal those of a72f073) had not ended
-at the commit of this record.
+The release bars leave out the kit's extra DRC rules. The plain full
+check of the release layout (``make signoff SIGNOFF_RELEASE=
+SIGNOFF_FLAGS="--record -j 4"`` at commit 2188224, whose flow inputs
+equal those of a72f073) rebuilt nothing, ran them and passed, and wrote
+a record equal to the committed one. Every project check passed, as in
+the release run. It took 113 minutes beside the release run and CI.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4983 s
+   PASS  mutants      2 of 2 items passed, 6761 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS chert_svo-256x32: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

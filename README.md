@@ -39,7 +39,7 @@ same DEF as built at commit cb19ef9 for the record run): the notch in the northe
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in a plain full check of the first layout of the same RTL (DEF 7be7f12e); the plain full check of the release layout with those rules had not ended at this commit. The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
+**Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in the plain full check of the release layout (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"` at commit 2188224, flow inputs equal to a72f073: SIGNOFF PASS, 29 passed, drc 4,983 s, record unchanged, every project check passed) and in that of the first layout of the same RTL (DEF 7be7f12e). The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
 **Release 2.0, the 256x32 part, is signed off: commit 65892cb, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 44b1a7c8), every project check passed (`runs/release-2.0.rst`).** Its figures were recorded at commit ffbbea4 by a run of the record's own checks; the kit's extra DRC rules were not run on it. `.ci/run` on 65892cb ended with status 0. Its power goal of 86.0 mW holds only by sign-off's count (81.21 mW): with the macro accesses counted in full, as from release 2.1 on, release 2.0 draws 88.47 mW and misses it (`runs/power-2.1.rst`). Its clock aims were missed (skew 0.411 ns, latest arrival 2.228 ns, clock power 27.17 mW against 0.25 ns, 1.70 ns and 27.0 mW).
 
@@ -264,7 +264,7 @@ section above and in `runs/release-2.0.rst`, release 1.3's in
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
 | cells | about 110,000 planned, ceiling 220,000 | 120,445 at CORRELATORS = 3 (synthesis), 742 spare cells in the layout | sign-off, size |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
-| DRC and LVS, PDK decks | no marker | pass, main rules (release run); extra rules pass on the first layout of the same RTL, not yet ended on the release layout; LVS pass | sign-off, drc and lvs |
+| DRC and LVS, PDK decks | no marker | pass, main rules (release run) and extra rules (plain full check of the same DEF); LVS pass | sign-off, drc and lvs |
 | equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) | `make equiv`, sign-off equiv |
 | scan chains | 16, no domain crossed | 16 flushed over 1,534 cycles: 15 of 1,458 or 1,459 on `smp_clk`, 1 of 1,260 on `fab_clk` | `make scan-flush` |
 | clock insertion and skew, slow corner (aims 1.70 and 0.25 ns) | see Release 2.1 | `smp_clk` 1.987 / 2.114 / 2.279 ns, skew 0.291 ns with the macro pins inside (`signoff/pending`); `fab_clk` 1.080 to 1.254 ns | `make clock-report` on sign-off's parasitics |
@@ -317,7 +317,7 @@ Open or limited, each with its reason:
 - Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`); not taken again at 7.142 ns.
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net, bounded at 900 um). It must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
-- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record runs of releases 1.2 to 1.3 (plain full check) ran them (`runs/signoff-8.rst`, `runs/signoff-11.rst`). Release 2.0 did not run them: its record was written by a run of the record's own checks. The first layout of release 2.1 (DEF 7be7f12e) passed them in a plain full check; the plain full check of the release layout had not ended at this commit.
+- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record runs of releases 1.2 to 1.3 (plain full check) ran them (`runs/signoff-8.rst`, `runs/signoff-11.rst`). Release 2.0 did not run them: its record was written by a run of the record's own checks. Release 2.1's release layout passed them in a plain full check (`runs/power-2.1.rst`).
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
 - Size: 120,445 cells in release 2.1, 122,049 in release 2.0 and 121,532 in release 1.3 against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
