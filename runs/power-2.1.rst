@@ -362,7 +362,7 @@ check of the release layout (``make signoff SIGNOFF_RELEASE=
 SIGNOFF_FLAGS="--record -j 4"`` at commit 2188224, whose flow inputs
 equal those of a72f073) rebuilt nothing, ran them and passed, and wrote
 a record equal to the committed one. Every project check passed, as in
-the release run. It took 113 minutes beside the release run and CI.
+the release run. It took about two hours, beside the release run and CI.
 
 .. code-block:: text
 
