@@ -473,12 +473,15 @@ Channel states
      - entered when
      - behaviour
    * - off
-     - reset, or ENABLE bit 0 delivered
-     - samples ignored, all channel state held at its start value
+     - reset, or ENABLE bit 0 delivered, which also ends a clear at once
+     - samples ignored, all channel state held at its start value; after
+       a clear that ended early, the profile and history words that it
+       had not reached keep their earlier contents
    * - clearing
      - ENABLE bit 1 delivered, or the sample domain leaves reset with it set
      - writes 0 to all 512 words of both accumulators and all 256 history
-       entries, about 515 cycles; samples ignored; CLEARING reads 1
+       entries, each in address order from 0, one word per cycle, about
+       515 cycles; samples ignored; CLEARING reads 1
    * - running
      - the clear ends
      - samples accepted, stripes logged, records made
@@ -723,7 +726,9 @@ registers) complete without wait states. Writes take effect in the
 fabric register at once and reach the sample domain later (see
 Crossings). A read of STAMP_*, COUNTS or the history inserts wait
 states while a request crosses to the sample domain and back, typically
-6 to 10 fabric cycles.
+6 to 10 fabric cycles. Outside resets, every such read ends within 15
+wait states at the rated clocks, one extra cycle of each synchronizer
+included.
 
 History reads keep 64-bit entries whole. A read of a low word fetches
 the whole entry, returns its low word and holds its high word on the
@@ -735,9 +740,13 @@ dropped by a fabric reset, a sample reset, or a successful write to the
 register block of the channel that it came from.
 
 The history port of a channel serves stripe writes and bus reads.
-A stripe write wins, and a bus read waits one cycle for each write.
 When stripes of both azimuths are found at once, the azimuth A stripe
-is written first and the B stripe in the next cycle.
+is written first and the B stripe in the next cycle. A bus read takes
+the port in the first cycle without a stripe write after its request
+reaches the channel, and at the latest in the eighth cycle. The
+stripes that would be written in that eighth cycle, a B stripe waiting
+from the cycle before included, are not logged, and HIST_PTR does not
+count them.
 
 Crossings
 ---------
@@ -833,7 +842,8 @@ The sample clock edge that accepts a sample is edge 0. The pipeline
 makes the accumulator write at edge 10 and the phase update at edge 22
 when the marked sample has its own strobe, and one cycle later when it
 has none. A new write of LAT_ARM sets the three stamps to all ones and
-arms the marker again.
+arms the marker again. A marker of the earlier arm that is still in the
+pipeline when the new arm arrives is dropped and loads no stamp.
 
 Scan
 ----
