@@ -602,3 +602,37 @@ Faults that a test found after the reviews are kept in the same form.
      - resets (both resets in traffic and 32 trials with the sample
        release 0 to 3.9 fabric cycles later), also with the reset
        synchronizer and reset copies moved (``make sync-jitter``)
+   * - V-2
+     - A channel disabled 5 to 25 sample cycles after its enable, then a
+       history read once STATUS shows it off. The channel turned off
+       while both zero fills ran on to their last word, and the fill
+       kept the history port ahead of the read, which waited 129 to 138
+       fabric cycles.
+     - serious
+     - A channel that turns off while clearing stops both fills in the
+       same edge. The words not yet reached keep their earlier contents,
+       and the next enable clears them (interface, Channel states).
+     - clear_stop, on both parts at 3 and 8 correlators
+       (``make port-tests``)
+   * - V-3
+     - Legal input with both azimuths deciding a stripe on every second
+       interpolated sample, then a history read. Stripe writes took the
+       port in every cycle, so the read waited 3,524 fabric cycles at 3
+       correlators and up to 13,613 at 8, and held the AHB bus, which
+       has no split or retry.
+     - serious
+     - A bus read that has waited seven cycles takes the port in the
+       eighth, and the stripes of that cycle are not logged. Every
+       sample-domain read ends within 15 wait states at the rated clocks
+       (plan, section Memories; interface, Bus transfers).
+     - history_bound, on both parts at 3 and 8 correlators; bus (reads
+       behind stripe writes with a free cycle swept over the wait)
+   * - V-4
+     - LAT_ARM written again after the marked sample N is accepted and
+       before sample N + g. The new arm cleared the pending stamps but
+       not the marker in flight, so the old marker loaded STAMP_ACC
+       from the new capture: STAMP_ACC - STAMP_CAPTURE read 10 - g.
+     - serious
+     - A new arm clears the marker bit in every stage that carries it,
+       from the input register to the tracker's update.
+     - rearm, on both parts at 3 and 8 correlators

@@ -133,7 +133,9 @@ Both latencies are measured by a marker that software arms with a
 sample number. The marker follows the sample's contribution through the
 stage registers, and the channel stamps its sample counter at the
 capture, at the accumulator write and at the phase update. The
-testbench reads the stamps over the bus.
+testbench reads the stamps over the bus. A new arm clears the marker
+bit in every stage that carries it, so a marker of the earlier arm
+still in flight loads no stamp.
 
 Memories
 --------
@@ -182,7 +184,24 @@ which a short window length makes happen. The accumulator compares the
 read address with the writes in flight, drops the read data and
 forwards the newest write data. After the sample domain leaves reset
 and whenever a channel is enabled, the accumulators and the history are
-filled with zeros before the channel runs.
+filled with zeros before the channel runs. A channel turned off during
+the fill stops both fills at once, so an off channel never has a fill
+running and its history reads never wait for one.
+
+The history's single port serves the zero fill first, then stripe
+writes (a B stripe found with an A stripe waits one cycle in a holding
+register), then bus reads. AHB-Lite has no split or retry, and the AMBA
+2 specification (slave transfer responses) asks every slave for a
+fixed maximum of wait states, so a bus read cannot wait for free
+cycles alone: both azimuths can decide a stripe on every second
+interpolated sample and keep the port busy in every cycle. A bus read
+that has waited seven cycles therefore takes the port in the eighth,
+and the stripes of that cycle, a waiting B stripe included, are not
+logged. The history is a log for software, and the tracker keeps its
+own copies of the stripes, so a lost entry changes no record. With the
+crossing's two request stages and three acknowledge stages, the
+longest sample-domain read then ends within 15 wait states at the
+rated clocks, one extra cycle of each synchronizer included.
 
 Clocks, resets and modes
 ------------------------
