@@ -48,6 +48,7 @@ module svo_channel #(
   channel_state_t state_next;
   logic           clear;
   logic           clear_start;
+  logic           clear_stop;
   logic           acc_busy;
   logic           history_busy;
 
@@ -74,6 +75,9 @@ module svo_channel #(
     end
   end
 
+  // a channel turned off while clearing stops both fills at once
+  assign clear_stop = state == CHANNEL_CLEARING && state_next == CHANNEL_OFF;
+
   assign clearing = state == CHANNEL_CLEARING;
   assign running = state == CHANNEL_RUNNING;
 
@@ -97,7 +101,7 @@ module svo_channel #(
       in_data <= '0;
     end else begin
       in_valid <= accept;
-      in_marker <= mark;
+      in_marker <= mark && !lat_arm;
       if (accept) begin
         in_data <= smp_data;
       end
@@ -176,32 +180,34 @@ module svo_channel #(
   logic [340:0] taps;
 
   svo_input u_input (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (clear),
-    .in_valid   (in_valid),
-    .in_marker  (in_marker),
-    .in_data    (in_data),
-    .dc_shift   (cfg_dc_shift),
-    .nom_step   (cfg_nom_step),
-    .upd_valid  (upd_valid),
-    .upd_step   (upd_step),
-    .upd_corr   (upd_corr),
-    .z_valid    (z_valid),
-    .z_marker   (z_marker),
-    .z          (z)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (clear),
+    .in_valid     (in_valid),
+    .in_marker    (in_marker),
+    .marker_clear (lat_arm),
+    .in_data      (in_data),
+    .dc_shift     (cfg_dc_shift),
+    .nom_step     (cfg_nom_step),
+    .upd_valid    (upd_valid),
+    .upd_step     (upd_step),
+    .upd_corr     (upd_corr),
+    .z_valid      (z_valid),
+    .z_marker     (z_marker),
+    .z            (z)
   );
 
   svo_delay_line u_delay_line (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (clear),
-    .z_valid    (z_valid),
-    .z_marker   (z_marker),
-    .z          (z),
-    .tap_valid  (tap_valid),
-    .tap_marker (tap_marker),
-    .taps       (taps)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (clear),
+    .z_valid      (z_valid),
+    .z_marker     (z_marker),
+    .marker_clear (lat_arm),
+    .z            (z),
+    .tap_valid    (tap_valid),
+    .tap_marker   (tap_marker),
+    .taps         (taps)
   );
 
   // valid and marker, edges 5 to 8
@@ -217,7 +223,7 @@ module svo_channel #(
       stage_marker <= '0;
     end else begin
       stage_valid <= {stage_valid[7:5], tap_valid};
-      stage_marker <= {stage_marker[7:5], tap_marker};
+      stage_marker <= lat_arm ? '0 : {stage_marker[7:5], tap_marker};
     end
   end
 
@@ -277,6 +283,8 @@ module svo_channel #(
     .rst_n        (rst_n),
     .clear        (clear),
     .clear_start  (clear_start),
+    .clear_stop   (clear_stop),
+    .marker_clear (lat_arm),
     .win_len      (cfg_win_len),
     .leak         (cfg_leak),
     .clear_busy   (acc_busy),
@@ -326,6 +334,7 @@ module svo_channel #(
     .clear           (clear),
     .u_valid         (u_valid),
     .u_marker        (u_marker),
+    .marker_clear    (lat_arm),
     .u_a             (u_a),
     .u_b             (u_b),
     .u_sync_a        (u_sync_a),
@@ -353,6 +362,7 @@ module svo_channel #(
     .rst_n          (rst_n),
     .clear          (clear),
     .clear_start    (clear_start),
+    .clear_stop     (clear_stop),
     .clear_busy     (history_busy),
     .hist_ptr       (hist_ptr),
     .stripe_a_valid (stripe_a_valid),
@@ -389,6 +399,7 @@ module svo_channel #(
     .stripe_a_valid        (stripe_a_valid),
     .stripe_a_sync         (stripe_a_sync),
     .stripe_a_marker       (stripe_a_marker),
+    .marker_clear          (lat_arm),
     .stripe_a_time         (stripe_a_time),
     .stripe_a_symbol       (stripe_a_symbol),
     .stripe_b_valid        (stripe_b_valid),

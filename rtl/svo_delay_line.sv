@@ -4,6 +4,7 @@ module svo_delay_line (
   input  logic         clear,
   input  logic         z_valid,
   input  logic         z_marker,
+  input  logic         marker_clear,
   input  logic [8:0]   z,
   output logic         tap_valid,
   output logic         tap_marker,
@@ -61,7 +62,7 @@ module svo_delay_line (
       tap_marker <= 1'b0;
     end else begin
       tap_valid <= z_valid;
-      tap_marker <= z_valid && z_marker;
+      tap_marker <= z_valid && z_marker && !marker_clear;
     end
   end
 

@@ -3,6 +3,8 @@ module svo_frame_acc (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        clear_start,
+  input  logic        clear_stop,
+  input  logic        marker_clear,
   input  logic [9:0]  win_len,
   input  logic [2:0]  leak,
   output logic        clear_busy,
@@ -173,6 +175,8 @@ module svo_frame_acc (
       if (clear_start) begin
         fill_active <= 1'b1;
         fill_address <= '0;
+      end else if (clear_stop) begin
+        fill_active <= 1'b0;
       end else if (fill_active) begin
         fill_active <= !(&fill_address);
         fill_address <= fill_address + 9'd1;
@@ -194,7 +198,7 @@ module svo_frame_acc (
       update_saturated <= 1'b0;
     end else begin
       update_valid <= in_valid && !clear && !fill_active;
-      update_marker <= in_valid && in_marker && !clear && !fill_active;
+      update_marker <= in_valid && in_marker && !clear && !fill_active && !marker_clear;
       update_saturated <= total_a[16] || total_b[16];
       if (fill_active) begin
         write_valid <= 1'b1;
@@ -236,7 +240,7 @@ module svo_frame_acc (
       saturate <= 1'b0;
     end else begin
       u_valid <= update_valid && !clear;
-      u_marker <= update_marker && !clear;
+      u_marker <= update_marker && !clear && !marker_clear;
       saturate <= update_valid && update_saturated && !clear;
     end
   end

@@ -3,6 +3,7 @@ module svo_history (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        clear_start,
+  input  logic        clear_stop,
   output logic        clear_busy,
   output logic [7:0]  hist_ptr,
   input  logic        stripe_a_valid,
@@ -15,6 +16,8 @@ module svo_history (
   output logic [63:0] read_data
 );
 
+  localparam int READ_WAIT_LIMIT = 8;
+
   logic        take_a;
   logic        take_b;
   logic        fill_active;
@@ -23,6 +26,8 @@ module svo_history (
   logic [63:0] hold_entry;
   logic        read_pending;
   logic [7:0]  read_address;
+  logic [2:0]  read_wait;
+  logic        read_forced;
   logic        read_issued;
   logic        macro_enable;
   logic        macro_write;
@@ -32,12 +37,17 @@ module svo_history (
   logic        stripe_write;
   logic        read_now;
 
+  // A bus read that has waited seven cycles takes the port in the eighth, so
+  // stripes at the full rate cannot hold the AHB bus. The stripes of that
+  // cycle, a waiting B stripe included, are not logged.
+  assign read_forced = read_pending && read_wait == 3'(READ_WAIT_LIMIT - 1);
+
   // stripes stop while the channel is not running, and a waiting B stripe is
   // dropped with those still in the peak search
-  assign take_a = stripe_a_valid && !clear;
-  assign take_b = stripe_b_valid && !clear;
+  assign take_a = stripe_a_valid && !clear && !read_forced;
+  assign take_b = stripe_b_valid && !clear && !read_forced;
 
-  // port order: fill, waiting stripe, new stripes, bus read
+  // port order: fill, forced bus read, waiting stripe, new stripes, bus read
   always_comb begin
     macro_enable = 1'b0;
     macro_write = 1'b0;
@@ -50,6 +60,9 @@ module svo_history (
       macro_write = 1'b1;
       macro_address = fill_address;
       macro_write_data = '0;
+    end else if (read_forced) begin
+      macro_enable = 1'b1;
+      read_now = 1'b1;
     end else if (hold_valid && !clear) begin
       macro_enable = 1'b1;
       macro_write = 1'b1;
@@ -90,6 +103,8 @@ module svo_history (
     end else if (clear_start) begin
       fill_active <= 1'b1;
       fill_address <= '0;
+    end else if (clear_stop) begin
+      fill_active <= 1'b0;
     end else if (fill_active) begin
       fill_active <= !(&fill_address);
       fill_address <= fill_address + 8'd1;
@@ -136,11 +151,15 @@ module svo_history (
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_address <= '0;
+      read_wait <= '0;
     end else if (read_request) begin
       read_pending <= 1'b1;
       read_address <= read_entry;
+      read_wait <= '0;
     end else if (read_now) begin
       read_pending <= 1'b0;
+    end else if (read_pending && !read_forced) begin
+      read_wait <= read_wait + 3'd1;
     end
   end
 

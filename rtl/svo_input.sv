@@ -4,6 +4,7 @@ module svo_input (
   input  logic        clear,
   input  logic        in_valid,
   input  logic        in_marker,
+  input  logic        marker_clear,
   input  logic [7:0]  in_data,
   input  logic [3:0]  dc_shift,
   input  logic [15:0] nom_step,
@@ -178,11 +179,13 @@ module svo_input (
       strobe1 <= 1'b0;
       marker1 <= 1'b0;
     end else begin
-      if (in_valid) begin
+      if (marker_clear) begin
+        marker_pending <= 1'b0;
+      end else if (in_valid) begin
         marker_pending <= marker_due && !strobe;
       end
       strobe1 <= strobe;
-      marker1 <= strobe && marker_due;
+      marker1 <= strobe && marker_due && !marker_clear;
     end
   end
 
@@ -225,7 +228,7 @@ module svo_input (
       marker2 <= 1'b0;
     end else begin
       strobe2 <= strobe1;
-      marker2 <= marker1;
+      marker2 <= marker1 && !marker_clear;
     end
   end
 
@@ -266,7 +269,7 @@ module svo_input (
       z_marker <= 1'b0;
     end else begin
       z_valid <= strobe2;
-      z_marker <= marker2;
+      z_marker <= marker2 && !marker_clear;
     end
   end
 

@@ -4,6 +4,7 @@ module svo_peak (
   input  logic        clear,
   input  logic        u_valid,
   input  logic        u_marker,
+  input  logic        marker_clear,
   input  logic [15:0] u_a,
   input  logic [15:0] u_b,
   input  logic [15:0] u_sync_a,
@@ -158,7 +159,6 @@ module svo_peak (
         slot_symbol <= '0;
         slot_centre <= '0;
         slot_sync <= '0;
-        slot_marker <= '0;
         slot_plateau <= '0;
       end else if (found) begin
         slot_left[write_slot] <= left;
@@ -167,8 +167,18 @@ module svo_peak (
         slot_symbol[write_slot] <= symbol;
         slot_centre[write_slot] <= centre;
         slot_sync[write_slot] <= sync_ok;
-        slot_marker[write_slot] <= u_marker;
         slot_plateau[write_slot] <= extended;
+      end
+    end
+
+    // a new arm drops the marker of the last one
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_marker <= '0;
+      end else if (marker_clear) begin
+        slot_marker <= '0;
+      end else if (found) begin
+        slot_marker[write_slot] <= u_marker;
       end
     end
 
@@ -320,7 +330,7 @@ module svo_peak (
         out_right[azimuth] <= '0;
       end else if (stage_valid[18]) begin
         out_sync[azimuth] <= slot_sync[final_slot];
-        out_marker[azimuth] <= slot_marker[final_slot];
+        out_marker[azimuth] <= slot_marker[final_slot] && !marker_clear;
         out_time[azimuth] <= {slot_centre[final_slot], 5'b00000} + offset_time;
         out_symbol[azimuth] <= slot_symbol[final_slot];
         out_peak[azimuth] <= slot_peak[final_slot];

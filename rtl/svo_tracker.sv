@@ -8,6 +8,7 @@ module svo_tracker #(
   input  logic        stripe_a_valid,
   input  logic        stripe_a_sync,
   input  logic        stripe_a_marker,
+  input  logic        marker_clear,
   input  logic [31:0] stripe_a_time,
   input  logic [15:0] stripe_a_symbol,
   input  logic        stripe_b_valid,
@@ -202,8 +203,12 @@ module svo_tracker #(
 
       update <= is_reference && have_reference;
       update_loop <= is_reference && have_reference && (same < {15'd0, {1'b0, full_window} + {2'b00, half_window}});
-      if (stripe_a_valid) begin
+      if (marker_clear) begin
+        update_marker <= 1'b0;
+      end else if (stripe_a_valid) begin
         update_marker <= stripe_a_marker;
+      end
+      if (stripe_a_valid) begin
         update_error <= error;
         ending_small <= same[31:20] == 12'd0;
         ending_same <= same[19:0];
@@ -280,7 +285,7 @@ module svo_tracker #(
       // a burst of more than one and a half windows means a missed reference,
       // so the loop is left alone
       upd_valid <= update_loop;
-      upd_marker <= update_loop && update_marker;
+      upd_marker <= update_loop && update_marker && !marker_clear;
       if (update_loop) begin
         upd_step <= step_next;
         upd_corr <= correction;
