@@ -99,6 +99,9 @@ layout at the slow corner without derates, as in release 2.0 (clock
 report on sign-off's parasitics), so the read follows the write by
 about 7.14 ns, against 6.405 ns in the 512x16 part of release 1.2.
 
+The scan chains of release 2.1 hold 1,458 or 1,459 flip-flops each on
+``smp_clk`` (chains 0 to 14) and 1,260 on ``fab_clk`` (chain 15).
+
 Outline and placement
 ---------------------
 
@@ -334,9 +337,10 @@ Inputs are taken as driven by ``sg13g2_buf_2`` (clocks by
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. From the
-1.3 base on, chains 0 to 14 hold the 21,824 sample-clock flip-flops,
-1,454 or 1,455 each, and chain 15 the 1,248 fabric-clock flip-flops.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. In the
+512x16 part from the 1.3 base on, chains 0 to 14 hold the 21,824
+sample-clock flip-flops, 1,454 or 1,455 each, and chain 15 the 1,248
+fabric-clock flip-flops.
 These counts include the 100 and 18 spare flip-flops, which shift like
 the others and hold 0 in functional use until a revision takes them. ``scan_out`` is forced to 0
 while ``scan_mode`` is 0. The chains are stitched by placement after the

@@ -98,7 +98,7 @@ Ports
      -
      - scan chain outputs, 0 while ``scan_mode`` is 0
 
-The top-level parameter ``CORRELATORS`` (3 to 8, default 6) sets the
+The top-level parameter ``CORRELATORS`` (3 to 8, default 3) sets the
 number of correlators in each channel. It is read back in the ID
 register, with the revision of the design.
 
@@ -366,14 +366,18 @@ At each reference stripe at time ``tr`` that follows an earlier one at
    valid = cross stripe seen and same < 2^20
    position = valid ? floor(cross * 65536 / same) : 0      (16 bits)
 
-KI and KP are unsigned 8-bit gains. When ``same`` is ``96 * WIN_LEN``
-or more (a reference stripe was missed), S and C are left alone and no
-phase update is made. The record is still made, with e as computed.
+KI and KP are unsigned 8-bit gains. When cross is not below same, the
+position is the low 16 bits of the quotient. When ``same`` is
+``96 * WIN_LEN`` or more (a reference stripe was missed), S and C are
+left alone and no phase update is made. The record is still made, with
+e as computed.
 This keeps one missed stripe from throwing the step to a limit. The
 first reference stripe after
 the channel starts running updates nothing and makes no record. The
 step and phase correction are loaded into the interpolator at the
-reference stripe's phase update edge (see Interpolator).
+reference stripe's phase update edge (see Interpolator). Each update
+starts from the S of the previous update, also before the interpolator
+has loaded it.
 
 Trellis detector
 ~~~~~~~~~~~~~~~~
@@ -456,12 +460,17 @@ The record in the output register is never discarded. With a
 controller that is always ready no record is ever lost, since bursts
 are hundreds of cycles apart.
 
-A record takes up to about 60 cycles to build after its reference
-stripe. A reference stripe that comes while the previous record is
-still being built updates the loop as usual but makes no record, and
-REC_DROPS counts it. With WIN_LEN of 128 or more this cannot happen,
-since references are at least 32 * WIN_LEN apart. After a sample reset
-the round robin starts at channel 0.
+The record of a reference stripe enters the FIFO of its channel 26
+cycles after the edge that accepted the stripe's deciding sample (the
+sample whose strobe produced u[e+1]) when the position is not valid, 40
+cycles when cross is below same, and 72 cycles otherwise. A reference
+stripe makes no record when the record before it enters the FIFO more
+than 22 cycles after the edge that accepted the stripe's own deciding
+sample. Such a stripe updates the loop as usual, and REC_DROPS counts
+it. With WIN_LEN of 128 or more this needs a reference stripe before it
+on a plateau of 31 values or more, since references are at least
+32 * WIN_LEN apart and a plateau is decided at its end but timed at its
+centre. After a sample reset the round robin starts at channel 0.
 
 Channel states
 --------------
@@ -478,10 +487,13 @@ Channel states
        a clear that ended early, the profile and history words that it
        had not reached keep their earlier contents
    * - clearing
-     - ENABLE bit 1 delivered, or the sample domain leaves reset with it set
+     - from off, when an ENABLE bit of 1 is delivered or the sample domain
+       leaves reset with it set
      - writes 0 to all 512 words of both accumulators and all 256 history
-       entries, each in address order from 0, one word per cycle, about
-       515 cycles; samples ignored; CLEARING reads 1
+       entries, each in address order from 0, one word per cycle; samples
+       ignored; CLEARING reads 1. The first edge that can accept a sample
+       comes 517 cycles after the edge that writes the ENABLE bit into its
+       shadow register (see Crossings).
    * - running
      - the clear ends
      - samples accepted, stripes logged, records made
@@ -570,9 +582,9 @@ alone leaves them unchanged. Bits not listed read 0 and ignore writes.
 
 REVISION is 0x01 in releases 1.0 to 1.2 and in the 1.3 base, and 0x02
 in release 1.3, the first revision made in the metal layers, and in
-release 2.0, the part on 256x32 accumulator banks. Revision 1 reads 0 in
-STATUS bits 13:10. Every other register and port behaves alike in both
-revisions and in both parts.
+releases 2.0 and 2.1 of the part on 256x32 accumulator banks. Revision
+1 reads 0 in STATUS bits 13:10. Every other register and port behaves
+alike in both revisions and in both parts.
 
 SAMPLE_RESET is 1 while the sample domain is in reset, as seen through
 its synchronizer. After a fabric reset it reads 1 until the synchronizer
@@ -752,13 +764,14 @@ Crossings
 ---------
 
 Register writes reach the sample domain one at a time. Each write marks
-its register, and a sender passes marked registers, lowest address
-first but CTRL after all others, over a toggle handshake into shadow registers of the sample
-domain. The sample domain copies a message in the cycle in which its
-request toggle is seen, which delivers it, and writes the shadow
-register one cycle later. A fabric reset seen in that later cycle
-clears the ENABLE bits as in any cycle, so a CTRL message written then
-sets none of them. Any other message, a LAT_ARM event included, is
+its register, and a sender passes marked registers over a toggle
+handshake into shadow registers of the sample domain. Each time the
+sender is free it sends the marked register with the lowest address,
+and CTRL only when no other register is marked. The sample domain
+copies a message in the cycle in which its request toggle is seen,
+which delivers it, and writes the shadow register one cycle later. A
+fabric reset seen in that later cycle clears the ENABLE bits as in any
+cycle, so a CTRL message written then sets none of them. Any other message, a LAT_ARM event included, is
 written as without the reset.
 After a reset of either domain every configuration register is
 marked and sent again, so a channel enabled in CTRL starts
@@ -801,7 +814,6 @@ synchronizer and handshake.
        runs. Sample-domain reads end with ERROR while it is in reset.
    * - both
      - as both of the above
-     - 
 
 While ``fab_rst_n`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
 OKAY. While the sample domain is in reset, ``rec_valid`` is 0.
@@ -812,10 +824,11 @@ Latency
 -------
 
 Writing LAT_ARM of a channel with a sample number N arms its marker.
-When the channel accepts sample number N, it loads STAMP_CAPTURE with N
-and the marker follows that sample's contribution through the datapath.
-A sample contributes first to the interpolated sample of its own strobe,
-or of the next strobe when it has none.
+A clear keeps the marker armed. When the channel accepts sample number
+N, it loads STAMP_CAPTURE with N and the marker follows that sample's
+contribution through the datapath. A sample contributes first to the
+interpolated sample of its own strobe, or of the next strobe when it
+has none.
 
 .. list-table::
    :header-rows: 1
@@ -826,9 +839,11 @@ or of the next strobe when it has none.
      - the first accumulator write that contains the marked contribution
        is made
    * - STAMP_PHASE
-     - the interpolator phase register takes the update of the first
-       reference stripe whose right neighbour (u[e+1]) carries the marked
-       contribution
+     - the interpolator phase register takes the update of the reference
+       stripe whose right neighbour (u[e+1]) is the interpolated sample to
+       which the marked sample first contributes. It is loaded only when
+       that sample is u[e+1] of a reference stripe that updates the loop,
+       and otherwise stays all ones.
 
 SAMPLE_COUNT at an edge is the number that a sample accepted at that
 edge takes. With one sample in every cycle the differences are cycles:
