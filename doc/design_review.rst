@@ -636,3 +636,110 @@ Faults that a test found after the reviews are kept in the same form.
      - A new arm clears the marker bit in every stage that carries it,
        from the input register to the tracker's update.
      - rearm, on both parts at 3 and 8 correlators
+
+History port and clear of release 2.2
+-------------------------------------
+
+The mends of V-2 to V-4 change the plan's history port, so the changed
+plan and interface were reviewed by a reviewer who had only the
+requirements, the plan and the interface. The cases worked were the
+wait-state bound from the crossing's stages, a read that meets the
+start of a clear, stripes of both azimuths in the eighth cycle, a
+fabric reset, a sample reset and a re-enable during the clear, the
+window change procedure, and an arm that meets a marked sample or a
+channel that is off or clearing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H-1
+     - CTRL enables a channel and a history read of it follows at once.
+       The read is accepted when its request arrives before the clear,
+       and the plan gave the fill the port first, so the read would wait
+       256 cycles; the interface's "first cycle without a stripe write"
+       would let it take a fill cycle.
+     - serious as worded
+     - none in the RTL: the request arrives with the channel off, and
+       the fill writes its first word one cycle after the clear starts,
+       so the read takes the port in between. The plan and the
+       interface (Bus transfers) now say so.
+     - clear_stop and bus (history reads around each enable); the bound
+       in history_bound
+   * - H-2
+     - Stripes of both azimuths found in the eighth cycle. The plan
+       dropped both, the interface only the A stripe, so HIST_PTR and
+       the log could differ by one entry.
+     - minor
+     - One wording in both: every stripe found in the eighth cycle and a
+       B stripe waiting from the seventh are not logged, as the RTL
+       does.
+     - history_bound (reads at varied phases of a full stripe rate)
+   * - H-3
+     - The peak search still said that every stripe is logged, and the
+       cycle of a displaced stripe was not said to depend on the
+       crossing.
+     - minor
+     - Peak search refers to Bus transfers, which says that the
+       crossing decides which stripes a read displaces.
+     - none needed
+   * - H-4
+     - The 15 wait states could not be recomputed from the documents,
+       which gave no stage count of the read path.
+     - minor
+     - The plan lists every stage from the address phase to HREADYOUT
+       with the arithmetic at the rated clocks (14 wait states, 15 with
+       an extra synchronizer cycle).
+     - history_bound, clear_stop and bus measure the wait states of
+       every history read against 15
+   * - H-5
+     - A fabric reset turns a clearing channel off without a delivered
+       ENABLE bit, so the wording let the fill run on.
+     - minor
+     - The channel states name both causes, and the fill stops at any
+       turn-off, as the RTL does.
+     - none: clear_stop turns channels off by CTRL only; the fabric
+       reset's path was read in the RTL (the cleared ENABLE bit stops
+       the fill in the same edge)
+   * - H-6
+     - A clear cut short on the first enable after power-up leaves words
+       whose contents no document defined, and the plan read as if off
+       channels were filled after a reset.
+     - minor
+     - The channel states give the words from 0 up to the last one
+       written as 0 and the rest as undefined if never written since
+       power-up; the plan fills a channel only when it starts.
+     - clear_stop checks only words that the clear has certainly
+       reached
+   * - H-7
+     - LAT_ARM written while the channel is off, against "channel state
+       held at its start value", and an arm that meets the start of a
+       clear.
+     - minor
+     - The channel states say that a LAT_ARM write acts in every state,
+       and Latency that a clear keeps the marker armed.
+     - none: the channel's stamp logic takes an arm in every state
+       (read in the RTL)
+   * - H-8
+     - A sample of the old number accepted at the edge at which the new
+       arm acts: no document said which wins.
+     - minor
+     - The interface (Latency) names the arm's edge. The arm wins, the
+       sample at that edge loads no stamp and carries no marker, and
+       later samples are compared with the new number, as the RTL does.
+     - rearm (second arms swept around the marked sample)
+   * - H-9
+     - The held high word of a channel read again while the channel is
+       clearing: the held-word rule answers OKAY with the word from
+       before the clear, and the error list says that a history read of
+       a clearing channel ends with ERROR.
+     - minor
+     - No change of function: the interface says that a read of the
+       held word is answered on the fabric side with OKAY, whatever the
+       state of its channel.
+     - none: wording of the existing function

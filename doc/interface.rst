@@ -317,7 +317,8 @@ at least ``SYNC_THRESH``, and a data stripe otherwise. When both
 azimuths find a stripe on the same interpolated sample, the azimuth A
 stripe is taken first wherever order matters.
 
-Every stripe is logged in the burst history.
+Every stripe is logged in the burst history, except those that a bus
+read displaces (see Bus transfers).
 
 Burst history
 ~~~~~~~~~~~~~
@@ -482,10 +483,12 @@ Channel states
      - entered when
      - behaviour
    * - off
-     - reset, or ENABLE bit 0 delivered, which also ends a clear at once
-     - samples ignored, all channel state held at its start value; after
-       a clear that ended early, the profile and history words that it
-       had not reached keep their earlier contents
+     - reset, or the ENABLE bit becomes 0 (delivered, or cleared by a
+       fabric reset), which also ends a clear at once
+     - samples ignored, channel state held; after a clear that ended
+       early, the profile and history words from 0 up to the last one
+       written read 0, and the others keep their earlier contents,
+       undefined if never written since power-up
    * - clearing
      - from off, when an ENABLE bit of 1 is delivered or the sample domain
        leaves reset with it set
@@ -500,7 +503,8 @@ Channel states
 
 Records already queued stay queued when a channel turns off. Stripes
 still in the pipeline when a channel turns off are dropped. While a channel is off its counters, stamps and HIST_PTR keep their
-values and its history can be read. The
+values and its history can be read. A LAT_ARM write acts in every
+state. The
 counters SAMPLE_COUNT, SAT_COUNT, REC_DROPS and the
 reference count, HIST_PTR and the stamps start from 0 (the stamps from
 all ones) when the channel starts clearing.
@@ -755,10 +759,14 @@ The history port of a channel serves stripe writes and bus reads.
 When stripes of both azimuths are found at once, the azimuth A stripe
 is written first and the B stripe in the next cycle. A bus read takes
 the port in the first cycle without a stripe write after its request
-reaches the channel, and at the latest in the eighth cycle. The
-stripes that would be written in that eighth cycle, a B stripe waiting
-from the cycle before included, are not logged, and HIST_PTR does not
-count them.
+reaches the channel, and at the latest in the eighth cycle. Every
+stripe found in that eighth cycle, and a B stripe waiting from the
+seventh, is not logged, and HIST_PTR does not count it. Which stripes
+a read displaces depends on when its request crosses. A read that
+reaches a channel in the cycle in which it starts clearing is served
+before the clear's first write. A read of the held high word is
+answered on the fabric side with OKAY, whatever the state of its
+channel.
 
 Crossings
 ---------
@@ -857,8 +865,11 @@ The sample clock edge that accepts a sample is edge 0. The pipeline
 makes the accumulator write at edge 10 and the phase update at edge 22
 when the marked sample has its own strobe, and one cycle later when it
 has none. A new write of LAT_ARM sets the three stamps to all ones and
-arms the marker again. A marker of the earlier arm that is still in the
-pipeline when the new arm arrives is dropped and loads no stamp.
+arms the marker again. The arm acts at the edge after the one that
+writes its message (see Crossings). A sample accepted at that edge
+loads no stamp and carries no marker, and later samples are compared
+with the new number. A marker of the earlier arm that is still in the
+pipeline is dropped at that edge and loads no stamp.
 
 Scan
 ----

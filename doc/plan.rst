@@ -182,10 +182,11 @@ The read and the write of one offset are three cycles apart. They meet
 on an address only when the window comes round within three offsets,
 which a short window length makes happen. The accumulator compares the
 read address with the writes in flight, drops the read data and
-forwards the newest write data. After the sample domain leaves reset
-and whenever a channel is enabled, the accumulators and the history are
-filled with zeros before the channel runs. A channel turned off during
-the fill stops both fills at once, so an off channel never has a fill
+forwards the newest write data. Whenever a channel starts, at its
+enable or when the sample domain leaves reset with it enabled, its
+accumulators and history are filled with zeros before it runs. A
+channel turned off during the fill, by its ENABLE bit or a fabric
+reset, stops both fills at once, so an off channel never has a fill
 running and its history reads never wait for one.
 
 The history's single port serves the zero fill first, then stripe
@@ -196,12 +197,26 @@ fixed maximum of wait states, so a bus read cannot wait for free
 cycles alone: both azimuths can decide a stripe on every second
 interpolated sample and keep the port busy in every cycle. A bus read
 that has waited seven cycles therefore takes the port in the eighth,
-and the stripes of that cycle, a waiting B stripe included, are not
-logged. The history is a log for software, and the tracker keeps its
-own copies of the stripes, so a lost entry changes no record. With the
-crossing's two request stages and three acknowledge stages, the
-longest sample-domain read then ends within 15 wait states at the
-rated clocks, one extra cycle of each synchronizer included.
+and the stripes found in that cycle, with a B stripe waiting from the
+seventh, are not logged. The history is a log for software, and the
+tracker keeps its own copies of the stripes, so a lost entry changes no
+record. A read that arrives in the cycle in which the channel starts
+clearing finds the port free, since the fill writes its first word one
+cycle later.
+
+The bound on a sample-domain read follows from its stages. The request
+toggle is set at the fabric edge that ends the address phase (F0). In
+the sample domain it passes two synchronizer stages and the issue
+register and sets the channel's pending read, which the port serves in
+cycle 1 to 8 after it. The read data register and then the crossing's
+answer register, which toggles the acknowledge, follow. That is at most
+one sample period to the first stage and 13 more, 14 x 7.843 = 109.8 ns
+after F0, so the first of the three fabric acknowledge stages clocks at
+F0 + 9 at the latest (120 ns). Three stages, the cycle that takes the
+answer and two settle cycles end the wait at F0 + 14, so the read has
+at most 14 wait states. An extra cycle in the request synchronizer
+still lands before F0 + 9 (117.6 ns), and one in the acknowledge
+synchronizer adds a wait state, so the interface gives 15.
 
 Clocks, resets and modes
 ------------------------
