@@ -172,11 +172,11 @@ module svo_frame_acc (
       fill_tail <= 1'b0;
     end else begin
       fill_tail <= fill_active;
-      if (clear_start) begin
+      if (clear_stop) begin
+        fill_active <= 1'b0;
+      end else if (clear_start) begin
         fill_active <= 1'b1;
         fill_address <= '0;
-      end else if (clear_stop) begin
-        fill_active <= 1'b0;
       end else if (fill_active) begin
         fill_active <= !(&fill_address);
         fill_address <= fill_address + 9'd1;

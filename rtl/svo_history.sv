@@ -100,11 +100,11 @@ module svo_history (
     if (!rst_n) begin
       fill_active <= 1'b0;
       fill_address <= '0;
+    end else if (clear_stop) begin
+      fill_active <= 1'b0;
     end else if (clear_start) begin
       fill_active <= 1'b1;
       fill_address <= '0;
-    end else if (clear_stop) begin
-      fill_active <= 1'b0;
     end else if (fill_active) begin
       fill_active <= !(&fill_address);
       fill_address <= fill_address + 8'd1;
