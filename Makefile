@@ -31,6 +31,7 @@ include tools/sync_jitter.mk
 include tools/acc_bench.mk
 include tools/macro_duty.mk
 include tools/gate_checks.mk
+include tools/port_tests.mk
 
 # test cases from the reference model
 .PHONY: cases

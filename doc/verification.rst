@@ -39,26 +39,25 @@ the release. CTRL returns behind about 45 other registers, several
 hundred fabric cycles later, so only channels that the sample domain
 turned off while it saw the reset meet the bound.
 
-The specification leaves four things open, and the model settles them
-as follows.
+The model departs from the specification, or settles what it leaves
+open, in three places.
 
 - A phase update that falls in a cycle without a sample can take T to
   65536 or more (a negative C). The model keeps the low 16 bits and
   makes no strobe. The generator places such updates only where T stays
   under 65536, so no run depends on the choice.
-- A position that comes to 65536 or more is cut to its low 16 bits. No
-  run reaches it.
-- The cycle in which a channel completes a record is not specified. The
-  model takes 60 cycles after the deciding sample. Records per channel,
-  their order and REC_DROPS depend on it only when references come
-  closer than the build time or when records meet in the FIFOs of a
-  controller that is not ready, and the runs are built so that neither
-  changes the result.
-- The record build time is given as about 60 cycles. The model drops
-  the record of a reference that comes within 60 cycles of the last
-  record and counts it in REC_DROPS. The generator refuses a run in
-  which a reference comes within 120 cycles of the last record, so no
-  case depends on the exact figure.
+- A record enters its FIFO 26, 40 or 72 cycles after the deciding
+  sample by the specification. The model takes 60 cycles in every
+  case. Records per channel, their order and REC_DROPS depend on it
+  only when references come closer than the build time or when records
+  meet in the FIFOs of a controller that is not ready, and the runs are
+  built so that neither changes the result.
+- The model drops the record of a reference that comes within 60
+  cycles of the last record and counts it in REC_DROPS, where the
+  specification's rule is the previous record entering more than 22
+  cycles after the reference's deciding sample. The generator refuses a
+  run in which a reference comes within 120 cycles of the last record,
+  so no case depends on either rule.
 
 ``python3 -m model.selfcheck`` checks the peak search (run rule,
 plateau centre, threshold), the parabolic offset, the trellis with and
@@ -541,6 +540,99 @@ cleared at the same edges, and the loss that takes REC_DROPS from 0 sets
 the flag, so the flag is already set whenever REC_DROPS stands at 255.
 The window run checks only that it reads 1 there.
 
+Clear, history port and marker runs
+-----------------------------------
+
+The runs clear_stop, history_bound and rearm take no case folder and
+make all their traffic themselves. They check three rules of the
+interface that the case runs cannot reach: a disable during the clear,
+the wait-state bound of a history read while stripes are written in
+every cycle, and a new LAT_ARM while the marked sample is still in the
+pipeline. The testbench top has a parameter ``CORRELATORS`` (default 3),
+which it passes to the design only in a build with the macro
+``PASS_CORRELATORS``, because sign-off runs the same testbench on
+netlists that have no parameter. ``make port-tests`` runs the three on
+both parts at 3 and 8 correlators at the rated sample clock of 7.843 ns
+and keeps one log for each run in ``build/port_tests``.
+``PORT_TESTS_RTL`` names a folder that holds another ``rtl/``, and
+``PORT_TESTS_DIR`` the folder of the logs. Sign-off takes at most 12
+runs of a testbench, so the design descriptions list no run of their
+own for the three, and the bus run makes all three after its own
+checks, at 3 correlators.
+
+clear_stop programs every channel as in the directed checks and fills
+the history of one channel at a time with the weak pattern until
+HIST_PTR has gone round twice. The channel is then turned off and its
+256 entries are read back. Six trials on each channel write CTRL with
+the channel's ENABLE bit set and CTRL = 0 from 3 to 14 fabric cycles
+later (5 to 24 sample cycles), in one sequence of 16 transfers back to
+back in which the other 14 read STATUS. A seventh trial writes
+CTRL = 0 150 to 270 sample cycles after the enable and polls STATUS in
+between. CLEARING must read 1 in every trial and RUNNING
+never. Once STATUS shows the channel neither clearing nor running, the
+next history read must end OKAY within 15 wait states, and so must
+every later one. In the long trials a history read placed between two
+STATUS reads that both show CLEARING must end with ERROR. The clear
+lasts at most from the end of the enable's write to the end of the
+STATUS read that shows the channel off, and at least from the first
+STATUS read that shows CLEARING to the disable's write. Counted in
+sample cycles, with a margin of four, the entries below the lower bound
+must read 0 and those from the upper bound on must keep their words.
+COUNTS must read 0 and STAMP_CAPTURE all ones.
+
+history_bound feeds every channel with the settings below and one
+sample in every cycle, repeating -9, 64, 44, -18, -43, -78, 94, -88,
+51, -14, 13, -90, 75, 73, -22, 37. With WIN_LEN 2 and no thresholds,
+both azimuths then decide a stripe on every second interpolated sample,
+and the history port is written in every cycle. Every correlator past
+the third is off, so 8 correlators load the port in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - value
+   * - SETUP, THRESH, WINDOW
+     - 0x0000_0845, 0, 2
+   * - STEP, LOOP
+     - 0x8000_FFFF, 0x0000_4020
+   * - TEMPLATE_0 to TEMPLATE_2
+     - 0x6F75_1D2E, 0x5520_C7A3, 0x575E_402D
+   * - ROLE_0 to ROLE_2
+     - sync A, sync B, one A
+
+Once HIST_PTR of every channel advances by one in each sample cycle, 40
+rounds each read COUNTS, one word of an entry 16 to 63 entries behind
+HIST_PTR and COUNTS again, after random gaps of idle cycles, with the
+channel and the word changing from round to round. The history read
+must end OKAY within 15 wait states. HIST_PTR must have advanced
+between the two COUNTS reads by at least the number of sample cycles
+between their ends less six, which shows that the port was loaded
+during the read. The stream then pauses for 64 cycles, and the word
+must equal what the entry reads with the port idle. At the rated clocks
+these reads end after 13 or 14 wait states, against 9 or 10 with the
+port idle.
+
+rearm runs every channel with the directed settings and NOM_STEP
+0xF0F1, so that some samples have no strobe, on one noise sample in
+every cycle. The testbench counts the samples of each channel from the
+first cycle after the channel runs, which gives SAMPLE_COUNT. Sixteen
+single arms a few samples ahead bound the delay from the end of a
+LAT_ARM write to the first sample edge at which the arm takes effect.
+Then 63 trials on the channels in turn write LAT_ARM = N, 64 samples
+ahead, and LAT_ARM = N + g at the first fabric edge after sample
+N - j is taken, for j from 0 to 6 and g from 1 to 9, and read the three
+stamps 100 samples after sample N + g. Where STAMP_CAPTURE is not all
+ones it must read N + g, STAMP_ACC must be 10 or 11 more and
+STAMP_PHASE all ones or 22 or 23 more. Otherwise all three stamps must
+read all ones. Each trial also narrows the bounds of the delay. A trial
+in which the delay places the second arm after sample N + 1 and which
+captured N + g had the marker of N in the pipeline when the arm
+arrived. Depending on the seed, 7 to 14 trials do, and the run fails if
+none does. The noise forms no reference stripe, so STAMP_PHASE stays
+all ones in every trial, and the marker's path through the peak search
+and the tracker after a new arm is checked by no run.
+
 Testbench changes of revision 2
 -------------------------------
 
@@ -584,11 +676,11 @@ in the order of the source.
 The 256x32 derivative
 ---------------------
 
-Both parts share the RTL and the locked testbench, and differ only in
+Both parts share the RTL and the testbench, and differ only in
 the accumulator bank module and its SRAM wrapper that their design
 descriptions name (``design.json`` for the 512x16 part,
-``design_256x32.json`` for the 256x32 part). The testbench passes its
-16 runs on each part's sources, and CI runs it on both. Sign-off of the
+``design_256x32.json`` for the 256x32 part). The testbench passes every
+run that they list on each part's sources, and CI runs it on both. Sign-off of the
 256x32 part (``signoff/chert_svo_256x32.toml``) runs the testbench on
 its RTL and netlists, its coverage and a mutant draw over the whole
 design, as for release 1.3.
