@@ -379,11 +379,11 @@ signoff: final $(POWER_SOURCES) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k -j 4 check-floorplan check-withdrawn check-macros check-route equiv xcheck scan-flush sync-jitter check-abstract \
-		check-views spare-report check-macro-power gate-checks acc-bench clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) \
+		check-views spare-report check-macro-power gate-checks acc-bench port-tests clock-report SPEF_SLOW=$(word 1,$(SIGNOFF_SPEF)) SPEF_TYP=$(word 2,$(SIGNOFF_SPEF)) \
 		SPEF_FAST=$(word 3,$(SIGNOFF_SPEF)) || status=1; \
 	exit $$status
 
-ci: signoff-function bench-512x16 gate-checks acc-bench final check-route check-floorplan check-withdrawn check-macros equiv sync-jitter signoff-early
+ci: signoff-function bench-512x16 gate-checks acc-bench port-tests final check-route check-floorplan check-withdrawn check-macros equiv sync-jitter signoff-early
 
 # the worst path of every sample clock endpoint below a slack bound, on sign-off's parasitics,
 # grouped by register and split into clock to output, logic, repair buffers, wire and skew
