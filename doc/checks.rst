@@ -282,6 +282,12 @@ for each accumulator case (short windows, servo traffic, the window
 length change and the pull-in case), each passing only with BENCH PASS
 as its last line.
 
+``make port-tests`` runs the testbench's runs clear_stop, history_bound
+and rearm on the RTL of both parts, at 3 and 8 correlators, twelve runs,
+each passing only with BENCH PASS as its last line. With
+``PORT_TESTS_RTL`` pointing at release 2.1's sources every one of the
+twelve failed (``runs/release-2.2.rst``).
+
 ``make check-macro-power`` remakes the macro power setting from the last
 sign-off run and fails when its rows differ from the committed
 ``signoff/chert_svo_256x32.macro_power.toml``. With the bank's row

@@ -586,9 +586,11 @@ alone leaves them unchanged. Bits not listed read 0 and ignore writes.
 
 REVISION is 0x01 in releases 1.0 to 1.2 and in the 1.3 base, and 0x02
 in release 1.3, the first revision made in the metal layers, and in
-releases 2.0 and 2.1 of the part on 256x32 accumulator banks. Revision
+releases 2.0 to 2.2 of the part on 256x32 accumulator banks. Revision
 1 reads 0 in STATUS bits 13:10. Every other register and port behaves
-alike in both revisions and in both parts.
+alike in both revisions and in both parts, except where release 2.2
+mends three faults of the releases before it, which ID does not tell
+apart (:doc:`release`, Release 2.2).
 
 SAMPLE_RESET is 1 while the sample domain is in reset, as seen through
 its synchronizer. After a fabric reset it reads 1 until the synchronizer
