@@ -482,12 +482,16 @@ it.
 Mutants that the ports cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks above answer three survivors of the sign-off mutant draw: the
-scan bypass select of ``svo_reset_sync`` inverted, a read request of the
-crossing that reaches channel 2 from a read of any channel, and the
-saturated flag of a record taken from the last stripe before the record
-is complete. Three other survivors change nothing that the
-specification fixes at the ports or in the registers.
+The checks above answer two survivors of the sign-off mutant draw: the
+scan bypass select of ``svo_reset_sync`` inverted, and the saturated
+flag of a record taken from the last stripe before the record is
+complete. A third, a read request of the crossing that reaches channel 2
+from a read of any channel, is answered by the comparison of channels 2
+and 3 in the history_bound run (see Clear, history port and marker
+runs). The read behind stripe writes in the bus run answered it before
+and no longer sees it, because the forced read ends the extra read of
+channel 2 before the real one is issued. Three other survivors change
+nothing that the specification fixes at the ports or in the registers.
 
 - ``owed`` in ``svo_cdc_read`` kept through a fabric reset. The flag
   decides whether an answer of a channel is taken, and it differs only
@@ -611,7 +615,15 @@ between their ends less six, which shows that the port was loaded
 during the read. The stream then pauses for 64 cycles, and the word
 must equal what the entry reads with the port idle. At the rated clocks
 these reads end after 13 or 14 wait states, against 9 or 10 with the
-port idle.
+port idle. Channels 2 and 3 are then turned off and enabled again in one
+CTRL write, so that they start on the same edge, and both take the first
+4096 samples of the pattern while channels 0 and 1 keep running. This is
+done twice, first with 16 history reads of channels 0 and 1 under load
+and then with none. Because a history read uses only the port of its
+own channel, HIST_PTR and all 256 entries of channels 2 and 3 must read
+the same in both channels and in both passes once the stream stops. The
+pass without reads is needed because a request that reached both
+channels would displace the same stripes in each.
 
 rearm runs every channel with the directed settings and NOM_STEP
 0xF0F1, so that some samples have no strobe, on one noise sample in
@@ -629,7 +641,10 @@ read all ones. Each trial also narrows the bounds of the delay. A trial
 in which the delay places the second arm after sample N + 1 and which
 captured N + g had the marker of N in the pipeline when the arm
 arrived. Depending on the seed, 7 to 14 trials do, and the run fails if
-none does. The noise forms no reference stripe, so STAMP_PHASE stays
+none does. Under the synchronizer delay models (``make sync-jitter``)
+the crossing's delay changes by a cycle from write to write, so the run
+there neither checks the delay's bounds against each other nor requires
+a trial in flight; the stamp checks stay. The noise forms no reference stripe, so STAMP_PHASE stays
 all ones in every trial, and the marker's path through the peak search
 and the tracker after a new arm is checked by no run.
 
