@@ -3,7 +3,7 @@ Integration notes
 
 ``chert_svo`` is delivered as one flat hard block for the servo chip
 top, in two parts that differ in the accumulator SRAM: the 512x16 part
-(release 1.3) and the 256x32 part (releases 2.0 and 2.1). This document gives
+(release 1.3) and the 256x32 part (releases 2.0 to 2.2). This document gives
 what the top needs to place, power, clock and time it. Behaviour at the ports is specified in :doc:`interface`.
 
 The 256x32 part
@@ -16,11 +16,13 @@ its power in the workload from 88.47 to 66.37 mW, counted with the
 macro accesses in full (plan, section Power recovery). Nothing that the
 chip top sees at the ports changes in release 2.1, and its outline,
 pins, supply pins, macros and hand-off set are those of release 2.0.
-In the workload at 140 MHz at the typical corner release 2.1 draws
-66.37 mW with the macro accesses counted in full (59.12 mW by
-sign-off's own count), 24.05 mW of it in the clock network, and its
-static IR drop at the assumed chip straps is 0.071%. Its insertion
-delays below replace release 2.0's. A configuration
+Release 2.2 mends three faults at the ports (:doc:`release`, Release
+2.2). For the chip top, a sample-domain read of the bus now ends within
+15 wait states at the rated clocks, where a history read could wait
+without bound in the earlier releases. In the workload at 140 MHz at
+the typical corner release 2.2 draws 67.95 mW with the macro accesses
+counted in full (60.70 mW by sign-off's own count), 25.37 mW of it in
+the clock network. Its insertion delays below replace release 2.1's. A configuration
 register takes its new value one sample clock later than in release
 2.0 (:doc:`interface`, Crossings). Its ports, pin positions and sides, outline (a side of
 2842.56 um, an L of 6.060 mm2), supply pins, clocks, resets, port
@@ -54,7 +56,7 @@ each obstructs Metal1 to Metal4 over its area. The IR-drop feed points
 are listed in ``signoff/chert_svo_256x32.power.toml``; the grid and its
 feed points are those of the 512x16 part.
 
-.. list-table:: Insertion delay of the 256x32 part, ns (release 2.1, routed DEF sha256 daa993dd, sign-off's parasitics)
+.. list-table:: Insertion delay of the 256x32 part, ns (release 2.2, routed DEF sha256 94968074, sign-off's parasitics)
    :header-rows: 1
 
    * - clock
@@ -63,43 +65,43 @@ feed points are those of the 512x16 part.
      - port registers, min / mean / max
    * - ``smp_clk``
      - slow
-     - 1.987 / 2.114 / 2.279
-     - 2.032 / 2.105 / 2.225
+     - 1.846 / 2.016 / 2.196
+     - 1.949 / 2.011 / 2.067
    * - ``smp_clk``
      - typ
-     - 1.236 / 1.322 / 1.451
-     - 1.264 / 1.311 / 1.375
+     - 1.165 / 1.264 / 1.418
+     - 1.216 / 1.260 / 1.331
    * - ``smp_clk``
      - fast
-     - 0.808 / 0.869 / 0.984
-     - 0.823 / 0.857 / 0.899
+     - 0.763 / 0.831 / 0.966
+     - 0.787 / 0.827 / 0.906
    * - ``fab_clk``
      - slow
-     - 1.080 / 1.172 / 1.254
-     - 1.080 / 1.173 / 1.254
+     - 0.985 / 1.060 / 1.136
+     - 0.985 / 1.060 / 1.136
    * - ``fab_clk``
      - typ
-     - 0.676 / 0.743 / 0.798
-     - 0.676 / 0.744 / 0.798
+     - 0.620 / 0.679 / 0.730
+     - 0.620 / 0.680 / 0.730
    * - ``fab_clk``
      - fast
-     - 0.449 / 0.497 / 0.535
-     - 0.449 / 0.498 / 0.535
+     - 0.402 / 0.456 / 0.502
+     - 0.402 / 0.458 / 0.502
 
-The 256x32 part has no read clock lead. In release 2.1 its macro clock
-pins arrive at 2.106 to 2.235 ns at the slow corner (release 2.0: 1.934
-to 2.078 ns), inside the range of the registers.
+The 256x32 part has no read clock lead. In release 2.2 its macro clock
+pins arrive at 1.944 to 2.126 ns at the slow corner (release 2.1: 2.106
+to 2.235 ns), inside the range of the registers.
 A word is read at the edge after the edge that wrote it under the same
 conditions as in the 512x16 part: with WIN_LEN of 4 or less, never with
 5 or more, and never in the servo format's window of 512 samples
 (section Clocks and resets below gives the cases). The two edges are a
 full period apart, less the write clock's lateness against the read
-clock of the same bank, which is at most 0.001 ns on the release 2.1
+clock of the same bank, which is at most 0.002 ns on the release 2.2
 layout at the slow corner without derates, as in release 2.0 (clock
 report on sign-off's parasitics), so the read follows the write by
 about 7.14 ns, against 6.405 ns in the 512x16 part of release 1.2.
 
-The scan chains of release 2.1 hold 1,458 or 1,459 flip-flops each on
+The scan chains of release 2.2 hold 1,459 or 1,460 flip-flops each on
 ``smp_clk`` (chains 0 to 14) and 1,260 on ``fab_clk`` (chain 15).
 
 Outline and placement

@@ -322,3 +322,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass; extra rules pass in the plain full check at 2188224)
      - 120,445 cells, 742 spares, DEF daa993dd, 66.37 mW (full count)
+   * - :doc:`release-2.2`
+     - 20cffe7
+     - record of release 2.2 at 67ae776 by the record's own checks (11 passed); release run of 20cffe7 not ended at this record
+     - +0.601
+     - 0
+     - +0.043 (fast)
+     - 
+     - 0 (drc pass, main rules; extra rules not run to the end)
+     - 120,882 cells, 742 spares, DEF 94968074, 67.95 mW (full count)

@@ -19,7 +19,7 @@ that each channel's frame accumulator is rebanked onto:
 | part | accumulator banks | release | commit |
 |---|---|---|---|
 | 512x16 | two `RM_IHPSG13_2P_512x16` a channel, one per azimuth | release 1.3 | 7c8cd0d |
-| 256x32 | two `RM_IHPSG13_2P_256x32` a channel, even and odd offsets, both azimuth sums in a word | release 2.1 (release 2.0: 65892cb) | a72f073 |
+| 256x32 | two `RM_IHPSG13_2P_256x32` a channel, even and odd offsets, both azimuth sums in a word | release 2.2 (release 2.1: a72f073, release 2.0: 65892cb) | 20cffe7 |
 
 Both parts share the RTL and the testbench. The design description of
 each part (`design.json`, `design_256x32.json`) names its accumulator
@@ -28,16 +28,20 @@ bank module and SRAM wrapper, and `make` builds the 256x32 part. The
 release 2.0 on, `make PART=512x16` serves only its sources, testbench,
 coverage and mutants, and every layout target of that part stops and
 names the commit to build it from. The clock enables of release 2.1
-are in the sources of both parts.
+and the mends of release 2.2 are in the sources of both parts, and the
+testbench passes on both, but the 512x16 part's layout stays release
+1.3, which keeps the three faults that release 2.2 mends, as releases
+2.0 and 2.1 do.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 2.1, commit a72f073 (routed DEF
-with sha256 daa993dd, the one that the release run in
-`runs/power-2.1.rst` built, drawn by `make layout-picture` from the
-same DEF as built at commit cb19ef9 for the record run): the notch in the northeast, the macro
+The routed layout of release 2.2, commit 20cffe7 (routed DEF
+with sha256 94968074, on which the record of commit 67ae776 was taken,
+and which the release run of 20cffe7 rebuilt, drawn by `make layout-picture`): the notch in the northeast, the macro
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
+
+**Release 2.2, the 256x32 part, mends three faults at the ports (commit 20cffe7); its release run from a clean checkout had not ended when this commit was made, so release 2.2 is not yet signed off.** Its record was taken at commit 67ae776 on the routed DEF with sha256 94968074 by a run of the record's own checks (all 11 passed: setup +0.601 ns, hold +0.043 ns, 67.95 mW by the full count), after a plain full check of the same DEF had passed 23 checks, none failing, before it was stopped for time with the kit's extra DRC rules still running (`runs/release-2.2.rst`). `.ci/run` on 67ae776 failed in the synchronizer delay check, which commit 20cffe7 mends in the testbench; `.ci/run` on 20cffe7 ran to its end with no make error (30 minutes). Release 2.1 below stays the signed-off release of the part until then.
 
 **Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in the plain full check of the release layout (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"` at commit 2188224, flow inputs equal to a72f073: SIGNOFF PASS, 29 passed, drc 4,983 s, record unchanged, every project check passed) and in that of the first layout of the same RTL (DEF 7be7f12e). The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
@@ -62,9 +66,46 @@ patches that its commit applies to a copy. Release 2.0 builds those
 patches into `rtl/` and `tb/` (commit e2b388a) and adds the accumulator
 bank modules and the 256x32 wrapper (commit 82eff36). Release 2.1
 adds the clock enables of the plan's section Power recovery (commit
-99a73b3), the last commit that changed `rtl/`. The testbench equals the locked one and passes on
-the RTL of both parts and on the 256x32 part's netlists (sign-off
-`bench` and `gatesim`).
+99a73b3). Release 2.2 mends three faults at the ports (commits
+1720737 and 37103c5, the last that changed `rtl/`). The testbench is
+the locked one with the runs clear_stop, history_bound and rearm added
+for those faults (commits f428530 and 20cffe7); it passes on the RTL of both parts
+and on the 256x32 part's netlists (sign-off `bench` and `gatesim`).
+
+## Release 2.2
+
+Release 2.2 is release 2.1 with three faults at the ports mended, which
+legal input showed on both parts at 3 and 8 correlators
+(`runs/release-2.2.rst`, cases V-2 to V-4 and the review of the changed
+plan, H-1 to H-9, in `doc/design_review.rst`). A channel turned off
+while it clears now stops its clear at once, so its history reads never
+wait for a clear that STATUS no longer shows. A history read takes the
+port at the latest in the eighth sample cycle after its request
+arrives, and the stripes found in that cycle are not logged, so every
+sample-domain read ends within 15 wait states at the rated clocks,
+where a stripe in every cycle could hold the bus without bound. A new
+LAT_ARM drops a marker still in flight, which could load STAMP_ACC from
+the new capture. The testbench runs clear_stop, history_bound and rearm
+fail on release 2.1's sources and pass on these, on both parts at 3 and
+8 correlators (`make port-tests`). Ports, registers, outline, macros,
+clocks and latencies are those of release 2.1, and ID reads the same.
+The part was laid out again from the mended RTL.
+
+| figure | release 2.1 (release run of a72f073, DEF daa993dd) | release 2.2 (record at 67ae776, DEF 94968074) |
+|---|---|---|
+| history read under a stripe write in every cycle, wait states (bound 15) | 4,773 fabric cycles, held until the stripes stop | 13 or 14 |
+| first history read after a disable during the clear | 140 to 142 wait states | 9 or 10 |
+| STAMP_ACC - STAMP_CAPTURE after a second arm with a mark in flight | 10 - g (1 to 3 in the rearm run) | 10 or 11 |
+| power, workload at 140 MHz, macro accesses counted in full (goal 86.0 mW) | 66.37 mW | 67.95 mW (60.70 mW by sign-off's count) |
+| clock network (goal 28.0 mW) | 24.05 mW | 25.37 mW |
+| worst setup at 7.142 ns, slow corner | +0.032 ns, channel 2's clear to its history write data | +0.601 ns, channel 0's accumulator read (bank 0 to `capture_b`) |
+| worst hold, fast corner | +0.069 ns | +0.043 ns |
+| `smp_clk` skew over registers, macro pins inside (aim 0.25 ns) | 0.291 ns | 0.351 ns |
+| `smp_clk` mean / latest arrival, slow corner (aim 1.70 ns) | 2.114 / 2.279 ns | 2.016 / 2.196 ns |
+| cells (synthesis), spare cells | 120,445, 742 | 120,882, 742 |
+| scan chains | 15 of 1,458 or 1,459, 1 of 1,260 | 15 of 1,459 or 1,460, 1 of 1,260 |
+| routed wire | 7.84 m | 7.90 m |
+| IR drop at the assumed chip straps | 0.071% | not yet measured (release run) |
 
 ## Release 2.1
 
@@ -241,37 +282,38 @@ the plan holds in reserve, each of which changes a latency.
 
 ## Targets and results
 
-Figures of release 2.1, the 256x32 part, come from its sign-off runs on
-the routed DEF with sha256 daa993dd (`runs/power-2.1.rst`: the record
-run of the figures at commit cb19ef9 and the release run of commit
-a72f073 from a clean checkout), unless a row says otherwise. The
-power figures count the macro accesses in full. Release 2.0's are in the
-section above and in `runs/release-2.0.rst`, release 1.3's in
-`runs/signoff-11.rst`.
+Figures of release 2.2, the 256x32 part, come from its sign-off runs on
+the routed DEF with sha256 94968074 (`runs/release-2.2.rst`: the record
+run at commit 67ae776 and the release run of commit 20cffe7 from a clean
+checkout), unless a row says otherwise. The power figures count the
+macro accesses in full. Release 2.1's are in the sections above and in
+`runs/power-2.1.rst`, release 2.0's in `runs/release-2.0.rst`, release
+1.3's in `runs/signoff-11.rst`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.032 ns at 7.142 ns (`func`, channel 2's clear to its history write data) | sign-off, slack |
-| hold, both modes, fast corner | slack >= 0 | +0.069 ns | sign-off, slack |
-| power, workload run at 140 MHz, macro accesses counted in full | <= 86.0 mW, clock network <= 28.0 mW (release 1.2 goals); project aim 10% below release 2.0's 88.47 mW | 66.37 mW, 25.0% below (clock network 24.05 mW); 59.12 mW by sign-off's own count | sign-off, power, with `signoff/chert_svo_256x32.macro_power.toml` |
+| sample clock, setup at the slow corner with 5% OCV | 7.843 ns by the specification, signed off at 7.142 ns, slack >= 0 | +0.601 ns at 7.142 ns (`func`, channel 0's accumulator read, bank 0 to `capture_b`) | sign-off, slack |
+| hold, both modes, fast corner | slack >= 0 | +0.043 ns | sign-off, slack |
+| power, workload run at 140 MHz, macro accesses counted in full | <= 86.0 mW, clock network <= 28.0 mW (release 1.2 goals); project aim 10% below release 2.0's 88.47 mW | 67.95 mW, 23.2% below (clock network 25.37 mW); 60.70 mW by sign-off's own count | sign-off, power, with `signoff/chert_svo_256x32.macro_power.toml` |
 | sample to accumulated correlation written | <= 12 cycles | 10 (11 for a sample without its own strobe) | testbench |
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | testbench |
 | records per burst, lowest channel | >= 1.0 | 1.000 | testbench, workload run |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.071% (0.85 mV) at 532 assumed TopMetal2 crossings a net | sign-off, ir |
+| wait states of a sample-domain read at the rated clocks (interface, Bus transfers) | <= 15 | 13 or 14 with a stripe written in every cycle, 9 or 10 with the port idle, on both parts at 3 and 8 correlators | testbench runs history_bound and clear_stop, `make port-tests` |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | release 2.1: 0.071% (0.85 mV) at 532 assumed TopMetal2 crossings a net; release 2.2 not yet measured | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
 | macros in netlists and GDS | eight 256x32, four 256x64, no 512x16 | as planned in the synthesized and routed netlists and the GDS | `make check-macros` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
-| cells | about 110,000 planned, ceiling 220,000 | 120,445 at CORRELATORS = 3 (synthesis), 742 spare cells in the layout | sign-off, size |
+| cells | about 110,000 planned, ceiling 220,000 | 120,882 at CORRELATORS = 3 (synthesis), 742 spare cells in the layout | sign-off, size |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
-| DRC and LVS, PDK decks | no marker | pass, main rules (release run) and extra rules (plain full check of the same DEF); LVS pass | sign-off, drc and lvs |
+| DRC and LVS, PDK decks | no marker | pass, main rules (release run); LVS pass; the extra rules were not run to the end on this DEF (`runs/release-2.2.rst`) | sign-off, drc and lvs |
 | equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) | `make equiv`, sign-off equiv |
-| scan chains | 16, no domain crossed | 16 flushed over 1,534 cycles: 15 of 1,458 or 1,459 on `smp_clk`, 1 of 1,260 on `fab_clk` | `make scan-flush` |
-| clock insertion and skew, slow corner (aims 1.70 and 0.25 ns) | see Release 2.1 | `smp_clk` 1.987 / 2.114 / 2.279 ns, skew 0.291 ns with the macro pins inside (`signoff/pending`); `fab_clk` 1.080 to 1.254 ns | `make clock-report` on sign-off's parasitics |
+| scan chains | 16, no domain crossed | 16 (flush of release 2.2 not yet run; release 2.1: 1,534 cycles): 15 of 1,459 or 1,460 on `smp_clk`, 1 of 1,260 on `fab_clk` | `make scan-flush` |
+| clock insertion and skew, slow corner (aims 1.70 and 0.25 ns) | see Release 2.2 | `smp_clk` 1.846 / 2.016 / 2.196 ns, skew 0.351 ns with the macro pins inside (`signoff/pending`); `fab_clk` 0.985 to 1.136 ns | `make clock-report` on sign-off's parasitics |
 | abstract in a chip routing context, timing views | no top wire inside the L below TopMetal2; port slacks within tolerance | none, none; 2,298 of 2,298 port slacks within tolerance | `make check-abstract`, `make check-views` |
 | registers behind the clock enables of release 2.1 | equal to their ungated values whenever used | 6 runs pass, 5 groups compared; each group fails with a gate held closed | `make gate-checks`, `make gate-checks-closed` |
-| coverage of lines and branches | >= 90% | 99.47% / 98.73% | sign-off, coverage |
-| mutants, whole design / control | 26 of 30 / 14 of 20 (release 2.0: 28 and 19) | 29 of 30 / 19 of 20, two survivors with written reasons | sign-off, mutants (record run of layout 1, same RTL) |
+| coverage of lines and branches | >= 90% | 99.48% / 98.77% | sign-off, coverage |
+| mutants, whole design / control | 26 of 30 / 14 of 20 (release 2.0: 28 and 19) | 29 of 30 / 19 of 20, two survivors with written reasons | sign-off, mutants (`.ci/run` on 20cffe7; the release run's draw is the same) |
 | mutants held to the modules that release 2.1 changes (`signoff/chert_svo_256x32_gating.toml`) | recorded | 29 of 30 and 19 of 20 with the gate checks and the accumulator testbench (25 and 18 with the locked testbench alone); two survivors with reasons | `doc/verification.rst` |
 | mutants held to the accumulator (`signoff/chert_svo_256x32_acc.toml`, release 2.0) | recorded | 20 of 30 and 19 of 20 with the locked testbench, 25 of 30 and 19 of 20 with the accumulator testbench; survivors with reasons | `doc/verification.rst` |
 
@@ -279,6 +321,8 @@ section above and in `runs/release-2.0.rst`, release 1.3's in
 
 Closed:
 
+- Release 2.2, the three faults at the ports mended: the interface first (Channel states, Bus transfers, Latency), then the plan, reviewed as cases H-1 to H-9, then the RTL; the testbench runs clear_stop, history_bound and rearm, each failing on release 2.1's sources and passing on release 2.2's on both parts at 3 and 8 correlators (`make port-tests`, in `make signoff` and CI); the part laid out again from the mended RTL and its record renewed on the new layout (DEF 94968074, the record's own checks all passed). Open: the release run of commit 20cffe7 had not ended at this commit.
+- The interface closes ten points that it left to the reader: the default CORRELATORS (3), REVISION of the releases, the 256x32 part's scan chains in the integration notes, the exact entry of a record into its FIFO (26, 40 or 72 cycles) and the rule for a reference that makes no record, the exact clear time (517 cycles), the state from which clearing is entered, STAMP_PHASE, the sender's order, the step that an update starts from, and the position's low 16 bits. Items 6 and 7 were derived from the RTL and checked on every record and every start of the bench runs of both parts.
 - Release 2.1, the 256x32 part with less power: the macro accesses counted in full by a generated `[power]` setting (`scripts/macro_power.py`, `make check-macro-power`, each seen failing on a bad input), release 2.0 and release 1.3 judged again on power alone by that count (88.47 and 92.59 mW), the power split by unit, class, gate, idle clocks and tree (`scripts/power_split.py`), the plan section Power recovery reviewed before its RTL (cases P-1 to P-9), the clock enables of four register groups, the gate checks of every new enable (each seen failing on a gate held closed), the mutant draw held to the changed modules (29 of 30 and 19 of 20, two survivors with reasons, the new case `acc_pull_in` written for two others), the WIN_LEN change sequence in the interface and run against the model (`acc_window_change`), the STAMP_CAPTURE survivor read in the mutated design, the spare group of the status synchronizers moved to its report's anchor, SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit a72f073 (30 passed, record 18 of 18, goals 10 of 10, DEF daa993dd), every project check passed (the gate checks, the accumulator testbench and the macro power check among them), and `.ci/run` on that commit ended with status 0 (15 minutes).
 - Release 2.0, the 256x32 part: its plan section with the bank organization, latency, read budget, macro column, read crossing, clock tree and power, reviewed before its RTL (cases D-1 to D-7); one RTL for both parts, chosen by the design description; the locked testbench passing on both parts (CI runs both); the column floorplan, read crossing guides, clock tree and routing repair of `runs/layout-2.0.rst`; the macro count check, seen failing on the release 1.3 layout; the accumulator mutant draw with its own testbench (`doc/verification.rst`); SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit 65892cb, every project check passed, and `.ci/run` on that commit and on b9cd71c (the commits after it change only `README.md`, `doc/` and `runs/`) ended with status 0 (16 and 15 minutes).
 - Specification (`doc/interface.rst`), plan, review table with both review rounds, the review of the 140 MHz grade and case V-1, reference model and cases, RTL at full size (frozen at 66967d8), and a testbench of 12 runs that passes on the RTL and on both netlists.
@@ -301,8 +345,12 @@ Closed:
 
 Open or limited, each with its reason:
 
-- Release 2.1's clock aims are missed, each in `signoff/pending` with its figure: skew 0.291 ns over the `smp_clk` registers with the macro clock pins inside (aim 0.25; release 2.0 0.411), latest arrival 2.279 ns (aim 1.70; release 2.0 2.228). The clock power aim of 27.0 mW is met (24.05 mW). The builder's trees move between layouts that differ only in a few cells: release 2.1's first layout read 0.489 ns and 2.335 ns (`runs/power-2.1.rst`).
-- Release 2.1's setup slack is +0.032 ns, against +0.297 ns on its first layout with the same RTL: the worst path, from channel 2's `clear` to its history macro's write data, passes a repair chain whose inverters drive 167 and 179 fF at slews of 1.05 and 1.24 ns. It was released as it is, since it passes and the electrical check passes.
+- Release 2.2's clock aims are missed, each in `signoff/pending` with its figure: skew 0.351 ns over the `smp_clk` registers with the macro clock pins inside (aim 0.25; release 2.1 0.291), latest arrival 2.196 ns (aim 1.70; release 2.1 2.279). The clock power aim of 27.0 mW is met (25.37 mW). The builder's trees move between layouts that differ only in a few cells, as release 2.1's two layouts showed (`runs/power-2.1.rst`).
+- The kit's extra DRC rules were not run to their end on the release 2.2 layout: the plain full check that would have run them was stopped for time after 2 h 24 min, with the extra rules still running and 23 checks passed. The release bars leave them out on a design of this size; release 2.1's layout passed them.
+- A history read that meets a stripe written in every cycle displaces the stripes of its eighth cycle from the log, as the interface now specifies; the log is then not complete, and the bound of 15 wait states has no cycle to spare at the rated clocks (plan, section Memories).
+- The rearm run feeds noise, so no reference stripe forms: the marker clear in the peak search and the tracker after a new arm is reached by no run, and STAMP_PHASE is checked only to stay all ones there.
+- ID reads the same in releases 2.0 to 2.2 (REVISION 0x02), so software cannot tell by ID whether the three faults are mended.
+- Release 2.1's setup slack was +0.032 ns, at a repair chain from channel 2's `clear` to its history macro's write data; release 2.2's layout does not have that chain (+0.601 ns).
 - Sign-off's own power figure counts the macros' accesses as if enable and read or write enable were independent pins, so release 2.1 adds the difference by a setting that the project's script derives; sign-off's count alone gives 59.12 mW. The setting bounds the macros' other input pins from above and uses the whole workload run as its window.
 - A configuration register takes its new value one sample clock later in release 2.1 than in release 2.0 (`doc/interface.rst`, Crossings).
 - The accumulator mutant draw of release 2.0 catches 25 of 30 with the project's accumulator testbench, under the command's bar of 26 for a whole-design draw; its survivors have written reasons (the STAMP_CAPTURE one now read in the mutated design, where it shows only in read data that the specification leaves undefined). It was not run again with the cases `acc_window_change` and `acc_pull_in`. The gating draw of release 2.1 leaves the tracker's `job_free` mutant, which no check of what the specification fixes can show.
@@ -320,8 +368,8 @@ Open or limited, each with its reason:
 - The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record runs of releases 1.2 to 1.3 (plain full check) ran them (`runs/signoff-8.rst`, `runs/signoff-11.rst`). Release 2.0 did not run them: its record was written by a run of the record's own checks. Release 2.1's release layout passed them in a plain full check (`runs/power-2.1.rst`).
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
-- Size: 120,445 cells in release 2.1, 122,049 in release 2.0 and 121,532 in release 1.3 against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
-- Two mutants survive in the whole-design draw of release 2.1 (29 of 30, 19 of 20), two of the three of releases 1.3 and 2.0, with the same written reasons why no port or register shows them (`doc/verification.rst`).
+- Size: 120,882 cells in release 2.2, 120,445 in release 2.1, 122,049 in release 2.0 and 121,532 in release 1.3 against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
+- Two mutants survive in the whole-design draw of release 2.2 (29 of 30, 19 of 20), as in release 2.1, two of the three of releases 1.3 and 2.0, with the same written reasons why no port or register shows them (`doc/verification.rst`).
 - The synchronizer delay models make no glitch and may delay a change that came long before the clock edge (`doc/checks.rst`).
 - The clock power estimates at the clock tree stage (`make tree-power`) are estimates on the placement's wires; only sign-off's figures count.
 
@@ -332,7 +380,7 @@ The four team tools and the step each runs are listed in `tools/README.rst`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `chert_svo`; `svo_acc_banks` in one file for each part |
-| `tb/` | self-checking top-level testbench (12 runs), equal to the locked one |
+| `tb/` | self-checking top-level testbench (12 runs, the bus run also making clear_stop, history_bound and rearm), the locked one with those three runs added |
 | `model/` | bit-exact reference model in Python |
 | `tests/` | case generators (`tests/gen_cases.py`, `tests/gen_acc_cases.py`), the cases they write (`tests/cases/`), the accumulator testbench (`tests/acc_tb.sv`), the gate checks (`tests/gate_checks.sv`), the macro port counter (`tests/macro_duty.sv`), benches and models of the project's own checks |
 | `constraints/` | `func.sdc` and `shift.sdc`, and `synth.sdc`, the functional mode as synthesis reads it |
@@ -355,7 +403,7 @@ as signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants of the 256x32 part and of lock, design and bench of the 512x16 part; the gate checks and the accumulator testbench; the flow through routing to GDS; the route, floorplan, withdrawn-macro and macro count checks; equivalence of the routed netlist; the synchronizer delay check; the early sign-off of the placed design |
+| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants of the 256x32 part and of lock, design and bench of the 512x16 part; the gate checks, the accumulator testbench and the port runs (`make port-tests`); the flow through routing to GDS; the route, floorplan, withdrawn-macro and macro count checks; equivalence of the routed netlist; the synchronizer delay check; the early sign-off of the placed design |
 | `make final` | synthesis to the routed database, DEF, netlist and GDS of the 256x32 part in `build/pnr/` (a few minutes) |
 | `make handoff` | the hand-off set in `build/handoff/` |
 | `make signoff` | `make final`, the hand-off set, the sign-off command on `signoff/chert_svo_256x32.toml` with the release bars (nothing may be open), and every project check |
@@ -371,6 +419,7 @@ as signed off.
 | `make power-split POWER_SPLIT_RUN=build/signoff/full` | a sign-off power run split by unit and class, with every clock gate's registers and duty, the idle register clocks and the clock trees by level and arm |
 | `make gate-checks`, `make gate-checks-closed` | the registers behind the clock enables against their ungated values in six runs of the testbench; and each group's check seen failing with a gate held closed |
 | `make acc-bench` | the accumulator testbench's runs on the RTL |
+| `make port-tests` (`PORT_TESTS_RTL=DIR` for another `rtl/`) | the testbench runs clear_stop, history_bound and rearm on both parts at 3 and 8 correlators |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Every result goes to `build/`, and nothing in it is committed.
