@@ -179,7 +179,13 @@ Release run
 -----------
 
 The release run (``make signoff`` from a clean checkout of 20cffe7,
-empty ``build/``) rebuilt the same routed DEF (sha256 94968074) and had
-not ended when this record was written. ``.ci/run`` on 20cffe7 ran to
+empty ``build/``) rebuilt the same routed DEF (sha256 94968074). When
+this record was written, 26 of its checks had passed and none had
+failed (lock, design, size, structure, antenna, crossings, grid,
+placement, drc, equiv, electrical, parasitics, corners, slack, bench,
+lvs, exceptions, sdc, constrained, clocks, coverage, macros, power, rtl,
+routing and ir; static IR drop 0.09%, 1.04 mV on VSS and 0.67 mV on
+VDD), and gatesim, mutants, goals and the record were still running,
+since the longer bus run makes the gate-level runs slower. ``.ci/run`` on 20cffe7 ran to
 its end in 30 minutes with no make error; its mutant draw caught 29 of
 30 and 19 of 20, with the two survivors of release 2.1.

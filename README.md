@@ -105,7 +105,7 @@ The part was laid out again from the mended RTL.
 | cells (synthesis), spare cells | 120,445, 742 | 120,882, 742 |
 | scan chains | 15 of 1,458 or 1,459, 1 of 1,260 | 15 of 1,459 or 1,460, 1 of 1,260 |
 | routed wire | 7.84 m | 7.90 m |
-| IR drop at the assumed chip straps | 0.071% | not yet measured (release run) |
+| IR drop at the assumed chip straps | 0.071% | 0.09% (1.04 mV on VSS, 0.67 mV on VDD; release run of 20cffe7) |
 
 ## Release 2.1
 
@@ -299,7 +299,7 @@ macro accesses in full. Release 2.1's are in the sections above and in
 | sample to interpolator phase update | <= 28 cycles | 22 (23 for a sample without its own strobe) | testbench |
 | records per burst, lowest channel | >= 1.0 | 1.000 | testbench, workload run |
 | wait states of a sample-domain read at the rated clocks (interface, Bus transfers) | <= 15 | 13 or 14 with a stripe written in every cycle, 9 or 10 with the port idle, on both parts at 3 and 8 correlators | testbench runs history_bound and clear_stop, `make port-tests` |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | release 2.1: 0.071% (0.85 mV) at 532 assumed TopMetal2 crossings a net; release 2.2 not yet measured | sign-off, ir |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.09% (1.04 mV) at 532 assumed TopMetal2 crossings a net (release run of 20cffe7) | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
 | macros in netlists and GDS | eight 256x32, four 256x64, no 512x16 | as planned in the synthesized and routed netlists and the GDS | `make check-macros` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
