@@ -186,6 +186,6 @@ placement, drc, equiv, electrical, parasitics, corners, slack, bench,
 lvs, exceptions, sdc, constrained, clocks, coverage, macros, power, rtl,
 routing and ir; static IR drop 0.09%, 1.04 mV on VSS and 0.67 mV on
 VDD), and gatesim, mutants, goals and the record were still running,
-since the longer bus run makes the gate-level runs slower. ``.ci/run`` on 20cffe7 ran to
-its end in 30 minutes with no make error; its mutant draw caught 29 of
+since the longer bus run makes the gate-level runs slower. ``.ci/run`` on 20cffe7 ended
+with status 0 (30 minutes); its mutant draw caught 29 of
 30 and 19 of 20, with the two survivors of release 2.1.

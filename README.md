@@ -41,7 +41,7 @@ and which the release run of 20cffe7 rebuilt, drawn by `make layout-picture`): t
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 2.2, the 256x32 part, mends three faults at the ports (commit 20cffe7); its release run from a clean checkout had not ended when this commit was made, so release 2.2 is not yet signed off.** Its record was taken at commit 67ae776 on the routed DEF with sha256 94968074 by a run of the record's own checks (all 11 passed: setup +0.601 ns, hold +0.043 ns, 67.95 mW by the full count), after a plain full check of the same DEF had passed 23 checks, none failing, before it was stopped for time with the kit's extra DRC rules still running (`runs/release-2.2.rst`). `.ci/run` on 67ae776 failed in the synchronizer delay check, which commit 20cffe7 mends in the testbench; `.ci/run` on 20cffe7 ran to its end with no make error (30 minutes). Release 2.1 below stays the signed-off release of the part until then.
+**Release 2.2, the 256x32 part, mends three faults at the ports (commit 20cffe7); its release run from a clean checkout had not ended when this commit was made, so release 2.2 is not yet signed off.** Its record was taken at commit 67ae776 on the routed DEF with sha256 94968074 by a run of the record's own checks (all 11 passed: setup +0.601 ns, hold +0.043 ns, 67.95 mW by the full count), after a plain full check of the same DEF had passed 23 checks, none failing, before it was stopped for time with the kit's extra DRC rules still running (`runs/release-2.2.rst`). `.ci/run` on 67ae776 failed in the synchronizer delay check, which commit 20cffe7 mends in the testbench; `.ci/run` on 20cffe7 ended with status 0 (30 minutes, run twice). Release 2.1 below stays the signed-off release of the part until then.
 
 **Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in the plain full check of the release layout (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"` at commit 2188224, flow inputs equal to a72f073: SIGNOFF PASS, 29 passed, drc 4,983 s, record unchanged, every project check passed) and in that of the first layout of the same RTL (DEF 7be7f12e). The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
