@@ -865,10 +865,15 @@ edge takes. With one sample in every cycle the differences are cycles:
 
 The sample clock edge that accepts a sample is edge 0. The pipeline
 makes the accumulator write at edge 10 and the phase update at edge 22
-when the marked sample has its own strobe, and one cycle later when it
-has none. A new write of LAT_ARM sets the three stamps to all ones and
-arms the marker again. The arm acts at the edge after the one that
-writes its message (see Crossings). A sample accepted at that edge
+when the marked sample has its own strobe. A marked sample without one
+contributes first to the interpolated sample of the next strobe, and
+the two edges then count from the edge that accepts the sample of that
+strobe. With one sample in every cycle this adds one cycle while S is
+at least 32768 and no phase correction is pending, and more where a
+correction or a smaller step leaves further samples without a strobe
+(see Interpolator). A new write of LAT_ARM sets the three stamps to all
+ones and arms the marker again. The arm acts at the edge after the one
+that writes its message (see Crossings). A sample accepted at that edge
 loads no stamp and carries no marker, and later samples are compared
 with the new number. A marker of the earlier arm that is still in the
 pipeline is dropped at that edge and loads no stamp.
