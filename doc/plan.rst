@@ -1367,8 +1367,13 @@ eight status synchronizer flip-flops (252 and 256 um), because the bus
 group holds six and the general groups with fabric flip-flops lie
 further off. Each record queue group therefore stands at its drop
 counter, which a fix of the queue's control joins, and each bus group
-holds eight flip-flops, so the set has 742 cells with 122 flip-flops
-(22 on ``fab_clk``).
+holds eight flip-flops. On the layout of the mended RTL of release 2.2
+the cells that drive the two halves of the read data port stood in two
+columns about 160 um apart, and the one read group at the centre of all
+32 left the multiplexer of bit 13 205.9 um from its driver. Each half of
+the port therefore has a read group of its own at the centre of its
+drivers, so the set has 764 cells with 124 flip-flops (24 on
+``fab_clk``).
 
 Power recovery
 --------------

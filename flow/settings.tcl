@@ -208,9 +208,10 @@ set spare_bus_group {
   aoi22 1 sg13g2_a22oi_1
   mux 4 sg13g2_mux2_2
 }
-# beside the cells that drive the read data port, whose bits a revision
-# changes with a multiplexer each
+# beside the cells that drive each half of the read data port, whose bits
+# a revision changes with a multiplexer each
 set spare_read_port ahb_hrdata
+set spare_read_width 32
 set spare_read_group {
   flop 2 sg13g2_sdfrbpq_1
   inv 4 sg13g2_inv_2

@@ -211,11 +211,14 @@ foreach {name pattern} $spare_bus_anchors {
 }
 
 # read data drivers, found from the port back through buffers and inverters
-set read_drivers {}
+# The drivers of each half of the bus stand apart, two columns 150 um from
+# each other on the 256x32 layout, so each half gets a group of its own.
+set read_drivers [dict create 0 {} 1 {}]
 foreach bterm [$block getBTerms] {
-  if {[string first "$spare_read_port\[" [$bterm getName]] != 0} {
+  if {![regexp [format {^%s\[([0-9]+)\]$} $spare_read_port] [$bterm getName] -> bit]} {
     continue
   }
+  set half [expr {$bit >= $spare_read_width / 2}]
   set net [$bterm getNet]
   while {$net ne "NULL"} {
     set driver ""
@@ -228,16 +231,18 @@ foreach bterm [$block getBTerms] {
       break
     }
     if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
-      lappend read_drivers [list $driver {*}[$driver getLocation]]
+      dict lappend read_drivers $half [list $driver {*}[$driver getLocation]]
       break
     }
     set net [[$driver findITerm A] getNet]
   }
 }
-if {![llength $read_drivers]} {
-  error "spares: no driver found behind $spare_read_port"
+foreach half {0 1} {
+  if {![llength [dict get $read_drivers $half]]} {
+    error "spares: no driver found behind half $half of $spare_read_port"
+  }
+  add_group "read$half" $spare_read_group [centre_of [dict get $read_drivers $half]] fabric
 }
-add_group read $spare_read_group [centre_of $read_drivers] fabric
 
 # general groups
 # the core is cut into tiles, and each tile gets groups in proportion to its
