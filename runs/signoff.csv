@@ -18,19 +18,19 @@ chert_svo,wire_length_um,7.58959e+06
 chert_svo-256x32,bench_acc_latency_cycles,10
 chert_svo-256x32,bench_phase_latency_cycles,22
 chert_svo-256x32,bench_records_per_burst,1
-chert_svo-256x32,cell_area_um2,2.68159e+06
+chert_svo-256x32,cell_area_um2,2.68607e+06
 chert_svo-256x32,core_area_um2,7.90779e+06
 chert_svo-256x32,die_area_um2,8.08015e+06
-chert_svo-256x32,excepted_endpoints,99114
+chert_svo-256x32,excepted_endpoints,99122
 chert_svo-256x32,exceptions,14
-chert_svo-256x32,hold_slack_ns,0.042793
+chert_svo-256x32,hold_slack_ns,0.014637
 chert_svo-256x32,max_delays_ns,60.475
 chert_svo-256x32,period_ns,7.142
-chert_svo-256x32,power_mw,67.9536
-chert_svo-256x32,setup_slack_ns,0.601116
+chert_svo-256x32,power_mw,66.716
+chert_svo-256x32,setup_slack_ns,0.46235
 chert_svo-256x32,synth_cells,120882
-chert_svo-256x32,timed_endpoints,172074
-chert_svo-256x32,wire_length_um,7.90041e+06
+chert_svo-256x32,timed_endpoints,172084
+chert_svo-256x32,wire_length_um,7.92302e+06
 chert_svo-rev2,bench_acc_latency_cycles,10
 chert_svo-rev2,bench_phase_latency_cycles,22
 chert_svo-rev2,bench_records_per_burst,1
