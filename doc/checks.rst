@@ -253,7 +253,10 @@ it cannot read to its end. On the routed layout of release 1.2, which
 has no spares, it failed on all 27 needs of the first revision. On the
 first base layout with spares, which had no group at the read data
 drivers, it failed on four of the six read data multiplexers (203 to
-271 um), and the read data group was added.
+271 um), and the read data group was added. On the first layout of
+release 2.2 (DEF 94968074) it failed on the multiplexer of bit 13
+(205.9 um), and each half of the read data port got a group of its
+own.
 
 Clock enables and macro power
 -----------------------------

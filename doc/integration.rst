@@ -20,9 +20,10 @@ Release 2.2 mends three faults at the ports (:doc:`release`, Release
 2.2). For the chip top, a sample-domain read of the bus now ends within
 15 wait states at the rated clocks, where a history read could wait
 without bound in the earlier releases. In the workload at 140 MHz at
-the typical corner release 2.2 draws 67.95 mW with the macro accesses
-counted in full (60.70 mW by sign-off's own count), 25.37 mW of it in
-the clock network. Its insertion delays below replace release 2.1's. A configuration
+the typical corner release 2.2 draws 66.72 mW with the macro accesses
+counted in full (59.46 mW by sign-off's own count), 24.14 mW of it in
+the clock network (record of the release candidate, routed DEF sha256
+0b4bcdd9). Its insertion delays below replace release 2.1's. A configuration
 register takes its new value one sample clock later than in release
 2.0 (:doc:`interface`, Crossings). Its ports, pin positions and sides, outline (a side of
 2842.56 um, an L of 6.060 mm2), supply pins, clocks, resets, port
@@ -56,7 +57,7 @@ each obstructs Metal1 to Metal4 over its area. The IR-drop feed points
 are listed in ``signoff/chert_svo_256x32.power.toml``; the grid and its
 feed points are those of the 512x16 part.
 
-.. list-table:: Insertion delay of the 256x32 part, ns (release 2.2, routed DEF sha256 94968074, sign-off's parasitics)
+.. list-table:: Insertion delay of the 256x32 part, ns (release 2.2 candidate, routed DEF sha256 0b4bcdd9, sign-off's parasitics)
    :header-rows: 1
 
    * - clock
@@ -65,43 +66,43 @@ feed points are those of the 512x16 part.
      - port registers, min / mean / max
    * - ``smp_clk``
      - slow
-     - 1.846 / 2.016 / 2.196
-     - 1.949 / 2.011 / 2.067
+     - 1.930 / 2.140 / 2.470
+     - 1.954 / 2.085 / 2.201
    * - ``smp_clk``
      - typ
-     - 1.165 / 1.264 / 1.418
-     - 1.216 / 1.260 / 1.331
+     - 1.214 / 1.350 / 1.611
+     - 1.246 / 1.318 / 1.408
    * - ``smp_clk``
      - fast
-     - 0.763 / 0.831 / 0.966
-     - 0.787 / 0.827 / 0.906
+     - 0.802 / 0.896 / 1.102
+     - 0.830 / 0.878 / 0.952
    * - ``fab_clk``
      - slow
-     - 0.985 / 1.060 / 1.136
-     - 0.985 / 1.060 / 1.136
+     - 0.977 / 1.051 / 1.139
+     - 0.977 / 1.051 / 1.139
    * - ``fab_clk``
      - typ
-     - 0.620 / 0.679 / 0.730
-     - 0.620 / 0.680 / 0.730
+     - 0.611 / 0.670 / 0.730
+     - 0.611 / 0.671 / 0.730
    * - ``fab_clk``
      - fast
-     - 0.402 / 0.456 / 0.502
-     - 0.402 / 0.458 / 0.502
+     - 0.402 / 0.450 / 0.491
+     - 0.402 / 0.451 / 0.491
 
-The 256x32 part has no read clock lead. In release 2.2 its macro clock
-pins arrive at 1.944 to 2.126 ns at the slow corner (release 2.1: 2.106
-to 2.235 ns), inside the range of the registers.
+The 256x32 part has no read clock lead. In the release 2.2 candidate
+its macro clock pins arrive at 2.085 to 2.381 ns at the slow corner
+(release 2.1: 2.106 to 2.235 ns), inside the range of the registers.
 A word is read at the edge after the edge that wrote it under the same
 conditions as in the 512x16 part: with WIN_LEN of 4 or less, never with
 5 or more, and never in the servo format's window of 512 samples
 (section Clocks and resets below gives the cases). The two edges are a
 full period apart, less the write clock's lateness against the read
-clock of the same bank, which is at most 0.002 ns on the release 2.2
-layout at the slow corner without derates, as in release 2.0 (clock
-report on sign-off's parasitics), so the read follows the write by
+clock of the same bank, which is at most 0.003 ns on the release 2.2
+candidate's layout at the slow corner without derates (clock report on
+sign-off's parasitics), so the read follows the write by
 about 7.14 ns, against 6.405 ns in the 512x16 part of release 1.2.
 
-The scan chains of release 2.2 hold 1,459 or 1,460 flip-flops each on
+The scan chains of the release 2.2 candidate hold 1,459 or 1,460 flip-flops each on
 ``smp_clk`` (chains 0 to 14) and 1,260 on ``fab_clk`` (chain 15).
 
 Outline and placement

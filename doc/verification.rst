@@ -638,8 +638,8 @@ fabric edge after sample N - j is taken, for j from 0 to 10 and g from
 trial also narrows the bounds of the delay. A trial in which the delay
 places the second arm after sample N + 1 and which captured N + g had
 the marker of N in the pipeline when the arm arrived. In the port runs
-35 to 38 trials do, and the run fails if none does. The noise
-forms no reference stripe, so STAMP_PHASE stays all ones in this part.
+35 to 38 trials do, and the run fails if none does. The noise forms no
+reference stripe, so STAMP_PHASE stays all ones in this part.
 
 The second part feeds every channel the pattern and settings of
 history_bound. Its reference stripes update the loop, so about half of
@@ -648,11 +648,13 @@ MIN_STEP, so about half of the samples have no strobe. After 2,500
 samples, 352 trials write LAT_ARM = N, 32 samples ahead, and
 LAT_ARM = N + k + 12 after sample N + k is taken, 16 times for each k
 from -11 to 10, and read the stamps 40 samples after the second arm's
-sample. The second arm takes effect 10 or 11 samples after its write,
-so the marker of N is then anywhere from the input register to the loop
-update, and without the delay models every trial captures its sample. A marker of N that went on
-would load STAMP_ACC or STAMP_PHASE after that capture. The run fails
-if no trial loads STAMP_PHASE.
+sample. At the rated sample clock the second arm takes effect 10 or 11
+samples after its write, so the marker of N is then anywhere from the
+input register to the loop update. In the port runs every trial
+captures its sample, and in the bus run at the sign-off period of
+7.142 ns 279 of 352 do. A marker of N that went on would load STAMP_ACC
+or STAMP_PHASE after that capture. The run fails if no trial loads
+STAMP_PHASE.
 
 Where STAMP_CAPTURE is not all ones it must read the second arm's
 sample. Otherwise all three stamps must read all ones. In the first
@@ -668,18 +670,17 @@ write to write, so the run there neither checks the delay's bounds
 against each other nor requires a trial in flight; the stamp checks
 stay.
 
-On release 2.1's sources the first part fails in 41 of 99 trials at 3
-correlators and 40 at 8, and the second part in 211 and 219 of 352. A new arm clears the
-marker in 13 registers from the input register to the tracker. Each
-clear was removed in turn from a copy of the RTL and the rearm run made
-on both parts at 3 and 8 correlators. Eleven of them make every one of
-the four runs fail, with 2 to 65 wrong trials. Without the clear of the
-marker that waits in the input stage for the next strobe, only the runs
-at 8 correlators fail (3 wrong trials of the first part). Without the clear of the
-tracker's update marker every run passes. That clear cannot change a
-stamp: the update marker lasts one cycle, the arm that it would need
-clears the pending flag of STAMP_PHASE at the same edge, and a new
-capture can set the flag one edge later at the earliest.
+A new arm clears the marker in 13 registers from the input register to
+the tracker. Each clear was removed in turn from a copy of the RTL and
+the rearm run made on both parts at 3 and 8 correlators. Eleven of them
+make every one of the four runs fail, with 2 to 65 wrong trials.
+Without the clear of the marker that waits in the input stage for the
+next strobe, only the runs at 8 correlators fail (3 wrong trials of the
+first part). Without the clear of the tracker's update marker every run
+passes. That clear cannot change a stamp, because the update marker
+lasts one cycle, the arm that it would need clears the pending flag of
+STAMP_PHASE at the same edge, and a new capture can set the flag one
+edge later at the earliest.
 
 Testbench changes of revision 2
 -------------------------------

@@ -323,11 +323,29 @@ sample clock at the slow corner, hold at the fast corner.
      - 0 (drc pass; extra rules pass in the plain full check at 2188224)
      - 120,445 cells, 742 spares, DEF daa993dd, 66.37 mW (full count)
    * - :doc:`release-2.2`
-     - 20cffe7
-     - record of release 2.2 at 67ae776 by the record's own checks (11 passed); release run of 20cffe7 not ended at this record
+     - 67ae776
+     - record of release 2.2 by the record's own checks (11 passed) on the first layout of the mended RTL
      - +0.601
      - 0
      - +0.043 (fast)
      - 
-     - 0 (drc pass, main rules; extra rules not run to the end)
+     - 0 router markers
      - 120,882 cells, 742 spares, DEF 94968074, 67.95 mW (full count)
+   * - :doc:`release-2.2`
+     - cb58545
+     - release run from a clean checkout (SIGNOFF PASS, release bars, 30 passed, record 18 of 18); spare report failed (bit 13 at 205.9 um), every other project check passed
+     - +0.601
+     - 0
+     - +0.043 (fast)
+     - 
+     - 0 (drc pass, main rules; extra rules pass in a run of the drc check alone)
+     - 120,882 cells, 742 spares, DEF 94968074, IR 0.087%
+   * - :doc:`release-2.2`
+     - ab0fc75, 3f24074
+     - layout with a read spare group for each half of the read data port, record by the record's own checks (11 passed); spare report, route, floorplan and scan flush pass; release run of 3f24074 not ended at this record
+     - +0.462
+     - 0
+     - +0.015 (fast)
+     - 
+     - 0 router markers
+     - 120,882 cells, 764 spares, DEF 0b4bcdd9, 66.72 mW (full count)

@@ -68,16 +68,20 @@ first column.
        3 correlators and 4,780 at 8
      - 13 or 14 wait states (bound 15), 9 or 10 with the port idle,
        HIST_PTR at most 3 short of one entry a cycle, 0 mismatches
-   * - rearm, 63 trials
+   * - rearm of commit 20cffe7, 63 trials
      - BENCH FAIL: the 12 trials with the marker of N in the pipeline
        read STAMP_ACC - STAMP_CAPTURE = 10 - g (1 for g = 9)
      - 12 trials capture N + g, every difference 10 or 11
+   * - rearm of commit cb58545, 99 and 352 trials
+     - BENCH FAIL: 252 wrong trials at 3 correlators, 259 at 8
+     - 0 wrong; 352 second-part trials capture, 143 to 155 load
+       STAMP_PHASE
 
 The bus run makes the three after its own checks, since sign-off takes
 at most 12 runs of a testbench. Every earlier run of the testbench
-passed on both parts with the mends. The rearm run feeds noise, which
-forms no reference stripe, so its phase stamps stay all ones and the
-marker clear in the peak search and the tracker is reached by no run.
+passed on both parts with the mends. The rearm run of 20cffe7 fed
+noise only and reached few of the marker clears; the section below
+gives its second part.
 
 A review of the changed plan and interface (cases H-1 to H-9 in
 ``doc/design_review.rst``) found one case serious as worded (a read
@@ -173,19 +177,200 @@ channels 0 and 1 and once with none, and requires their HIST_PTR and
 entries to match. It fails on the mutant (HIST_PTR 224 with reads, 246
 without) and passes on the RTL of both parts at 3 and 8 correlators.
 Both changes are in commit 20cffe7, which changes only the testbench and
-the verification notes, and which is the release commit.
+the verification notes.
 
-Release run
------------
+The marker clears, probed
+------------------------
 
-The release run (``make signoff`` from a clean checkout of 20cffe7,
-empty ``build/``) rebuilt the same routed DEF (sha256 94968074). When
-this record was written, 26 of its checks had passed and none had
-failed (lock, design, size, structure, antenna, crossings, grid,
-placement, drc, equiv, electrical, parasitics, corners, slack, bench,
-lvs, exceptions, sdc, constrained, clocks, coverage, macros, power, rtl,
-routing and ir; static IR drop 0.09%, 1.04 mV on VSS and 0.67 mV on
-VDD), and gatesim, mutants, goals and the record were still running,
-since the longer bus run makes the gate-level runs slower. ``.ci/run`` on 20cffe7 ended
-with status 0 (30 minutes); its mutant draw caught 29 of
-30 and 19 of 20, with the two survivors of release 2.1.
+The rearm run fed noise, so no marked sample reached a loop update. A
+probe removed each of the 13 marker clears of a new arm in turn from a
+copy of the RTL and made the rearm run of commit 20cffe7 on both parts
+at 3 and 8 correlators. Only two of them made it fail (the delay line's
+tap marker, 3 wrong trials, and the chip-sum stages, 9); the other 11
+changed no run, among them every clear from the accumulator on. The
+second arm of that run takes effect 4 to 11 samples after sample N, so
+it never met the marker in the input stage, and the noise loads no
+phase stamp.
+
+Commit cb58545 adds a second part to rearm on the load pattern of
+history_bound, whose reference stripes update the loop, with the
+second arm written from 11 samples before to 10 after sample N (352
+trials), and takes the first part's j up to 10 (99 trials). On that
+pattern the loop holds the step near MIN_STEP, and single arms on it
+read STAMP_ACC - STAMP_CAPTURE = 12 in 5 of 2,000, with 24 for
+STAMP_PHASE. A trace of the input stage showed each time two samples in
+a row without a strobe after a phase correction. The RTL and the
+reference model count both stamps from the strobe's sample, so only the
+interface was wrong: its section Latency said one cycle later for a
+sample without its own strobe (commit 0d110e2 gives the rule). The
+second part therefore checks STAMP_ACC - STAMP_CAPTURE from 10 to 12
+and STAMP_PHASE - STAMP_ACC = 12, and the first part keeps 10 or 11
+and 22 or 23.
+
+.. list-table:: rearm with each marker clear removed, wrong trials in the runs at 3 / 8 correlators (both parts alike)
+   :header-rows: 1
+
+   * - clear removed
+     - rearm of 20cffe7
+     - rearm of cb58545
+   * - input register (``in_marker``)
+     - 0 / 0
+     - 9 / 9
+   * - marker waiting for a strobe (``marker_pending``)
+     - 0 / 0
+     - 0 / 3
+   * - interpolator stages (``marker1``, ``marker2``, ``z_marker``)
+     - 0 / 0 each
+     - 15 to 36 each
+   * - delay line tap (``tap_marker``)
+     - 3 / 3
+     - 27 / 32
+   * - chip-sum stages (``stage_marker``)
+     - 9 / 9
+     - 63 / 65
+   * - accumulator input and output (``update_marker``, ``u_marker``)
+     - 0 / 0 each
+     - 6 to 10 each
+   * - peak search slots and output
+     - 0 / 0 each
+     - 2 to 59 each
+   * - tracker's held marker (``update_marker``)
+     - 0 / 0
+     - 2 / 4
+   * - tracker's update marker (``upd_marker``)
+     - 0 / 0
+     - 0 / 0
+   * - none (the RTL of release 2.2)
+     - 0 / 0
+     - 0 / 0
+   * - release 2.1's sources
+     - 12 / 12
+     - 252 / 259
+
+The tracker's update marker lasts one cycle, and an arm that meets it
+clears the pending flag of STAMP_PHASE at the same edge, while a new
+capture can set the flag one edge later at the earliest, so that clear
+changes no stamp. The clear of the marker that waits for a strobe is
+caught only at 8 correlators, where the trials fall differently. The
+RTL did not change.
+
+Release runs
+------------
+
+The first release run, ``make signoff`` from a clean checkout of
+20cffe7, ended with the session before its verdict (27 checks passed,
+none failed, gatesim 24 of 24 at 7,937 s). A second one of 20cffe7 was
+stopped after 9 checks when the rearm run gained its second part.
+``.ci/run`` on 20cffe7 ended with status 0 (30 minutes).
+
+The release run of cb58545 (``make signoff`` from a clean checkout,
+empty ``build/``) rebuilt the same routed DEF (sha256 94968074) and
+ended SIGNOFF PASS with the release bars, but one project check failed,
+so release 2.2 is not signed off by it (``make`` status 2 after
+192 min):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 8570 s
+   PASS  mutants      2 of 2 items passed, 8952 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chert_svo-256x32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   read_data_mux[13]  mux  -  port:ahb_hrdata[13]  spare_read_mux_5  205.9  200  far
+   spare report: FAIL (1 needs without a free spare within the bound)
+
+Every other project check passed: floorplan, withdrawn macro, macro
+count, route, equivalence of the routed netlist, four-state reset, scan
+flush (16 chains over 1,535 cycles), synchronizer delay (8 seeds, three
+models), abstract, views (2,298 port slacks, 0 failures), macro power
+setting, gate checks, accumulator testbench, port runs (12 of 12) and
+the clock report. Static IR drop was 0.0865% (1.04 mV on VSS, 0.67 mV
+on VDD), the mutant draw caught 29 of 30 and 19 of 20 with the two
+survivors of release 2.1, and coverage was 99.48% of lines and 98.77%
+of branches. ``.ci/run`` on cb58545 ended with status 0 (37 minutes).
+
+The kit's extra DRC rules, which the release bars leave out at this
+size, were run alone on the same GDS by ``signoff run
+signoff/chert_svo_256x32.toml --only drc`` with its own output folder:
+862 rules against the release run's 590, no marker (drc 10,041 s,
+beside the release run).
+
+Spare report
+------------
+
+The spare report had not been run on DEF 94968074 before its release
+run. Its needs list (the cells of revision 2) wants a multiplexer within
+200 um of the driver of each of the read data bits 8 to 13. The drivers
+of the two halves of the read data port stand in two columns about
+160 um apart (x near 240 um for bits 0 to 15, near 85 um for bits 16 to
+31), and the read group stood at the centre of all 32, at (74.6, 692.6)
+um, beside the upper half. Bits 8 to 12 took the four multiplexers of
+the bus group and one of a general group, and bit 13 the nearest of the
+read group at 205.9 um. Release 2.1's layout passed with the same
+groups, so the margin was small on both.
+
+Each half of the read data port now has a read group of its own at the
+centre of its drivers (``flow/spares.tcl``; plan, section The 256x32
+derivative, Spare cells), which adds 22 spare cells (764, 124 of them
+flip-flops). The part was laid out again with that change.
+
+Second layout and its record
+----------------------------
+
+``make final`` at commit ab0fc75 laid the part out in 6 min 12 s (routed
+DEF sha256 0b4bcdd9, 0 router and antenna markers, flow estimate setup
++0.525 ns and hold +0.049 ns). The read groups stand at (239.4, 713.5)
+and (76.0, 664.0) um. On this DEF the spare report passed (bit 13 at
+111.4 um from ``spare_read0_mux_0``, every need within 200 um), and so
+did the route check, the floorplan check (utilization 63.5%), the
+withdrawn and macro checks, the equivalence of the routed netlist with
+the RTL (``make equiv``: EQUIVALENT) and the scan flush (16 chains over 1,535
+cycles; 15 of 1,459 or 1,460 flip-flops and chain 15 of 1,260, two more
+than on DEF 94968074, whose chain 15 held 1,258 flip-flops where the
+earlier notes had given 1,260).
+
+The record was renewed at commit 3f24074 by a run of the record's own
+checks on this DEF (SIGNOFF PARTIAL, 11 passed, 24 min):
+
+.. code-block:: text
+
+   figures: synth_cells=1.2088e+05 cell_area_um2=2.6861e+06 wire_length_um=7.923e+06
+   power_mw=66.716 setup_slack_ns=0.46235 hold_slack_ns=0.014637
+   timed_endpoints=1.7208e+05 excepted_endpoints=99122
+
+.. list-table:: The two layouts of release 2.2
+   :header-rows: 1
+
+   * - figure
+     - DEF 94968074
+     - DEF 0b4bcdd9
+   * - setup, slow corner, 7.142 ns
+     - +0.601 ns (channel 0's accumulator read)
+     - +0.462 ns (channel 2's history read, macro to ``read_data``)
+   * - hold, fast corner
+     - +0.043 ns
+     - +0.015 ns (channel 2's peak output to the accumulator's ``u_a``)
+   * - power, full count / sign-off's count
+     - 67.95 / 60.70 mW
+     - 66.72 / 59.46 mW
+   * - clock network
+     - 25.37 mW
+     - 24.14 mW
+   * - spare cells
+     - 742
+     - 764
+   * - routed wire
+     - 7.90 m
+     - 7.92 m
+   * - ``smp_clk`` skew, mean, latest (slow, clock report)
+     - 0.351, 2.016, 2.196 ns
+     - 0.540, 2.140, 2.470 ns
+
+The tree of the second layout is slower at the accumulator write and
+capture registers of channels 2 and 3 (latest 2.470 ns), and its skew
+and latest arrival replace the first layout's in ``signoff/pending``.
+The release run of 3f24074 (``make signoff SIGNOFF_FLAGS="-j 8"`` from
+a clean checkout) had not ended when this record was written, so IR
+drop, DRC, LVS, the gate-level runs and the remaining project checks
+have not been run on this DEF.
+
