@@ -374,3 +374,5 @@ a clean checkout) had not ended when this record was written, so IR
 drop, DRC, LVS, the gate-level runs and the remaining project checks
 have not been run on this DEF.
 
+``.ci/run`` on 3c8b989 (docs only after 3f24074) ended with status 0
+(44 minutes, beside the release run of 3f24074).

@@ -42,7 +42,7 @@ layout-picture`): the notch in the northeast, the macro
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 2.2, the 256x32 part, mends three faults at the ports; it is not yet signed off.** The release run of commit cb58545 from a clean checkout ended SIGNOFF PASS with the release bars (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 94968074), and every project check passed but the spare report, in which the multiplexer that revision 2 would put on read data bit 13 found no free spare within 200 um (205.9 um; `runs/release-2.2.rst`). Commit ab0fc75 gives each half of the read data port a spare group of its own, and the part was laid out again (DEF 0b4bcdd9: spare report PASS, route check PASS, scan flush PASS). Its record was taken at commit 3f24074 by a run of the record's own checks (11 passed: setup +0.462 ns, hold +0.015 ns, 66.72 mW by the full count). The release run of 3f24074 had not ended when this commit was made. `.ci/run` on cb58545 ended with status 0 (37 minutes). The kit's extra DRC rules passed on DEF 94968074 in a run of the drc check alone (862 rules, 10,041 s) and have not been run on DEF 0b4bcdd9. Release 2.1 below stays the signed-off release of the part until release 2.2 is signed off.
+**Release 2.2, the 256x32 part, mends three faults at the ports; it is not yet signed off.** The release run of commit cb58545 from a clean checkout ended SIGNOFF PASS with the release bars (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 94968074), and every project check passed but the spare report, in which the multiplexer that revision 2 would put on read data bit 13 found no free spare within 200 um (205.9 um; `runs/release-2.2.rst`). Commit ab0fc75 gives each half of the read data port a spare group of its own, and the part was laid out again (DEF 0b4bcdd9: spare report PASS, route check PASS, scan flush PASS). Its record was taken at commit 3f24074 by a run of the record's own checks (11 passed: setup +0.462 ns, hold +0.015 ns, 66.72 mW by the full count). The release run of 3f24074 had not ended when this commit was made. `.ci/run` ended with status 0 on cb58545 (37 minutes) and on 3c8b989 (44 minutes, beside that release run; the later commits change only `README.md`, `doc/` and `runs/`). The kit's extra DRC rules passed on DEF 94968074 in a run of the drc check alone (862 rules, 10,041 s) and have not been run on DEF 0b4bcdd9. Release 2.1 below stays the signed-off release of the part until release 2.2 is signed off.
 
 **Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in the plain full check of the release layout (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"` at commit 2188224, flow inputs equal to a72f073: SIGNOFF PASS, 29 passed, drc 4,983 s, record unchanged, every project check passed) and in that of the first layout of the same RTL (DEF 7be7f12e). The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
