@@ -22,7 +22,7 @@ Release 2.2 mends three faults at the ports (:doc:`release`, Release
 without bound in the earlier releases. In the workload at 140 MHz at
 the typical corner release 2.2 draws 66.72 mW with the macro accesses
 counted in full (59.46 mW by sign-off's own count), 24.14 mW of it in
-the clock network (record of the release candidate, routed DEF sha256
+the clock network (release run of commit c6ae6b1, routed DEF sha256
 0b4bcdd9). Its insertion delays below replace release 2.1's. A configuration
 register takes its new value one sample clock later than in release
 2.0 (:doc:`interface`, Crossings). Its ports, pin positions and sides, outline (a side of
@@ -57,7 +57,7 @@ each obstructs Metal1 to Metal4 over its area. The IR-drop feed points
 are listed in ``signoff/chert_svo_256x32.power.toml``; the grid and its
 feed points are those of the 512x16 part.
 
-.. list-table:: Insertion delay of the 256x32 part, ns (release 2.2 candidate, routed DEF sha256 0b4bcdd9, sign-off's parasitics)
+.. list-table:: Insertion delay of the 256x32 part, ns (release 2.2, routed DEF sha256 0b4bcdd9, sign-off's parasitics)
    :header-rows: 1
 
    * - clock
@@ -89,7 +89,7 @@ feed points are those of the 512x16 part.
      - 0.402 / 0.450 / 0.491
      - 0.402 / 0.451 / 0.491
 
-The 256x32 part has no read clock lead. In the release 2.2 candidate
+The 256x32 part has no read clock lead. In release 2.2
 its macro clock pins arrive at 2.085 to 2.381 ns at the slow corner
 (release 2.1: 2.106 to 2.235 ns), inside the range of the registers.
 A word is read at the edge after the edge that wrote it under the same
@@ -98,11 +98,11 @@ conditions as in the 512x16 part: with WIN_LEN of 4 or less, never with
 (section Clocks and resets below gives the cases). The two edges are a
 full period apart, less the write clock's lateness against the read
 clock of the same bank, which is at most 0.003 ns on the release 2.2
-candidate's layout at the slow corner without derates (clock report on
+layout at the slow corner without derates (clock report on
 sign-off's parasitics), so the read follows the write by
 about 7.14 ns, against 6.405 ns in the 512x16 part of release 1.2.
 
-The scan chains of the release 2.2 candidate hold 1,459 or 1,460 flip-flops each on
+The scan chains of release 2.2 hold 1,459 or 1,460 flip-flops each on
 ``smp_clk`` (chains 0 to 14) and 1,260 on ``fab_clk`` (chain 15).
 
 Outline and placement

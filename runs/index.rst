@@ -342,10 +342,19 @@ sample clock at the slow corner, hold at the fast corner.
      - 120,882 cells, 742 spares, DEF 94968074, IR 0.087%
    * - :doc:`release-2.2`
      - ab0fc75, 3f24074
-     - layout with a read spare group for each half of the read data port, record by the record's own checks (11 passed); spare report, route, floorplan and scan flush pass; release run of 3f24074 not ended at this record
+     - layout with a read spare group for each half of the read data port, record by the record's own checks (11 passed); spare report, route, floorplan and scan flush pass
      - +0.462
      - 0
      - +0.015 (fast)
      - 
      - 0 router markers
      - 120,882 cells, 764 spares, DEF 0b4bcdd9, 66.72 mW (full count)
+   * - :doc:`release-2.2`
+     - c6ae6b1
+     - release run from a clean checkout (SIGNOFF PASS, release bars, 30 passed, record 18 of 18, goals 10 of 10, every project check passed; sign-off command run twice in the same checkout after the memory limit stopped the first)
+     - +0.462
+     - 0
+     - +0.015 (fast)
+     - 
+     - 0 (drc pass, main rules; extra rules pass in a run of the drc check alone)
+     - 120,882 cells, 764 spares, DEF 0b4bcdd9, 66.72 mW (full count), IR 0.067%

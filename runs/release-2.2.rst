@@ -369,10 +369,82 @@ checks on this DEF (SIGNOFF PARTIAL, 11 passed, 24 min):
 The tree of the second layout is slower at the accumulator write and
 capture registers of channels 2 and 3 (latest 2.470 ns), and its skew
 and latest arrival replace the first layout's in ``signoff/pending``.
-The release run of 3f24074 (``make signoff SIGNOFF_FLAGS="-j 8"`` from
-a clean checkout) had not ended when this record was written, so IR
-drop, DRC, LVS, the gate-level runs and the remaining project checks
-have not been run on this DEF.
+IR drop, DRC, LVS, the gate-level runs and the remaining project checks
+on this DEF come from the release run below.
 
 ``.ci/run`` on 3c8b989 (docs only after 3f24074) ended with status 0
 (44 minutes, beside the release run of 3f24074).
+
+Release run of c6ae6b1
+----------------------
+
+The first release run of 3f24074 (``make signoff SIGNOFF_FLAGS="-j 8"``
+from a clean checkout) ended with the session after the crossings check
+and was not observed. The release was then run from a clean checkout of
+c6ae6b1, whose changes after 3f24074 are in ``README.md``, ``doc/`` and
+``runs/`` only. Its flow rebuilt the routed DEF with sha256 0b4bcdd9.
+
+In that first ``make signoff`` the machine's memory limit stopped the
+sign-off command after the constrained check (the kernel's out-of-memory
+handler ended its main process at 11.8 GB), while a run of the drc check
+alone with the extra rules shared the machine's 47 GB. The project
+checks that followed all passed except the macro power check, which
+found no power report of sign-off (``make`` status 2 after 92 min).
+``make signoff`` was then run again in the same checkout with nothing
+else heavy beside it. Make found the flow and the hand-off set up to
+date, the sign-off command ran again in full with an empty output
+folder, and the project checks whose inputs had changed ran again
+(``make`` status 0 after 85 min):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3288 s
+   PASS  lvs          11 of 11 items passed, 3301 s
+   PASS  ir           2 of 2 items passed, 4722 s
+   PASS  gatesim      24 of 24 items passed, 4882 s
+   PASS  mutants      2 of 2 items passed, 5010 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chert_svo-256x32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Over the two runs every project check passed: floorplan, withdrawn
+macro, macro count, route, equivalence of the routed netlist
+(EQUIVALENT), four-state reset, scan flush (16 chains over 1,535
+cycles), synchronizer delay (8 seeds, three models), abstract, views
+(2,298 port slacks, 0 failures), spare report, macro power setting
+(second run), gate checks, accumulator testbench, port runs (12 of 12)
+and the clock report. Equivalence, four-state reset, synchronizer
+delay, gate checks, accumulator testbench and port runs read no output
+of sign-off, so they passed in the first run and had nothing to redo in
+the second. The other checks ran again in the second run and passed.
+
+.. list-table:: Release run of c6ae6b1, DEF 0b4bcdd9
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, slow corner, 7.142 ns
+     - +0.462 ns (channel 2's history read, macro to ``read_data``)
+   * - hold, fast corner
+     - +0.015 ns
+   * - power, full count / sign-off's count / clock network
+     - 66.72 / 59.46 / 24.14 mW
+   * - static IR drop, VSS / VDD
+     - 0.0665% (0.798 mV) / 0.0468% (0.561 mV)
+   * - mutants, whole design / control
+     - 29 of 30 / 19 of 20, the two survivors of release 2.1
+   * - coverage, lines / branches
+     - 99.48% / 98.77%
+   * - ``smp_clk`` skew, mean, latest (slow, clock report)
+     - 0.540, 2.140, 2.470 ns
+   * - macro clock pins, slow corner
+     - 2.085 to 2.381 ns
+
+The kit's extra DRC rules were run on the same DEF's GDS by ``signoff
+run signoff/chert_svo_256x32.toml --only drc -j 4`` with its own output
+folder, beside the first release run: 862 rules, no marker (drc
+10,269 s).
+
+Release 2.2 is signed off at commit c6ae6b1. The clock aims for skew
+and latest arrival stay missed and listed in ``signoff/pending``, and
+the hold slack of +0.015 ns is the thinnest of the part's layouts.

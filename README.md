@@ -19,7 +19,7 @@ that each channel's frame accumulator is rebanked onto:
 | part | accumulator banks | release | commit |
 |---|---|---|---|
 | 512x16 | two `RM_IHPSG13_2P_512x16` a channel, one per azimuth | release 1.3 | 7c8cd0d |
-| 256x32 | two `RM_IHPSG13_2P_256x32` a channel, even and odd offsets, both azimuth sums in a word | release 2.2, not yet signed off (release 2.1: a72f073, release 2.0: 65892cb) | 3f24074 |
+| 256x32 | two `RM_IHPSG13_2P_256x32` a channel, even and odd offsets, both azimuth sums in a word | release 2.2 (release 2.1: a72f073, release 2.0: 65892cb) | c6ae6b1 |
 
 Both parts share the RTL and the testbench. The design description of
 each part (`design.json`, `design_256x32.json`) names its accumulator
@@ -35,14 +35,14 @@ testbench passes on both, but the 512x16 part's layout stays release
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 2.2, commit 3f24074 (routed DEF
-with sha256 0b4bcdd9, built by `make final` at commit ab0fc75, on
-which the record of commit 3f24074 was taken, drawn by `make
+The routed layout of release 2.2, commit c6ae6b1 (routed DEF
+with sha256 0b4bcdd9, built by `make final` at commit ab0fc75 and
+again by the release run of c6ae6b1, drawn by `make
 layout-picture`): the notch in the northeast, the macro
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 2.2, the 256x32 part, mends three faults at the ports; it is not yet signed off.** The release run of commit cb58545 from a clean checkout ended SIGNOFF PASS with the release bars (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 94968074), and every project check passed but the spare report, in which the multiplexer that revision 2 would put on read data bit 13 found no free spare within 200 um (205.9 um; `runs/release-2.2.rst`). Commit ab0fc75 gives each half of the read data port a spare group of its own, and the part was laid out again (DEF 0b4bcdd9: spare report PASS, route check PASS, scan flush PASS). Its record was taken at commit 3f24074 by a run of the record's own checks (11 passed: setup +0.462 ns, hold +0.015 ns, 66.72 mW by the full count). The release run of 3f24074 had not ended when this commit was made. `.ci/run` ended with status 0 on cb58545 (37 minutes) and on 3c8b989 (44 minutes, beside that release run; the later commits change only `README.md`, `doc/` and `runs/`). The kit's extra DRC rules passed on DEF 94968074 in a run of the drc check alone (862 rules, 10,041 s) and have not been run on DEF 0b4bcdd9. Release 2.1 below stays the signed-off release of the part until release 2.2 is signed off.
+**Release 2.2, the 256x32 part, mends three faults at the ports and is signed off: commit c6ae6b1, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 0b4bcdd9), every project check passed (`runs/release-2.2.rst`).** After commit 3f24074, at which the record was taken on the same DEF, commit c6ae6b1 changes only `README.md`, `doc/` and `runs/`. The machine's memory limit stopped the sign-off command of the release run once, while a run of the drc check alone shared the machine, so `make signoff` was run again in the same checkout. That second run kept the flow's results and ran the command again in full (85 minutes). The part draws 66.72 mW in the workload by the full count (59.46 mW by sign-off's own count) with 24.14 mW of clock power. Its worst setup slack is +0.462 ns, its worst hold slack +0.015 ns at the fast corner, and its IR drop 0.067%. The kit's extra DRC rules passed on the release DEF in a run of the drc check alone (862 rules, 10,269 s). The first candidate, commit cb58545 (DEF 94968074), also ended SIGNOFF PASS but failed the project's spare report, so commit ab0fc75 gives each half of the read data port a spare group of its own. `.ci/run` ended with status 0 on cb58545 (37 minutes) and on 3c8b989 (44 minutes). The project's clock aims for skew and latest arrival are missed (0.540 ns and 2.470 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
 **Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in the plain full check of the release layout (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"` at commit 2188224, flow inputs equal to a72f073: SIGNOFF PASS, 29 passed, drc 4,983 s, record unchanged, every project check passed) and in that of the first layout of the same RTL (DEF 7be7f12e). The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
@@ -105,7 +105,7 @@ was laid out again from the mended RTL, and once more with a spare group
 beside each half of the read data port's drivers, since the spare
 report failed on the first layout (`runs/release-2.2.rst`).
 
-| figure | release 2.1 (release run of a72f073, DEF daa993dd) | release 2.2 (record at 3f24074, DEF 0b4bcdd9) |
+| figure | release 2.1 (release run of a72f073, DEF daa993dd) | release 2.2 (release run of c6ae6b1, DEF 0b4bcdd9) |
 |---|---|---|
 | history read under a stripe write in every cycle, wait states (bound 15) | 4,773 fabric cycles, held until the stripes stop | 13 or 14 |
 | first history read after a disable during the clear | 140 to 142 wait states | 9 or 10 |
@@ -119,7 +119,7 @@ report failed on the first layout (`runs/release-2.2.rst`).
 | cells (synthesis), spare cells | 120,445, 742 | 120,882, 764 |
 | scan chains | 15 of 1,458 or 1,459, 1 of 1,260 | 15 of 1,459 or 1,460, 1 of 1,260 |
 | routed wire | 7.84 m | 7.92 m |
-| IR drop at the assumed chip straps | 0.071% | not yet run on this DEF; 0.087% (1.04 mV on VSS) on DEF 94968074 in the release run of cb58545 |
+| IR drop at the assumed chip straps | 0.071% | 0.067% (0.80 mV on VSS) |
 
 ## Release 2.1
 
@@ -296,13 +296,11 @@ the plan holds in reserve, each of which changes a latency.
 
 ## Targets and results
 
-Figures of release 2.2, the 256x32 part, come from the run of the
-record's own checks at commit 3f24074 on the routed DEF with sha256
-0b4bcdd9 and from the project's checks on that DEF, unless a row says
-otherwise. Rows that name DEF 94968074 come from the release run of
-commit cb58545 on the first layout of the same RTL, which differs only
-in the spare groups beside the read data port (`runs/release-2.2.rst`);
-the release run of 3f24074 had not ended when this was written. The power figures count the
+Figures of release 2.2, the 256x32 part, come from its release run at
+commit c6ae6b1 on the routed DEF with sha256 0b4bcdd9 and from the
+project's checks in that run (`runs/release-2.2.rst`). The record of
+commit 3f24074, whose flow inputs are those of c6ae6b1, was taken on
+the same DEF and gives the same figures. The power figures count the
 macro accesses in full. Release 2.1's are in the sections above and in
 `runs/power-2.1.rst`, release 2.0's in `runs/release-2.0.rst`, release
 1.3's in `runs/signoff-11.rst`.
@@ -316,21 +314,21 @@ macro accesses in full. Release 2.1's are in the sections above and in
 | sample to interpolator phase update | <= 28 cycles | 22 (23 or 24 for a sample without its own strobe) | testbench |
 | records per burst, lowest channel | >= 1.0 | 1.000 | testbench, workload run |
 | wait states of a sample-domain read at the rated clocks (interface, Bus transfers) | <= 15 | 13 or 14 with a stripe written in every cycle, 9 or 10 with the port idle, on both parts at 3 and 8 correlators | testbench runs history_bound and clear_stop, `make port-tests` |
-| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.087% (1.04 mV) at 532 assumed TopMetal2 crossings a net on DEF 94968074; not yet run on DEF 0b4bcdd9 | sign-off, ir |
+| static IR drop per rail | <= 3%, of which the block takes 0.5% | 0.067% (0.80 mV on VSS, 0.56 mV on VDD) at 532 assumed TopMetal2 crossings a net | sign-off, ir |
 | withdrawn 2P 512x32 in netlists and GDS | none | none | `make check-withdrawn` |
 | macros in netlists and GDS | eight 256x32, four 256x64, no 512x16 | as planned in the synthesized and routed netlists and the GDS | `make check-macros` |
 | L outline | <= 7 mm2 | 6.060 mm2 (side 2842.56 um) | `make check-floorplan` |
 | die area (bounding square) | <= 8,080,200 um2 | 8,080,147 um2 | sign-off, goals |
 | cells | about 110,000 planned, ceiling 220,000 | 120,882 at CORRELATORS = 3 (synthesis), 764 spare cells in the layout | sign-off, size |
 | router markers, antennas | 0 | 0, 0 | router, sign-off routing and antenna |
-| DRC and LVS, PDK decks | no marker | pass on DEF 94968074: main rules and LVS in the release run of cb58545, extra rules in a run of the drc check alone; not yet run on DEF 0b4bcdd9 | sign-off, drc and lvs |
+| DRC and LVS, PDK decks | no marker | pass: main rules and LVS in the release run, the extra rules (862) in a run of the drc check alone on the same DEF | sign-off, drc and lvs |
 | equivalence, routed netlist to RTL | proved | proved (EQUIVALENT) for DEF 0b4bcdd9's netlist | `make equiv`, sign-off equiv |
 | scan chains | 16, no domain crossed | 16, flushed in 1,535 cycles: 15 of 1,459 or 1,460 on `smp_clk`, 1 of 1,260 on `fab_clk` | `make scan-flush` |
 | clock insertion and skew, slow corner (aims 1.70 and 0.25 ns) | see Release 2.2 | `smp_clk` 1.930 / 2.140 / 2.470 ns, skew 0.540 ns with the macro pins inside (`signoff/pending`); `fab_clk` 0.977 to 1.139 ns | `make clock-report` on sign-off's parasitics |
-| abstract in a chip routing context, timing views | no top wire inside the L below TopMetal2; port slacks within tolerance | none, none; 2,298 of 2,298 port slacks within tolerance on DEF 94968074 (release run of cb58545); not yet run on DEF 0b4bcdd9 | `make check-abstract`, `make check-views` |
+| abstract in a chip routing context, timing views | no top wire inside the L below TopMetal2; port slacks within tolerance | none, none; 2,298 of 2,298 port slacks within tolerance | `make check-abstract`, `make check-views` |
 | registers behind the clock enables of release 2.1 | equal to their ungated values whenever used | 6 runs pass, 5 groups compared; each group fails with a gate held closed | `make gate-checks`, `make gate-checks-closed` |
 | coverage of lines and branches | >= 90% | 99.48% / 98.77% | sign-off, coverage |
-| mutants, whole design / control | 26 of 30 / 14 of 20 (release 2.0: 28 and 19) | 29 of 30 / 19 of 20, two survivors with written reasons | sign-off, mutants (release run of cb58545 and `.ci/run` on it) |
+| mutants, whole design / control | 26 of 30 / 14 of 20 (release 2.0: 28 and 19) | 29 of 30 / 19 of 20, two survivors with written reasons | sign-off, mutants (release run of c6ae6b1) |
 | mutants held to the modules that release 2.1 changes (`signoff/chert_svo_256x32_gating.toml`) | recorded | 29 of 30 and 19 of 20 with the gate checks and the accumulator testbench (25 and 18 with the locked testbench alone); two survivors with reasons | `doc/verification.rst` |
 | mutants held to the accumulator (`signoff/chert_svo_256x32_acc.toml`, release 2.0) | recorded | 20 of 30 and 19 of 20 with the locked testbench, 25 of 30 and 19 of 20 with the accumulator testbench; survivors with reasons | `doc/verification.rst` |
 
@@ -338,7 +336,7 @@ macro accesses in full. Release 2.1's are in the sections above and in
 
 Closed:
 
-- Release 2.2, the three faults at the ports mended: the interface first (Channel states, Bus transfers, Latency), then the plan, reviewed as cases H-1 to H-9, then the RTL; the testbench runs clear_stop, history_bound and rearm, each failing on release 2.1's sources and passing on release 2.2's on both parts at 3 and 8 correlators (`make port-tests`, in `make signoff` and CI); rearm reaching the marker anywhere from the input register to the tracker, on noise and on a locked channel, and failing when any of 12 of the 13 marker clears is removed from a copy of the RTL; the interface's latency rule for a sample without its own strobe corrected; the release run of commit cb58545 from a clean checkout ended SIGNOFF PASS with the release bars (30 passed, record 18 of 18, goals 10 of 10) with every project check passed but the spare report; the read spare group split so that the spare report passes, the part laid out again (DEF 0b4bcdd9) and its record renewed at 3f24074 (the record's own checks all passed); `.ci/run` on cb58545 ended with status 0. Open: the release run of 3f24074 had not ended at this commit, so release 2.2 is not signed off.
+- Release 2.2, the three faults at the ports mended: the interface first (Channel states, Bus transfers, Latency), then the plan, reviewed as cases H-1 to H-9, then the RTL; the testbench runs clear_stop, history_bound and rearm, each failing on release 2.1's sources and passing on release 2.2's on both parts at 3 and 8 correlators (`make port-tests`, in `make signoff` and CI); rearm reaching the marker anywhere from the input register to the tracker, on noise and on a locked channel, and failing when any of 12 of the 13 marker clears is removed from a copy of the RTL; the interface's latency rule for a sample without its own strobe corrected; the release run of commit cb58545 from a clean checkout ended SIGNOFF PASS with the release bars with every project check passed but the spare report; the read spare group split so that the spare report passes, the part laid out again (DEF 0b4bcdd9) and its record renewed at 3f24074; the release run of commit c6ae6b1 from a clean checkout ended SIGNOFF PASS with the release bars (30 passed, record 18 of 18, goals 10 of 10, DEF 0b4bcdd9) with every project check passed, and the kit's extra DRC rules passed on that DEF; `.ci/run` on cb58545 and on 3c8b989 ended with status 0.
 - The interface closes ten points that it left to the reader: the default CORRELATORS (3), REVISION of the releases, the 256x32 part's scan chains in the integration notes, the exact entry of a record into its FIFO (26, 40 or 72 cycles) and the rule for a reference that makes no record, the exact clear time (517 cycles), the state from which clearing is entered, STAMP_PHASE, the sender's order, the step that an update starts from, and the position's low 16 bits. Items 6 and 7 were derived from the RTL and checked on every record and every start of the bench runs of both parts.
 - Release 2.1, the 256x32 part with less power: the macro accesses counted in full by a generated `[power]` setting (`scripts/macro_power.py`, `make check-macro-power`, each seen failing on a bad input), release 2.0 and release 1.3 judged again on power alone by that count (88.47 and 92.59 mW), the power split by unit, class, gate, idle clocks and tree (`scripts/power_split.py`), the plan section Power recovery reviewed before its RTL (cases P-1 to P-9), the clock enables of four register groups, the gate checks of every new enable (each seen failing on a gate held closed), the mutant draw held to the changed modules (29 of 30 and 19 of 20, two survivors with reasons, the new case `acc_pull_in` written for two others), the WIN_LEN change sequence in the interface and run against the model (`acc_window_change`), the STAMP_CAPTURE survivor read in the mutated design, the spare group of the status synchronizers moved to its report's anchor, SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit a72f073 (30 passed, record 18 of 18, goals 10 of 10, DEF daa993dd), every project check passed (the gate checks, the accumulator testbench and the macro power check among them), and `.ci/run` on that commit ended with status 0 (15 minutes).
 - Release 2.0, the 256x32 part: its plan section with the bank organization, latency, read budget, macro column, read crossing, clock tree and power, reviewed before its RTL (cases D-1 to D-7); one RTL for both parts, chosen by the design description; the locked testbench passing on both parts (CI runs both); the column floorplan, read crossing guides, clock tree and routing repair of `runs/layout-2.0.rst`; the macro count check, seen failing on the release 1.3 layout; the accumulator mutant draw with its own testbench (`doc/verification.rst`); SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit 65892cb, every project check passed, and `.ci/run` on that commit and on b9cd71c (the commits after it change only `README.md`, `doc/` and `runs/`) ended with status 0 (16 and 15 minutes).
@@ -362,13 +360,12 @@ Closed:
 
 Open or limited, each with its reason:
 
-- Release 2.2 is not signed off. The release run of cb58545 failed only the project's spare report (one multiplexer of revision 2's needs at 205.9 um against 200 um); the candidate 3f24074 mends that with a second read spare group, and on its layout (DEF 0b4bcdd9) the spare report, route check, floorplan check, withdrawn and macro checks, equivalence of the routed netlist and scan flush passed and the record's own checks passed, but its release run (IR drop, DRC, LVS, gate-level runs, mutants, abstract, views and the other project checks on this DEF) had not ended at this commit. Its hold slack of +0.015 ns is thin.
 - Release 2.2's clock aims are missed, each in `signoff/pending` with its figure: skew 0.540 ns over the `smp_clk` registers with the macro clock pins inside (aim 0.25; first release 2.2 layout 0.351, release 2.1 0.291), latest arrival 2.470 ns (aim 1.70; 2.196 and 2.279). The latest registers are the accumulator write and capture registers of channels 2 and 3. The clock power aim of 27.0 mW is met (24.14 mW). The builder's trees move between layouts that differ only in a few cells, as release 2.1's two layouts and release 2.2's two showed (`runs/power-2.1.rst`, `runs/release-2.2.rst`).
 - A history read that meets a stripe written in every cycle displaces the stripes of its eighth cycle from the log, as the interface now specifies; the log is then not complete, and the bound of 15 wait states has no cycle to spare at the rated clocks (plan, section Memories).
 - Of the 13 registers whose marker a new arm clears, the rearm run catches the removal of the clear of the marker that waits in the input stage for a strobe only at 8 correlators (3 wrong trials), and no run can catch that of the tracker's one-cycle update marker, since it changes no stamp; the RTL keeps both clears (`doc/verification.rst`).
 - A marked sample without its own strobe counts its latencies from the next strobe. The bench saw at most 12 and 24 cycles, with S near one half and a phase correction. With MIN_STEP below 0x8000 (a step below one half) the accumulator latency of such a sample can pass the bound of 12 cycles; this follows from the interpolator rule of the interface and was not simulated. The requirement's bounds are met for every sample with its own strobe (10 and 22).
 - ID reads the same in releases 2.0 to 2.2 (REVISION 0x02), so software cannot tell by ID whether the three faults are mended.
-- Release 2.1's setup slack was +0.032 ns, at a repair chain from channel 2's `clear` to its history macro's write data; release 2.2's candidate layout does not have that chain (+0.462 ns, at channel 2's history read). Its hold slack is +0.015 ns at the fast corner (channel 2's peak output to the accumulator), the smallest of the part's layouts.
+- Release 2.1's setup slack was +0.032 ns, at a repair chain from channel 2's `clear` to its history macro's write data; release 2.2's layout does not have that chain (+0.462 ns, at channel 2's history read). Its hold slack is +0.015 ns at the fast corner (channel 2's peak output to the accumulator), the smallest of the part's layouts.
 - Sign-off's own power figure counts the macros' accesses as if enable and read or write enable were independent pins, so release 2.1 adds the difference by a setting that the project's script derives; sign-off's count alone gives 59.12 mW. The setting bounds the macros' other input pins from above and uses the whole workload run as its window.
 - A configuration register takes its new value one sample clock later in release 2.1 than in release 2.0 (`doc/interface.rst`, Crossings).
 - The accumulator mutant draw of release 2.0 catches 25 of 30 with the project's accumulator testbench, under the command's bar of 26 for a whole-design draw; its survivors have written reasons (the STAMP_CAPTURE one now read in the mutated design, where it shows only in read data that the specification leaves undefined). It was not run again with the cases `acc_window_change` and `acc_pull_in`. The gating draw of release 2.1 leaves the tracker's `job_free` mutant, which no check of what the specification fixes can show.
@@ -383,7 +380,7 @@ Open or limited, each with its reason:
 - Counted with the clock gates as a level, 145 registers of the e0e0a54 netlist lie one and two levels below the deepest of the 66967d8 netlist (`runs/clock-tree.rst`); not taken again at 7.142 ns.
 - IR drop rests on an assumed chip grid (TopMetal2 straps at 150 um a net, bounded at 900 um). It must be taken again with the chip's real straps.
 - Metal density is not checked: the block carries no metal fill, which is left to the chip.
-- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record runs of releases 1.2 to 1.3 (plain full check) ran them (`runs/signoff-8.rst`, `runs/signoff-11.rst`). Release 2.0 did not run them: its record was written by a run of the record's own checks. Release 2.1's release layout passed them in a plain full check (`runs/power-2.1.rst`), and release 2.2's in a plain run of the drc check alone (`runs/release-2.2.rst`).
+- The release bars of the sign-off command leave out the extra DRC rules on a design of this size; the record runs of releases 1.2 to 1.3 (plain full check) ran them (`runs/signoff-8.rst`, `runs/signoff-11.rst`). Release 2.0 did not run them: its record was written by a run of the record's own checks. Release 2.1's release layout passed them in a plain full check (`runs/power-2.1.rst`), and both layouts of release 2.2 passed them in runs of the drc check alone (`runs/release-2.2.rst`).
 - The chip top has not been routed against the abstract: its routing check joins 16 of the 237 signal pins and the nets that pass the block.
 - The Liberty arcs are nominal, so the top must derate the block's instance; in `shift` the ports timed against both clocks were left out of the comparison with flat timing.
 - Size: 120,882 cells in release 2.2, 120,445 in release 2.1, 122,049 in release 2.0 and 121,532 in release 1.3 against the planned 110,000, at the lowest accepted correlator count that comes nearest (`runs/sizing.rst`, `runs/clock-gating.rst`). At three correlators a channel carries one data bit per burst.
