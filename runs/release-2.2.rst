@@ -445,6 +445,9 @@ run signoff/chert_svo_256x32.toml --only drc -j 4`` with its own output
 folder, beside the first release run: 862 rules, no marker (drc
 10,269 s).
 
+``.ci/run`` on 71ea83b, the commit that gives these results (docs only
+after c6ae6b1), ended with status 0 (34 minutes).
+
 Release 2.2 is signed off at commit c6ae6b1. The clock aims for skew
 and latest arrival stay missed and listed in ``signoff/pending``, and
 the hold slack of +0.015 ns is the thinnest of the part's layouts.
