@@ -358,3 +358,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass, main rules; extra rules pass in a run of the drc check alone)
      - 120,882 cells, 764 spares, DEF 0b4bcdd9, 66.72 mW (full count), IR 0.067%
+   * - :doc:`release-2.2`
+     - 71ea83b
+     - release run from a clean checkout without a stop (docs only after c6ae6b1): SIGNOFF PASS, release bars, 30 passed, record 18 of 18, goals 10 of 10, every project check passed
+     - +0.462
+     - 0
+     - +0.015 (fast)
+     - 
+     - 0 (drc pass, main rules)
+     - 120,882 cells, 764 spares, DEF 0b4bcdd9, 66.72 mW (full count), IR 0.067%

@@ -445,8 +445,26 @@ run signoff/chert_svo_256x32.toml --only drc -j 4`` with its own output
 folder, beside the first release run: 862 rules, no marker (drc
 10,269 s).
 
-``.ci/run`` on 71ea83b, the commit that gives these results (docs only
-after c6ae6b1), ended with status 0 (34 minutes).
+Because the sign-off command of that run was stopped once, the release
+was run again from a clean checkout of 71ea83b (docs only after
+c6ae6b1), with nothing heavy beside it. It ran without a stop, rebuilt
+DEF 0b4bcdd9 and ended SIGNOFF PASS with the release bars (30 passed,
+record 18 of 18, goals 10 of 10) and the same figures as the table
+above, and every project check passed (``make`` status 0 after
+126 min):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3786 s
+   PASS  ir           2 of 2 items passed, 3961 s
+   PASS  gatesim      24 of 24 items passed, 4682 s
+   PASS  mutants      2 of 2 items passed, 4818 s
+   SIGNOFF PASS chert_svo-256x32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   spare report: PASS
+   scan flush: PASS, 16 chains over 1535 cycles
+   check views: 2298 port slacks compared, 0 failures
+
+``.ci/run`` on 71ea83b ended with status 0 (34 minutes).
 
 Release 2.2 is signed off at commit c6ae6b1. The clock aims for skew
 and latest arrival stay missed and listed in ``signoff/pending``, and

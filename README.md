@@ -42,7 +42,7 @@ layout-picture`): the notch in the northeast, the macro
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 2.2, the 256x32 part, mends three faults at the ports and is signed off: commit c6ae6b1, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 0b4bcdd9), every project check passed (`runs/release-2.2.rst`).** After commit 3f24074, at which the record was taken on the same DEF, commit c6ae6b1 changes only `README.md`, `doc/` and `runs/`. The machine's memory limit stopped the sign-off command of the release run once, while a run of the drc check alone shared the machine, so `make signoff` was run again in the same checkout. That second run kept the flow's results and ran the command again in full (85 minutes). The part draws 66.72 mW in the workload by the full count (59.46 mW by sign-off's own count) with 24.14 mW of clock power. Its worst setup slack is +0.462 ns, its worst hold slack +0.015 ns at the fast corner, and its IR drop 0.067%. The kit's extra DRC rules passed on the release DEF in a run of the drc check alone (862 rules, 10,269 s). The first candidate, commit cb58545 (DEF 94968074), also ended SIGNOFF PASS but failed the project's spare report, so commit ab0fc75 gives each half of the read data port a spare group of its own. `.ci/run` ended with status 0 on cb58545 (37 minutes), on 3c8b989 (44 minutes) and on 71ea83b (34 minutes; the commits after c6ae6b1 change only `README.md`, `doc/` and `runs/`). The project's clock aims for skew and latest arrival are missed (0.540 ns and 2.470 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
+**Release 2.2, the 256x32 part, mends three faults at the ports and is signed off: commit c6ae6b1, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 0b4bcdd9), every project check passed (`runs/release-2.2.rst`).** After commit 3f24074, at which the record was taken on the same DEF, commit c6ae6b1 changes only `README.md`, `doc/` and `runs/`. The machine's memory limit stopped the sign-off command of the release run once, while a run of the drc check alone shared the machine, so `make signoff` was run again in the same checkout. That second run kept the flow's results and ran the command again in full (85 minutes). A second release run, of commit 71ea83b (the same flow inputs), from a clean checkout with nothing heavy beside it ran without a stop and gave the same result: the same DEF, SIGNOFF PASS with the same figures and every project check passed (`make` status 0 after 126 minutes). The part draws 66.72 mW in the workload by the full count (59.46 mW by sign-off's own count) with 24.14 mW of clock power. Its worst setup slack is +0.462 ns, its worst hold slack +0.015 ns at the fast corner, and its IR drop 0.067%. The kit's extra DRC rules passed on the release DEF in a run of the drc check alone (862 rules, 10,269 s). The first candidate, commit cb58545 (DEF 94968074), also ended SIGNOFF PASS but failed the project's spare report, so commit ab0fc75 gives each half of the read data port a spare group of its own. `.ci/run` ended with status 0 on cb58545 (37 minutes), on 3c8b989 (44 minutes) and on 71ea83b (34 minutes; the commits after c6ae6b1 change only `README.md`, `doc/` and `runs/`). The project's clock aims for skew and latest arrival are missed (0.540 ns and 2.470 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
 **Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in the plain full check of the release layout (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"` at commit 2188224, flow inputs equal to a72f073: SIGNOFF PASS, 29 passed, drc 4,983 s, record unchanged, every project check passed) and in that of the first layout of the same RTL (DEF 7be7f12e). The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
