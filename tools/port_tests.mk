@@ -1,6 +1,6 @@
 PORT_TESTS_DIR ?= build/port_tests
 PORT_TESTS_RTL ?=
-PORT_TESTS ?= clear_stop history_bound rearm
+PORT_TESTS ?= clear_stop history_bound rearm turn_off
 PORT_TESTS_CORRELATORS ?= 3 8
 PORT_TESTS_PARTS = 512x16 256x32
 
