@@ -285,11 +285,14 @@ for each accumulator case (short windows, servo traffic, the window
 length change and the pull-in case), each passing only with BENCH PASS
 as its last line.
 
-``make port-tests`` runs the testbench's runs clear_stop, history_bound
-and rearm on the RTL of both parts, at 3 and 8 correlators, twelve runs,
-each passing only with BENCH PASS as its last line. With
-``PORT_TESTS_RTL`` pointing at release 2.1's sources every one of the
-twelve failed (``runs/release-2.2.rst``).
+``make port-tests`` runs the testbench's runs clear_stop, history_bound,
+rearm and turn_off on the RTL of both parts, at 3 and 8 correlators,
+sixteen runs, each passing only with BENCH PASS as its last line. With
+``PORT_TESTS_RTL`` pointing at release 2.1's sources every run of the
+first three failed (``runs/release-2.2.rst``), and the four turn_off
+runs passed, since release 2.1 clears the tracker's record request as
+the present RTL does. On a copy of the present RTL without that clear
+the four turn_off runs failed (``runs/turn-off.rst``).
 
 ``make check-macro-power`` remakes the macro power setting from the last
 sign-off run and fails when its rows differ from the committed

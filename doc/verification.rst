@@ -544,24 +544,25 @@ cleared at the same edges, and the loss that takes REC_DROPS from 0 sets
 the flag, so the flag is already set whenever REC_DROPS stands at 255.
 The window run checks only that it reads 1 there.
 
-Clear, history port and marker runs
------------------------------------
+Clear, history port, marker and turn-off runs
+---------------------------------------------
 
-The runs clear_stop, history_bound and rearm take no case folder and
-make all their traffic themselves. They check three rules of the
-interface that the case runs cannot reach: a disable during the clear,
-the wait-state bound of a history read while stripes are written in
-every cycle, and a new LAT_ARM while the marked sample is still in the
-pipeline. The testbench top has a parameter ``CORRELATORS`` (default 3),
-which it passes to the design only in a build with the macro
+The runs clear_stop, history_bound, rearm and turn_off take no case
+folder and make all their traffic themselves. They check four rules of
+the interface that the case runs cannot reach: a disable during the
+clear, the wait-state bound of a history read while stripes are written
+in every cycle, a new LAT_ARM while the marked sample is still in the
+pipeline, and a turn-off at the edge that completes a record. The
+testbench top has a parameter ``CORRELATORS`` (default 3), which it
+passes to the design only in a build with the macro
 ``PASS_CORRELATORS``, because sign-off runs the same testbench on
-netlists that have no parameter. ``make port-tests`` runs the three on
+netlists that have no parameter. ``make port-tests`` runs the four on
 both parts at 3 and 8 correlators at the rated sample clock of 7.843 ns
 and keeps one log for each run in ``build/port_tests``.
 ``PORT_TESTS_RTL`` names a folder that holds another ``rtl/``, and
 ``PORT_TESTS_DIR`` the folder of the logs. Sign-off takes at most 12
 runs of a testbench, so the design descriptions list no run of their
-own for the three, and the bus run makes all three after its own
+own for the four, and the bus run makes all four after its own
 checks, at 3 correlators.
 
 clear_stop programs every channel as in the directed checks and fills
@@ -681,6 +682,61 @@ passes. That clear cannot change a stamp, because the update marker
 lasts one cycle, the arm that it would need clears the pending flag of
 STAMP_PHASE at the same edge, and a new capture can set the flag one
 edge later at the earliest.
+
+turn_off feeds every channel the pattern and settings of history_bound
+with ``rec_ready`` held at 1. One CTRL write enables all four channels
+and the next turns them all off, so they start running at one edge,
+take the same samples and stop at one edge. Each trial arms channel c
+at sample t - 1 + c, enables the channels, waits until STATUS shows
+them running, feeds the pattern from its first value and writes
+CTRL = 0 when a chosen sample is driven. The turn-off comes about ten
+samples after that sample, at a point that the phase of the two clocks
+moves by a few samples. STAMP_CAPTURE of the four channels then gives
+the last sample that the channels accepted whenever it lies in t - 1
+to t + 1. A first pass without a turn-off finds the sample by which
+the first record of a run has reached the port on every channel.
+
+The first record is kept by a turn-off after the edge that completes it
+and dropped by one at that edge or earlier (interface, Channel states).
+The trials therefore move t towards the boundary until one trial has
+dropped the record with sample n the last accepted and another has
+kept it with sample n + 1. The first of the two turned the channels
+off at the very edge that completes the record. The run fails when no
+such pair is found within 40 trials, when a record is kept with an
+earlier last sample than one that is dropped, or when the four channels
+differ in the number of records of a trial. In every trial, from 16
+cycles after STATUS shows the channels off until 16 cycles after it
+shows them running again, and before any sample is fed, no record may
+reach the port, because queued records leave the FIFO at once with a
+ready port and the first reference stripe after a clear makes no
+record (interface, Records).
+
+On both parts n is 33. At 3 correlators the first record has reached
+the port on every channel by sample 42 and the run takes 12 trials, at
+8 correlators by sample 45 in 8 trials. In the bus run at 7.142 ns it
+takes 4 trials, and under the synchronizer delay models 5 to 9.
+
+Without the tracker's clear of ``record_push`` (a copy of the RTL with
+that one statement removed), a record completed at the edge at which
+the channels turn off keeps its push request through the off state and
+the clear, and an all-zero record, with channel field 0, enters the
+FIFO of each channel in the first cycle in which the channels run
+again. The 12 sign-off runs of the testbench as it was before turn_off
+pass on that copy (256x32 part, 3 correlators). turn_off
+fails on it on both parts at 3 and 8 correlators: after every trial
+that turns the channels off with sample 33 the last accepted, four
+all-zero records reach the port before any sample is fed (once at 3
+correlators, after the last trial, and three times at 8, first after
+the second trial).
+
+The first version of the run swept the write over a fixed range of
+samples instead of closing in. On the RTL it failed its own pair check
+(records dropped up to sample 32 and kept from 34, 9 of 31 trials with
+a known last sample), which is how the pair check was seen to fail. The
+checks of records after a turn-off and of channels that differ failed
+on the copy without the clear. The order check, the check of
+STAMP_CAPTURE and the limit of 4,000 samples on the first record were
+not seen to fail.
 
 Testbench changes of revision 2
 -------------------------------
@@ -1138,7 +1194,7 @@ margin falls to about 1.1 at D of 21 and 40 and below 1 at D of 31.
 
 The model and the generator check only what the specification fixes.
 Reset, crossing and channel-state behaviour is left to the testbench
-runs resets, crossings and bus.
+runs resets, crossings and bus, and to the runs that the bus run makes.
 
 Regenerating
 ------------

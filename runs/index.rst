@@ -367,3 +367,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 0 (drc pass, main rules)
      - 120,882 cells, 764 spares, DEF 0b4bcdd9, 66.72 mW (full count), IR 0.067%
+   * - :doc:`turn-off`
+     - 04f1937
+     - RTL simulation: testbench run turn_off, turn-offs at the edge that completes a record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails on a copy without the tracker's clear of its record request (4 of 4), passes on the RTL (16 of 16 port runs)
