@@ -701,10 +701,15 @@ and dropped by one at that edge or earlier (interface, Channel states).
 The trials therefore move t towards the boundary until one trial has
 dropped the record with sample n the last accepted and another has
 kept it with sample n + 1. The first of the two turned the channels
-off at the very edge that completes the record. The run fails when no
-such pair is found within 40 trials, when a record is kept with an
-earlier last sample than one that is dropped, or when the four channels
-differ in the number of records of a trial. In every trial, from 16
+off at the very edge that completes the record. Further trials then
+aim at n - 1, n + 2 and any of n to n + 1 still without a trial, so
+that a record kept and dropped out of order next to the boundary
+shows. The run fails when the first record does not reach the port on
+every channel within 4,000 samples, when STAMP_CAPTURE reads neither
+its armed sample nor all ones, when the four channels differ in the
+number of records of a trial, when a record is kept with an earlier or
+equal last sample than one that is dropped, and when within 40 trials
+no pair is found or one of n - 1 to n + 2 has no trial. In every trial, from 16
 cycles after STATUS shows the channels off until 16 cycles after it
 shows them running again, and before any sample is fed, no record may
 reach the port, because queued records leave the FIFO at once with a
@@ -712,9 +717,8 @@ ready port and the first reference stripe after a clear makes no
 record (interface, Records).
 
 On both parts n is 33. At 3 correlators the first record has reached
-the port on every channel by sample 42 and the run takes 12 trials, at
-8 correlators by sample 45 in 8 trials. In the bus run at 7.142 ns it
-takes 4 trials, and under the synchronizer delay models 5 to 9.
+the port on every channel by sample 42 and the run takes 17 trials, at
+8 correlators by sample 45 in 10 trials.
 
 Without the tracker's clear of ``record_push`` (a copy of the RTL with
 that one statement removed), a record completed at the edge at which
@@ -726,17 +730,36 @@ pass on that copy (256x32 part, 3 correlators). turn_off
 fails on it on both parts at 3 and 8 correlators: after every trial
 that turns the channels off with sample 33 the last accepted, four
 all-zero records reach the port before any sample is fed (once at 3
-correlators, after the last trial, and three times at 8, first after
-the second trial).
+correlators, after trial 11, and three times at 8, first after trial
+0).
 
-The first version of the run swept the write over a fixed range of
-samples instead of closing in. On the RTL it failed its own pair check
-(records dropped up to sample 32 and kept from 34, 9 of 31 trials with
-a known last sample), which is how the pair check was seen to fail. The
-checks of records after a turn-off and of channels that differ failed
-on the copy without the clear. The order check, the check of
-STAMP_CAPTURE and the limit of 4,000 samples on the first record were
-not seen to fail.
+Each check of the run was seen to fail on a bad input, on the 256x32
+part at 3 correlators where not stated otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - check that failed
+   * - the copy without the tracker's clear, both parts at 3 and 8
+       correlators
+     - records after a turn-off, and channels that differ (the all-zero
+       records count for channel 0 alone)
+   * - a copy that loads STAMP_CAPTURE with SAMPLE_COUNT + 1
+     - STAMP_CAPTURE reads neither its armed sample nor all ones
+   * - a copy that pushes no record into any FIFO
+     - no record within 4,000 samples
+   * - a copy that also keeps a record completed at the turn-off edge
+       and drops one completed in the cycle before the turn-off
+     - kept with sample 33 the last accepted and dropped with sample 34
+   * - the testbench with 6 trials at most, on the RTL
+     - no adjacent pair (dropped up to sample 32, kept from 34)
+   * - the testbench with 13 trials at most, on the RTL
+     - sample 35 has no trial
+
+Before the run took the samples on either side of the pair, the copy
+that keeps and drops out of order passed it, because the search stopped
+at the pair of samples 34 and 35.
 
 Testbench changes of revision 2
 -------------------------------

@@ -32,7 +32,8 @@ marker and turn-off runs) runs all four channels alike on the pattern
 of history_bound, arms them at neighbouring samples so that the stamps
 give the last sample accepted before a turn-off, and closes in on the
 first record until one trial has dropped it and one a sample later has
-kept it. After every turn-off no record may reach the port before the
+kept it, then takes the sample before and the two after. After every
+turn-off no record may reach the port before the
 channels run again and take samples. The bus run makes it after rearm,
 and ``make port-tests`` runs it on both parts at 3 and 8 correlators.
 
@@ -50,6 +51,12 @@ sample wanted. The run now aims at the sample just past the latest
 known drop and shifts its aim after a trial whose last sample lies
 outside the stamps' range.
 
+The second version stopped at the first adjacent pair. A copy of the
+RTL that keeps a record completed at the turn-off edge and drops one
+completed an edge before it passed, with the pair found at samples 34
+and 35. The run now also takes the sample before the pair and the one
+after it, and that copy fails its order check.
+
 Results
 -------
 
@@ -66,39 +73,40 @@ of ``svo_tracker.sv`` emptied.
        3 correlators, its 12 sign-off runs, the workload at 7.142 ns)
      - 12 of 12 pass
    * - copy without the clear, turn_off (both parts, 3 and 8 correlators)
-     - 4 of 4 fail: at 3 correlators 12 trials, four all-zero records
-       after the last; at 8 correlators 8 trials, 12 all-zero records,
-       the first after the second trial
+     - 4 of 4 fail: at 3 correlators four all-zero records after trial
+       11 of 17; at 8 correlators 12 all-zero records in 10 trials, the
+       first after trial 0
    * - copy without the clear, bus run with turn_off (256x32, 7.142 ns)
-     - fails: four all-zero records after trial 3
+     - fails: four all-zero records after trial 2
    * - RTL, turn_off (both parts, 3 and 8 correlators)
-     - 4 of 4 pass: dropped up to sample 33, kept from 34; 12 trials at 3
-       correlators, 8 at 8
+     - 4 of 4 pass: dropped up to sample 33, kept from 34, samples 32 to
+       35 each with a trial; 17 trials at 3 correlators, 10 at 8
    * - release 2.1's sources (commit a72f073), turn_off
      - 4 of 4 pass, as on the RTL
    * - RTL, ``make port-tests``
      - 16 of 16 pass
-   * - RTL, sign-off's bench check (Verilator, 12 runs, 18.4 s of
-       simulation)
-     - 16 of 16 items pass; the bus run's turn_off took 4 trials
-   * - RTL, ``make sync-jitter`` (8 seeds)
-     - every run passes; turn_off took 5 to 9 trials
+   * - copy that loads STAMP_CAPTURE with SAMPLE_COUNT + 1
+     - fails: STAMP_CAPTURE of channel 0 reads 33, armed at 32
+   * - copy that pushes no record
+     - fails: no record on every channel within 4000 samples
+   * - copy that keeps a record completed at the turn-off edge and
+       drops one completed an edge before it
+     - fails: kept with sample 33 the last accepted and dropped with
+       sample 34 (14 trials)
+   * - testbench limited to 6 and to 13 trials, RTL
+     - fails: no adjacent pair (dropped up to 32, kept from 34); sample
+       35 without a trial
 
 .. code-block:: text
 
-   256x32-c3-turn_off.log: turn_off: 12 trials, first record on every channel by sample 42, last accepted sample known in 7, record dropped up to sample 33 and kept from 34, 4 records too late
-   256x32-c3-turn_off.log: BENCH FAIL turn_off: turn_off: last: record 0000000000000000 with channel field 0 reached the port after the turn-off and before the first sample of the next run
+   256x32-c3-turn_off.log: turn_off: 17 trials, first record on every channel by sample 42, last accepted sample known in 11, record dropped up to sample 33 and kept from 34, 4 records too late
+   256x32-c3-turn_off.log: BENCH FAIL turn_off: turn_off: trial 12, target sample 35, CTRL written at sample 25: record 0000000000000000 with channel field 0 reached the port after the turn-off and before the first sample of the next run
 
 Not checked
 -----------
 
-Three checks of the run were not seen to fail: that a kept record
-never has an earlier last sample than a dropped one, that STAMP_CAPTURE
-reads the armed sample or all ones, and that the first record arrives
-within 4,000 samples. No copy of the RTL was made for them. The check of
-the boundary pair failed on the first version of the run, and the
-checks of records after a turn-off and of channels that differ failed
-on the copy without the clear, where the all-zero records count for
-channel 0 alone. The gate-level runs of the new
-bus run were not made here; they belong to the sign-off command's
-gatesim check.
+The copies that load a wrong stamp, push no record or keep and drop out
+of order were run on the 256x32 part at 3 correlators only. The
+gate-level runs of the bus run with turn_off belong to the sign-off
+command's gatesim check, in the release run of the commit that carries
+the run.
