@@ -697,7 +697,8 @@ to t + 1. A first pass without a turn-off finds the sample by which
 the first record of a run has reached the port on every channel.
 
 The first record is kept by a turn-off after the edge that completes it
-and dropped by one at that edge or earlier (interface, Channel states).
+and dropped by one at that edge or earlier (interface, Channel states
+and Window length change).
 The trials therefore move t towards the boundary until one trial has
 dropped the record with sample n the last accepted and another has
 kept it with sample n + 1. The first of the two turned the channels
@@ -709,12 +710,12 @@ every channel within 4,000 samples, when STAMP_CAPTURE reads neither
 its armed sample nor all ones, when the four channels differ in the
 number of records of a trial, when a record is kept with an earlier or
 equal last sample than one that is dropped, and when within 40 trials
-no pair is found or one of n - 1 to n + 2 has no trial. In every trial, from 16
-cycles after STATUS shows the channels off until 16 cycles after it
-shows them running again, and before any sample is fed, no record may
-reach the port, because queued records leave the FIFO at once with a
-ready port and the first reference stripe after a clear makes no
-record (interface, Records).
+no pair is found or one of n - 1 to n + 2 has no trial. In every
+trial, from 16 cycles after STATUS shows the channels off until 16
+cycles after it shows them running again, and before any sample is
+fed, no record may reach the port, because queued records leave the
+FIFO at once with a ready port and the first reference stripe after a
+clear makes no record (interface, Records).
 
 On both parts n is 33. At 3 correlators the first record has reached
 the port on every channel by sample 42 and the run takes 17 trials, at
@@ -726,8 +727,7 @@ the channels turn off keeps its push request through the off state and
 the clear, and an all-zero record, with channel field 0, enters the
 FIFO of each channel in the first cycle in which the channels run
 again. The 12 sign-off runs of the testbench as it was before turn_off
-pass on that copy (256x32 part, 3 correlators). turn_off
-fails on it on both parts at 3 and 8 correlators: after every trial
+pass on that copy (256x32 part, 3 correlators). turn_off fails on it on both parts at 3 and 8 correlators: after every trial
 that turns the channels off with sample 33 the last accepted, four
 all-zero records reach the port before any sample is fed (once at 3
 correlators, after trial 11, and three times at 8, first after trial
@@ -743,8 +743,11 @@ part at 3 correlators where not stated otherwise:
      - check that failed
    * - the copy without the tracker's clear, both parts at 3 and 8
        correlators
-     - records after a turn-off, and channels that differ (the all-zero
-       records count for channel 0 alone)
+     - records after a turn-off
+   * - the same copy under the first version of the run, whose trials
+       dropped the record after the all-zero records had arrived
+     - channels that differ (the all-zero records count for channel 0
+       alone)
    * - a copy that loads STAMP_CAPTURE with SAMPLE_COUNT + 1
      - STAMP_CAPTURE reads neither its armed sample nor all ones
    * - a copy that pushes no record into any FIFO

@@ -72,6 +72,11 @@ of ``svo_tracker.sv`` emptied.
    * - copy without the clear, testbench before turn_off (256x32 part,
        3 correlators, its 12 sign-off runs, the workload at 7.142 ns)
      - 12 of 12 pass
+   * - copy without the clear, first version of turn_off (both parts,
+       3 correlators)
+     - fails: all-zero records after a turn-off, then 4 records on
+       channel 0 and none on channels 1 to 3 in a trial that dropped
+       the record (channels that differ)
    * - copy without the clear, turn_off (both parts, 3 and 8 correlators)
      - 4 of 4 fail: at 3 correlators four all-zero records after trial
        11 of 17; at 8 correlators 12 all-zero records in 10 trials, the
