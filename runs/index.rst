@@ -376,3 +376,12 @@ sample clock at the slow corner, hold at the fast corner.
      - 
      - 
      - fails on a copy without the tracker's clear of its record request (4 of 4), passes on the RTL (16 of 16 port runs)
+   * - :doc:`release-2.2`
+     - 115e80a
+     - release run from a clean checkout with the turn_off run in the testbench: SIGNOFF PASS, release bars, 30 passed, record 18 of 18, goals 10 of 10, every project check passed (16 port runs)
+     - +0.462
+     - 0
+     - +0.015 (fast)
+     - 
+     - 0 (drc pass, main rules)
+     - 120,882 cells, 764 spares, DEF 0b4bcdd9, 66.72 mW (full count), IR 0.067%

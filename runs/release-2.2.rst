@@ -469,3 +469,34 @@ above, and every project check passed (``make`` status 0 after
 Release 2.2 is signed off at commit c6ae6b1. The clock aims for skew
 and latest arrival stay missed and listed in ``signoff/pending``, and
 the hold slack of +0.015 ns is the thinnest of the part's layouts.
+
+Release run with the turn_off run
+---------------------------------
+
+The testbench gained the run turn_off (``runs/turn-off.rst``), which
+the bus run makes after rearm. Commit 115e80a differs from c6ae6b1 only
+in the testbench, the port-run make include and its list in
+``tools/README.rst``, and documents. ``make signoff`` from a clean
+checkout of 115e80a with an empty ``build/`` rebuilt DEF 0b4bcdd9 and
+ended SIGNOFF PASS with the release bars (30 passed, record 18 of 18,
+goals 10 of 10) with the figures of the table above, and every project
+check passed, the 16 port runs among them (``make`` status 0 after
+62 min):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 460 s
+   PASS  mutants      2 of 2 items passed, 2046 s
+   PASS  gatesim      24 of 24 items passed, 2156 s
+   PASS  ir           2 of 2 items passed, 2264 s
+   SIGNOFF PASS chert_svo-256x32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   scan flush: PASS, 16 chains over 1535 cycles
+   check views: 2298 port slacks compared, 0 failures
+   256x32-c3-turn_off.log: turn_off: 17 trials, first record on every channel by sample 42, last accepted sample known in 11, record dropped up to sample 33 and kept from 34, 0 records too late
+
+In the gate-level runs of the bus run, on both netlists from all four
+start states, turn_off took 15 trials and found the same boundary;
+under the synchronizer delay models it took 5 to 20 trials. Mutants
+stay at 29 of 30 and 19 of 20, coverage at 99.48% and 98.77%.
+``.ci/run`` on 115e80a with an empty HOME ended with status 0
+(29 minutes).

@@ -107,11 +107,18 @@ of ``svo_tracker.sv`` emptied.
    256x32-c3-turn_off.log: turn_off: 17 trials, first record on every channel by sample 42, last accepted sample known in 11, record dropped up to sample 33 and kept from 34, 4 records too late
    256x32-c3-turn_off.log: BENCH FAIL turn_off: turn_off: trial 12, target sample 35, CTRL written at sample 25: record 0000000000000000 with channel field 0 reached the port after the turn-off and before the first sample of the next run
 
+Release run
+-----------
+
+The release run of commit 115e80a from a clean checkout ended SIGNOFF
+PASS with the release bars and every project check passed
+(``runs/release-2.2.rst``). Its gate-level runs of the bus run, on the
+synthesized and the routed netlist from all four start states, each
+found the boundary between samples 33 and 34 in 15 trials; under the
+synchronizer delay models the bus run took 5 to 20 trials.
+
 Not checked
 -----------
 
 The copies that load a wrong stamp, push no record or keep and drop out
-of order were run on the 256x32 part at 3 correlators only. The
-gate-level runs of the bus run with turn_off belong to the sign-off
-command's gatesim check, in the release run of the commit that carries
-the run.
+of order were run on the 256x32 part at 3 correlators only.

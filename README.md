@@ -42,7 +42,7 @@ layout-picture`): the notch in the northeast, the macro
 column of channels 1 and 0 against the west edge of the northwest arm,
 and that of channels 3 and 2 against the east edge of the southeast arm.
 
-**Release 2.2, the 256x32 part, mends three faults at the ports and is signed off: commit c6ae6b1, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 0b4bcdd9), every project check passed (`runs/release-2.2.rst`).** After commit 3f24074, at which the record was taken on the same DEF, commit c6ae6b1 changes only `README.md`, `doc/` and `runs/`. The machine's memory limit stopped the sign-off command of the release run once, while a run of the drc check alone shared the machine, so `make signoff` was run again in the same checkout. That second run kept the flow's results and ran the command again in full (85 minutes). A second release run, of commit 71ea83b (the same flow inputs), from a clean checkout with nothing heavy beside it ran without a stop and gave the same result: the same DEF, SIGNOFF PASS with the same figures and every project check passed (`make` status 0 after 126 minutes). The part draws 66.72 mW in the workload by the full count (59.46 mW by sign-off's own count) with 24.14 mW of clock power. Its worst setup slack is +0.462 ns, its worst hold slack +0.015 ns at the fast corner, and its IR drop 0.067%. The kit's extra DRC rules passed on the release DEF in a run of the drc check alone (862 rules, 10,269 s). The first candidate, commit cb58545 (DEF 94968074), also ended SIGNOFF PASS but failed the project's spare report, so commit ab0fc75 gives each half of the read data port a spare group of its own. `.ci/run` ended with status 0 on cb58545 (37 minutes), on 3c8b989 (44 minutes) and on 71ea83b (34 minutes; the commits after c6ae6b1 change only `README.md`, `doc/` and `runs/`). The project's clock aims for skew and latest arrival are missed (0.540 ns and 2.470 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
+**Release 2.2, the 256x32 part, mends three faults at the ports and is signed off: commit c6ae6b1, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 0b4bcdd9), every project check passed (`runs/release-2.2.rst`).** After commit 3f24074, at which the record was taken on the same DEF, commit c6ae6b1 changes only `README.md`, `doc/` and `runs/`. The machine's memory limit stopped the sign-off command of the release run once, while a run of the drc check alone shared the machine, so `make signoff` was run again in the same checkout. That second run kept the flow's results and ran the command again in full (85 minutes). A second release run, of commit 71ea83b (the same flow inputs), from a clean checkout with nothing heavy beside it ran without a stop and gave the same result: the same DEF, SIGNOFF PASS with the same figures and every project check passed (`make` status 0 after 126 minutes). The part draws 66.72 mW in the workload by the full count (59.46 mW by sign-off's own count) with 24.14 mW of clock power. Its worst setup slack is +0.462 ns, its worst hold slack +0.015 ns at the fast corner, and its IR drop 0.067%. The kit's extra DRC rules passed on the release DEF in a run of the drc check alone (862 rules, 10,269 s). The first candidate, commit cb58545 (DEF 94968074), also ended SIGNOFF PASS but failed the project's spare report, so commit ab0fc75 gives each half of the read data port a spare group of its own. `.ci/run` ended with status 0 on cb58545 (37 minutes), on 3c8b989 (44 minutes) and on 71ea83b (34 minutes; the commits after c6ae6b1 change only `README.md`, `doc/` and `runs/`). The project's clock aims for skew and latest arrival are missed (0.540 ns and 2.470 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`. After c6ae6b1 the testbench gained the run turn_off, which turns the channels off at the edge that completes a record (`runs/turn-off.rst`). Commit 115e80a carries it and changes no RTL or flow input; its release run from a clean checkout rebuilt DEF 0b4bcdd9 and ended SIGNOFF PASS with the release bars and the same figures, with every project check passed (`make` status 0 after 62 minutes), and `.ci/run` on it ended with status 0 (29 minutes).
 
 **Release 2.1, the 256x32 part, is signed off: commit a72f073, SIGNOFF PASS with the release bars from a clean checkout at `smp_clk` 7.142 ns with the macro accesses counted in full (30 passed, record 18 of 18, goals 10 of 10, routed DEF sha256 daa993dd), every project check passed (`runs/power-2.1.rst`).** It draws 66.37 mW in the workload by the full count (59.12 mW by sign-off's own count), 25.0% below release 2.0's 88.47 mW, with 24.05 mW of clock power. Its figures were recorded at commit cb19ef9 by a run of the record's own checks, and `.ci/run` on a72f073 ended with status 0 (15 minutes), as it did on 9ec2842 (12 minutes; the commits after a72f073 change only `README.md`, `doc/`, `runs/` and `signoff/pending`). The kit's extra DRC rules passed in the plain full check of the release layout (`make signoff SIGNOFF_RELEASE= SIGNOFF_FLAGS="--record -j 4"` at commit 2188224, flow inputs equal to a72f073: SIGNOFF PASS, 29 passed, drc 4,983 s, record unchanged, every project check passed) and in that of the first layout of the same RTL (DEF 7be7f12e). The project's clock aims for skew and latest arrival are missed (0.291 ns and 2.279 ns against 0.25 and 1.70 ns) and stand in `signoff/pending`.
 
@@ -339,7 +339,7 @@ macro accesses in full. Release 2.1's are in the sections above and in
 Closed:
 
 - Release 2.2, the three faults at the ports mended: the interface first (Channel states, Bus transfers, Latency), then the plan, reviewed as cases H-1 to H-9, then the RTL; the testbench runs clear_stop, history_bound and rearm, each failing on release 2.1's sources and passing on release 2.2's on both parts at 3 and 8 correlators (`make port-tests`, in `make signoff` and CI); rearm reaching the marker anywhere from the input register to the tracker, on noise and on a locked channel, and failing when any of 12 of the 13 marker clears is removed from a copy of the RTL; the interface's latency rule for a sample without its own strobe corrected; the release run of commit cb58545 from a clean checkout ended SIGNOFF PASS with the release bars with every project check passed but the spare report; the read spare group split so that the spare report passes, the part laid out again (DEF 0b4bcdd9) and its record renewed at 3f24074; the release run of commit c6ae6b1 from a clean checkout ended SIGNOFF PASS with the release bars (30 passed, record 18 of 18, goals 10 of 10, DEF 0b4bcdd9) with every project check passed, and the kit's extra DRC rules passed on that DEF; `.ci/run` on cb58545, 3c8b989 and 71ea83b ended with status 0.
-- A turn-off at the edge that completes a record: the testbench run turn_off (in the bus run and `make port-tests`) closes in on that edge with the stamps of four channels fed alike, takes the samples on either side of it, and requires that no record reaches the port after a turn-off until the channels run again and take samples. A copy of the RTL without the tracker's clear of its record request passed every earlier run and fails turn_off on both parts at 3 and 8 correlators, where the RTL passes; each check of the run was seen to fail on a bad input (`runs/turn-off.rst`).
+- A turn-off at the edge that completes a record: the testbench run turn_off (in the bus run and `make port-tests`) closes in on that edge with the stamps of four channels fed alike, takes the samples on either side of it, and requires that no record reaches the port after a turn-off until the channels run again and take samples. A copy of the RTL without the tracker's clear of its record request passed every earlier run and fails turn_off on both parts at 3 and 8 correlators, where the RTL passes; each check of the run was seen to fail on a bad input (`runs/turn-off.rst`). The release run of commit 115e80a, which carries the run, ended SIGNOFF PASS with the release bars with every project check passed, and `.ci/run` on it ended with status 0.
 - The interface closes ten points that it left to the reader: the default CORRELATORS (3), REVISION of the releases, the 256x32 part's scan chains in the integration notes, the exact entry of a record into its FIFO (26, 40 or 72 cycles) and the rule for a reference that makes no record, the exact clear time (517 cycles), the state from which clearing is entered, STAMP_PHASE, the sender's order, the step that an update starts from, and the position's low 16 bits. Items 6 and 7 were derived from the RTL and checked on every record and every start of the bench runs of both parts.
 - Release 2.1, the 256x32 part with less power: the macro accesses counted in full by a generated `[power]` setting (`scripts/macro_power.py`, `make check-macro-power`, each seen failing on a bad input), release 2.0 and release 1.3 judged again on power alone by that count (88.47 and 92.59 mW), the power split by unit, class, gate, idle clocks and tree (`scripts/power_split.py`), the plan section Power recovery reviewed before its RTL (cases P-1 to P-9), the clock enables of four register groups, the gate checks of every new enable (each seen failing on a gate held closed), the mutant draw held to the changed modules (29 of 30 and 19 of 20, two survivors with reasons, the new case `acc_pull_in` written for two others), the WIN_LEN change sequence in the interface and run against the model (`acc_window_change`), the STAMP_CAPTURE survivor read in the mutated design, the spare group of the status synchronizers moved to its report's anchor, SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit a72f073 (30 passed, record 18 of 18, goals 10 of 10, DEF daa993dd), every project check passed (the gate checks, the accumulator testbench and the macro power check among them), and `.ci/run` on that commit ended with status 0 (15 minutes).
 - Release 2.0, the 256x32 part: its plan section with the bank organization, latency, read budget, macro column, read crossing, clock tree and power, reviewed before its RTL (cases D-1 to D-7); one RTL for both parts, chosen by the design description; the locked testbench passing on both parts (CI runs both); the column floorplan, read crossing guides, clock tree and routing repair of `runs/layout-2.0.rst`; the macro count check, seen failing on the release 1.3 layout; the accumulator mutant draw with its own testbench (`doc/verification.rst`); SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit 65892cb, every project check passed, and `.ci/run` on that commit and on b9cd71c (the commits after it change only `README.md`, `doc/` and `runs/`) ended with status 0 (16 and 15 minutes).
