@@ -726,8 +726,9 @@ that one statement removed), a record completed at the edge at which
 the channels turn off keeps its push request through the off state and
 the clear, and an all-zero record, with channel field 0, enters the
 FIFO of each channel in the first cycle in which the channels run
-again. The 12 sign-off runs of the testbench as it was before turn_off
-pass on that copy (256x32 part, 3 correlators). turn_off fails on it on both parts at 3 and 8 correlators: after every trial
+again. No other run reaches that edge: with turn_off left out of the
+bus run, all 12 sign-off runs pass on that copy (256x32 part, 3
+correlators). turn_off fails on it on both parts at 3 and 8 correlators: after every trial
 that turns the channels off with sample 33 the last accepted, four
 all-zero records reach the port before any sample is fed (once at 3
 correlators, after trial 11, and three times at 8, first after trial
@@ -744,25 +745,20 @@ part at 3 correlators where not stated otherwise:
    * - the copy without the tracker's clear, both parts at 3 and 8
        correlators
      - records after a turn-off
-   * - the same copy under the first version of the run, whose trials
-       dropped the record after the all-zero records had arrived
-     - channels that differ (the all-zero records count for channel 0
-       alone)
+   * - a copy in which channel 1 alone also drops a record completed
+       an edge before the turn-off
+     - channels that differ (1 record on channel 0, none on channel 1)
    * - a copy that loads STAMP_CAPTURE with SAMPLE_COUNT + 1
      - STAMP_CAPTURE reads neither its armed sample nor all ones
    * - a copy that pushes no record into any FIFO
      - no record within 4,000 samples
-   * - a copy that also keeps a record completed at the turn-off edge
-       and drops one completed in the cycle before the turn-off
+   * - a copy that keeps a record completed at the turn-off edge and
+       drops one completed an edge before it
      - kept with sample 33 the last accepted and dropped with sample 34
    * - the testbench with 6 trials at most, on the RTL
      - no adjacent pair (dropped up to sample 32, kept from 34)
    * - the testbench with 13 trials at most, on the RTL
      - sample 35 has no trial
-
-Before the run took the samples on either side of the pair, the copy
-that keeps and drops out of order passed it, because the search stopped
-at the pair of samples 34 and 35.
 
 Testbench changes of revision 2
 -------------------------------

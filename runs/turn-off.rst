@@ -98,6 +98,9 @@ of ``svo_tracker.sv`` emptied.
        drops one completed an edge before it
      - fails: kept with sample 33 the last accepted and dropped with
        sample 34 (14 trials)
+   * - copy in which channel 1 alone also drops a record completed an
+       edge before the turn-off
+     - fails: 1 record on channel 0 and 0 on channel 1
    * - testbench limited to 6 and to 13 trials, RTL
      - fails: no adjacent pair (dropped up to 32, kept from 34); sample
        35 without a trial
@@ -120,5 +123,6 @@ synchronizer delay models the bus run took 5 to 20 trials.
 Not checked
 -----------
 
-The copies that load a wrong stamp, push no record or keep and drop out
-of order were run on the 256x32 part at 3 correlators only.
+The copies that load a wrong stamp, push no record, keep and drop out
+of order or drop on one channel alone were run on the 256x32 part at 3
+correlators only.

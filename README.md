@@ -339,7 +339,7 @@ macro accesses in full. Release 2.1's are in the sections above and in
 Closed:
 
 - Release 2.2, the three faults at the ports mended: the interface first (Channel states, Bus transfers, Latency), then the plan, reviewed as cases H-1 to H-9, then the RTL; the testbench runs clear_stop, history_bound and rearm, each failing on release 2.1's sources and passing on release 2.2's on both parts at 3 and 8 correlators (`make port-tests`, in `make signoff` and CI); rearm reaching the marker anywhere from the input register to the tracker, on noise and on a locked channel, and failing when any of 12 of the 13 marker clears is removed from a copy of the RTL; the interface's latency rule for a sample without its own strobe corrected; the release run of commit cb58545 from a clean checkout ended SIGNOFF PASS with the release bars with every project check passed but the spare report; the read spare group split so that the spare report passes, the part laid out again (DEF 0b4bcdd9) and its record renewed at 3f24074; the release run of commit c6ae6b1 from a clean checkout ended SIGNOFF PASS with the release bars (30 passed, record 18 of 18, goals 10 of 10, DEF 0b4bcdd9) with every project check passed, and the kit's extra DRC rules passed on that DEF; `.ci/run` on cb58545, 3c8b989 and 71ea83b ended with status 0.
-- A turn-off at the edge that completes a record: the testbench run turn_off (in the bus run and `make port-tests`) closes in on that edge with the stamps of four channels fed alike, takes the samples on either side of it, and requires that no record reaches the port after a turn-off until the channels run again and take samples. A copy of the RTL without the tracker's clear of its record request passed every earlier run and fails turn_off on both parts at 3 and 8 correlators, where the RTL passes; each check of the run was seen to fail on a bad input (`runs/turn-off.rst`). The release run of commit 115e80a, which carries the run, ended SIGNOFF PASS with the release bars with every project check passed, and `.ci/run` on it ended with status 0.
+- A turn-off at the edge that completes a record: the testbench run turn_off (in the bus run and `make port-tests`) closes in on that edge with the stamps of four channels fed alike, takes the samples on either side of it, and requires that no record reaches the port after a turn-off until the channels run again and take samples. A copy of the RTL without the tracker's clear of its record request passes every other run and fails turn_off on both parts at 3 and 8 correlators, where the RTL passes; each check of the run was seen to fail on a bad input (`runs/turn-off.rst`). The release run of commit 115e80a, which carries the run, ended SIGNOFF PASS with the release bars with every project check passed, and `.ci/run` on it ended with status 0.
 - The interface closes ten points that it left to the reader: the default CORRELATORS (3), REVISION of the releases, the 256x32 part's scan chains in the integration notes, the exact entry of a record into its FIFO (26, 40 or 72 cycles) and the rule for a reference that makes no record, the exact clear time (517 cycles), the state from which clearing is entered, STAMP_PHASE, the sender's order, the step that an update starts from, and the position's low 16 bits. Items 6 and 7 were derived from the RTL and checked on every record and every start of the bench runs of both parts.
 - Release 2.1, the 256x32 part with less power: the macro accesses counted in full by a generated `[power]` setting (`scripts/macro_power.py`, `make check-macro-power`, each seen failing on a bad input), release 2.0 and release 1.3 judged again on power alone by that count (88.47 and 92.59 mW), the power split by unit, class, gate, idle clocks and tree (`scripts/power_split.py`), the plan section Power recovery reviewed before its RTL (cases P-1 to P-9), the clock enables of four register groups, the gate checks of every new enable (each seen failing on a gate held closed), the mutant draw held to the changed modules (29 of 30 and 19 of 20, two survivors with reasons, the new case `acc_pull_in` written for two others), the WIN_LEN change sequence in the interface and run against the model (`acc_window_change`), the STAMP_CAPTURE survivor read in the mutated design, the spare group of the status synchronizers moved to its report's anchor, SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit a72f073 (30 passed, record 18 of 18, goals 10 of 10, DEF daa993dd), every project check passed (the gate checks, the accumulator testbench and the macro power check among them), and `.ci/run` on that commit ended with status 0 (15 minutes).
 - Release 2.0, the 256x32 part: its plan section with the bank organization, latency, read budget, macro column, read crossing, clock tree and power, reviewed before its RTL (cases D-1 to D-7); one RTL for both parts, chosen by the design description; the locked testbench passing on both parts (CI runs both); the column floorplan, read crossing guides, clock tree and routing repair of `runs/layout-2.0.rst`; the macro count check, seen failing on the release 1.3 layout; the accumulator mutant draw with its own testbench (`doc/verification.rst`); SIGNOFF PASS of `chert_svo-256x32` with the release bars from a clean checkout of commit 65892cb, every project check passed, and `.ci/run` on that commit and on b9cd71c (the commits after it change only `README.md`, `doc/` and `runs/`) ended with status 0 (16 and 15 minutes).
